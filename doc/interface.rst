@@ -1,0 +1,871 @@
+==========================
+ferdinand-nfc: interfaces
+==========================
+
+ferdinand-nfc is the NAND back end of the storage controller. The host hands it
+64-bit operation descriptors, write data and flow control on four valid/ready
+streams in the clk_host domain. The top queues the descriptors, sends each one
+to the channel that it names, steers write data to that channel, returns read
+data tagged with its channel and posts a completion for every operation. Each
+of the four channels turns its operations into NAND bus cycles at its PHY.
+Configuration arrives over AXI4-Lite.
+
+This document is what is seen at the ports and at the registers, in enough
+detail to verify from. The plan (doc/plan.rst) covers the floorplan and clock
+structure.
+
+Conventions
+===========
+
+All times are in clk_core cycles (6.024 ns) unless stated. A "cycle of clk_X"
+is one period of that clock. Multi-byte fields are little-endian: byte 0 is
+bits 7:0. A stream transfer (a beat) happens on a rising edge of the stream's
+clock where valid and ready are both high. Every stream follows the usual rules:
+once valid is high it stays high with stable data until the beat is taken, and
+ready may depend on nothing but registers.
+
+Every output port is driven from a register, except clk_half_out and the scan
+outputs. No output depends combinationally on an input.
+
+NUM_CE is the number of chip enables per channel, and so the number of
+timing-parameter sets. It is a parameter of nfc_channel with its default in
+the package nfc_pkg, and the top uses that default.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - domain
+   * - clk_core
+     - top port
+     - 6.024
+     - timing engines, training, PHY port registers, R/B# synchronizers,
+       phase counters, reset release
+   * - clk_half
+     - clk_core / 2, gated
+     - 12.048
+     - AXI4-Lite slave, registers, dispatch, completion collector,
+       operation queues, randomizer, gearbox byte side
+   * - clk_quarter
+     - clk_core / 4, gated
+     - 24.096
+     - channel-side ports of the burst SRAMs, gearbox word side
+   * - clk_host
+     - top port, asynchronous
+     - 7.518
+     - host streams, top SRAMs, host side of every burst buffer
+   * - clk_half_out
+     - top output, a copy of clk_half
+     - 12.048
+     - the AXI4-Lite master outside
+
+clk_half and clk_quarter are made by clock gates from clk_core. Each is high for
+one clk_core high phase, and all three rise together on every fourth clk_core
+edge. Each clock generator keeps a two-bit phase counter ``phase``; clk_half
+rises on the edges where ``phase`` becomes 0 or 2 and clk_quarter on those where
+it becomes 0. Logic that needs the phase keeps its own copy, which counts in
+step with the generators.
+
+Reset inputs
+------------
+
+Two reset inputs assert asynchronously and are active low:
+
+* rst_nand_n resets everything on clk_core, clk_half and clk_quarter, which
+  includes every register, the AXI4-Lite slave and every channel's NAND side.
+* rst_host_n resets everything on clk_host.
+
+In shift mode (test_mode = 1) both resets are held inactive inside the block.
+
+rst_nand_n passes a three-stage synchronizer on clk_core, so the NAND side
+enters reset at once and leaves it synchronously. On release the phase counters
+of all five clock generators restart together. The divided-clock gates are held
+off for the four clk_core cycles after the restart, so every clk_half and
+clk_quarter period is at least nominal, including clk_half_out. The clocks
+keep running while rst_nand_n is low. Four clk_core cycles after the restart
+all three NAND-side domains leave reset together, on a clk_quarter edge.
+
+rst_host_n passes a three-stage synchronizer on clk_host.
+
+Minimum pulse width for either reset is four cycles of its slowest clock
+(four clk_quarter cycles for rst_nand_n, four clk_host cycles for rst_host_n).
+
+Reset of one side alone
+-----------------------
+
+Each of the clk_host crossings (descriptor crossing and completion crossing at
+the top, write buffer and read buffer in each channel) is a dual-clock FIFO
+with a flush handshake. When one side resets, the other side sees a flush
+request through a synchronizer and then:
+
+#. finishes any beat that it is presenting on an outside port (valid stays
+   high until the beat is taken), and takes no new one,
+#. holds its ready low and stops reading or writing the crossing,
+#. clears its own pointers,
+#. resumes only when both sides are out of reset and each side has seen the
+   other's pointers at zero.
+
+The handshake (module nfc_flush_ctrl, one on each side of each crossing) uses
+three signals per side, each synchronized by two stages into the other side:
+``flush`` (this side is flushing), ``ack`` (this side has seen the other side's
+pointer at zero for six consecutive cycles of its own clock while flushing) and
+the Gray pointer, whose synchronizer has four stages, two more than ``flush``.
+So a flush request always arrives before the pointer change that a reset
+causes, and a side that is flushing never uses the other side's pointer.
+
+A side enters the flush on its own reset, on a rising edge of the other side's
+``flush``, or on a falling edge of the other side's ``ack``. It leaves the flush
+when its own reset is over, its own ``ack`` is set and it sees the other side's
+``ack``. ``ack`` is cleared on entering a flush and stays set after leaving it.
+
+What each reset drops, and what the ports show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rst_nand_n alone
+     - rst_host_n alone
+   * - descriptor queue (clk_host SRAMs)
+     - emptied; stays empty until host_nand_reset_ack
+     - emptied (its own reset)
+   * - descriptor crossing
+     - flushed
+     - flushed
+   * - channel operation queues
+     - emptied (own reset)
+     - emptied; the operation in progress is aborted
+   * - write buffers
+     - flushed; host_wr beats are taken and discarded until
+       host_nand_reset_ack
+     - flushed
+   * - read buffers
+     - flushed; host_rd presents nothing new
+     - flushed
+   * - completion crossing
+     - flushed
+     - flushed
+   * - completion queue (clk_host SRAM)
+     - kept; completions already in it are delivered
+     - emptied (its own reset)
+   * - channel registers and timing sets
+     - reset to their reset values
+     - kept
+   * - AXI4-Lite
+     - every ready and valid low during reset
+     - unaffected
+
+NAND reset seen by the host
+---------------------------
+
+host_nand_reset rises when the NAND side enters reset while rst_host_n is
+inactive (it is seen on clk_host about three cycles after rst_nand_n falls).
+While it is high:
+
+* host_desc_ready is low, and the descriptor queue is held empty,
+* host_wr_ready is high and every host_wr beat is discarded; host_wr_room is
+  zero,
+* host_rd presents no new beat,
+* host_cpl still delivers the completions already in the completion queue.
+
+The host ends this state by raising host_nand_reset_ack for one clk_host cycle
+or more. host_nand_reset falls on the first cycle after host_nand_reset_ack is
+sampled high while the NAND side is out of reset and every host-side flush has
+ended. An ack sampled earlier is ignored. rst_host_n clears host_nand_reset.
+Both sides then restart at an operation boundary: the host resends every
+operation that has no completion, from its first data word.
+
+A host reset alone aborts the NAND side's operations. Each channel empties its
+operation queue and ends the operation in progress at its next safe point:
+
+* a program in its data phase ends there, with no confirm command (10h), and
+  CE# is raised,
+* a read in its data phase ends there, and CE# is raised,
+* a busy wait runs on until R/B# is ready or the timeout ends it,
+* command and address cycles in progress complete.
+
+No completion is posted for an aborted or dropped operation. The channel takes
+no new operation until its flush has ended.
+
+Top-level ports (ferdinand_nfc)
+===============================
+
+Clocks, resets and test (north edge)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     - 166 MHz core clock; the scan clock in shift mode
+   * - clk_host
+     - in
+     - 1
+     - 133 MHz host clock
+   * - rst_nand_n
+     - in
+     - 1
+     - NAND-side reset, asynchronous, active low
+   * - rst_host_n
+     - in
+     - 1
+     - host-side reset, asynchronous, active low
+   * - test_mode
+     - in
+     - 1
+     - 1 in shift mode: clocks pass the gates, clk_core drives the clk_host
+       tree, resets are held inactive
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable
+   * - scan_in
+     - in
+     - 20
+     - chain inputs: bits 4n+3:4n for channel n, bits 19:16 for the top
+   * - scan_out
+     - out
+     - 20
+     - chain outputs, numbered as scan_in
+
+Host streams (north edge, clk_host)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - host_desc_valid, host_desc_ready
+     - in, out
+     - 1, 1
+     - descriptor stream handshake
+   * - host_desc_data
+     - in
+     - 64
+     - descriptor (format below)
+   * - host_wr_valid, host_wr_ready
+     - in, out
+     - 1, 1
+     - write-data stream handshake
+   * - host_wr_data
+     - in
+     - 32
+     - one data word
+   * - host_wr_chan
+     - in
+     - 2
+     - channel that the word is for
+   * - host_wr_room
+     - out
+     - 4
+     - bit n high: channel n's write buffer can take at least 16 more words
+   * - host_rd_valid, host_rd_ready
+     - out, in
+     - 1, 1
+     - read-data stream handshake
+   * - host_rd_data
+     - out
+     - 32
+     - one data word
+   * - host_rd_chan
+     - out
+     - 2
+     - channel that the word comes from
+   * - host_rd_last
+     - out
+     - 1
+     - last word of an operation's data
+   * - host_cpl_valid, host_cpl_ready
+     - out, in
+     - 1, 1
+     - completion stream handshake
+   * - host_cpl_data
+     - out
+     - 32
+     - completion (format below)
+   * - host_nand_reset
+     - out
+     - 1
+     - the NAND side has been reset and the host has not yet acknowledged
+   * - host_nand_reset_ack
+     - in
+     - 1
+     - acknowledges host_nand_reset
+
+Write data. The host sends, for each channel, exactly the words of that
+channel's programs in descriptor order, ``words`` words for each program.
+Words for different channels may interleave freely. The host should present a
+beat for channel n only while host_wr_room[n] is high; host_wr_room[n] stays
+high while at least 16 words fit, so a host that sees it high may send up to
+16 words without looking again. host_wr_ready depends only on the top's own
+input buffer (two words), so a beat for a full channel holds up the stream
+until that channel drains. Write data may arrive before or after its
+descriptor.
+
+Read data. Each channel's words come in operation order, and the last word of
+an operation has host_rd_last set. The top takes words from the channels round
+robin, one word at a time, so words of different channels interleave. An
+operation that returns no data (an R/B# timeout, a rejected operation, or
+``words`` = 0) puts nothing on host_rd; its completion tells the host.
+
+Completions. One for each operation that was not dropped by a reset, in the
+order the completion collector takes them: in operation order within a
+channel, round robin among channels that present one in the same clk_half
+cycle (channel 0 first after reset).
+
+AXI4-Lite slave (west edge, clk_half)
+-------------------------------------
+
+axil_awvalid, axil_awready, axil_awaddr[11:0], axil_wvalid, axil_wready,
+axil_wdata[31:0], axil_wstrb[3:0], axil_bvalid, axil_bready, axil_bresp[1:0],
+axil_arvalid, axil_arready, axil_araddr[11:0], axil_rvalid, axil_rready,
+axil_rdata[31:0], axil_rresp[1:0], and the output clk_half_out.
+
+The master outside runs on clk_half_out, a forwarded copy of clk_half from the
+top's clock generator. Its inputs and outputs are timed against clk_half_out
+at the pins.
+
+* AW and W are taken independently, each into a holding register. The write
+  is done once both are held, and then BVALID rises. AWREADY and WREADY are
+  low while their holding register is full or BVALID is high.
+* AR is taken when no read is pending, and RVALID rises when the data is
+  ready (two clk_half cycles for top registers, four for channel registers).
+* At most one write and one read are in progress. If a write and a read are
+  both ready to be done in the same cycle, the write is done first, and a read
+  of the same register returns the new value.
+* Byte strobes apply to every writable register.
+* Addresses 0x000 to 0x4FF respond OKAY. Any other address responds SLVERR;
+  a read then returns 0 and a write changes nothing.
+
+Register map (byte addresses, bits 1:0 ignored):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4E46_4301
+   * - 0x004
+     - CONFIG
+     - RO
+     - bits 3:0 NUM_CE, bits 7:4 number of channels (4)
+   * - 0x008
+     - SCRATCH
+     - RW
+     - 32 bits, reset 0
+   * - 0x010 + 4n
+     - DISPATCHED_n
+     - RO
+     - number of descriptors sent to channel n, modulo 2^32
+   * - 0x020
+     - COMPLETED
+     - RO
+     - number of completions taken from the channels, modulo 2^32
+   * - 0x024 to 0x0FF
+     - (none)
+     - RO
+     - read as 0, OKAY
+   * - 0x100 + 0x100 n + a
+     - channel n register a
+     - see below
+     - channel n's register at offset a (0x00 to 0xFF)
+
+Channel registers
+-----------------
+
+Each channel has 64 word registers, reached from the top over the register
+bus. Unlisted offsets read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - 0x10 k + 0x0
+     - TSET_k.A
+     - RW
+     - bits 1:0 mode (0 SDR, 1 NV-DDR, 2 Toggle DDR, 3 reserved, treated as
+       SDR), bit 2 enable, bits 15:8 tWP, bits 23:16 tWH, bits 31:24 tADL
+   * - 0x10 k + 0x4
+     - TSET_k.B
+     - RW
+     - bits 7:0 tWHR, bits 15:8 tWB, bits 23:16 tPRE, bits 31:24 tPOST
+   * - 0x10 k + 0x8
+     - TSET_k.C
+     - RW
+     - bits 7:0 tCS, bits 15:8 tCH, other bits read 0
+   * - 0x10 k + 0xC
+     - TSET_k.D
+     - RW
+     - bits 23:0 busy timeout in units of 16 clk_core cycles, other bits
+       read 0
+   * - 0x80
+     - CTRL
+     - RW
+     - bit 0 write protect (phy_wp_n = not bit 0), reset 0
+   * - 0x84
+     - RAND_SEED
+     - RW
+     - bits 15:0 randomizer seed, reset 0x0000
+   * - 0x88
+     - TRAIN_PATTERN
+     - RW
+     - four pattern bytes P0 to P3, reset 0xA55A_C33C
+   * - 0x8C
+     - TRAIN_STATUS
+     - RO
+     - bits 7:0 window found for DQ bit b, bits 14:8 narrowest window width
+   * - 0x90
+     - DQ_DELAY_LO
+     - RW
+     - phy_dq_delay bits 31:0 (taps of DQ 0 to 4, and bits 1:0 of the DQ 5 tap)
+   * - 0x94
+     - DQ_DELAY_HI
+     - RW
+     - phy_dq_delay bits 47:32 in bits 15:0
+   * - 0x98
+     - STATUS
+     - RO
+     - bits 7:0 R/B# of each chip enable as synchronized (1 ready), bits 15:8
+       operations queued, bit 16 engine busy
+   * - 0x9C
+     - OPS_DONE
+     - RO
+     - operations completed, modulo 2^32
+   * - 0xA0
+     - TIMEOUTS
+     - RO
+     - operations ended by an R/B# timeout, modulo 2^32
+
+k is the chip enable, 0 to NUM_CE - 1; offsets of timing sets for k >= NUM_CE
+read 0. Reset values of timing sets: mode 0, enable 0, tWP 5, tWH 3, tADL 12,
+tWHR 10, tWB 17, tPRE 2, tPOST 2, tCS 4, tCH 2, timeout 0xFF_FFFF.
+A timing value of 0 acts as 1.
+
+A write to DQ_DELAY_LO or DQ_DELAY_HI loads the new value onto phy_dq_delay and
+pulses phy_delay_load one clk_core cycle later. Training overwrites both.
+
+The engine copies an operation's timing set when the operation starts. A
+write to that set during the operation takes effect from the next operation
+on that chip enable.
+
+Register bus (top to channel, clk_half)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir (channel)
+     - width
+     - meaning
+   * - cfg_valid
+     - in
+     - 1
+     - one-cycle request
+   * - cfg_write
+     - in
+     - 1
+     - 1 write, 0 read
+   * - cfg_addr
+     - in
+     - 8
+     - byte offset
+   * - cfg_wdata, cfg_wstrb
+     - in
+     - 32, 4
+     - write data and byte strobes
+   * - cfg_ack
+     - out
+     - 1
+     - high for one cycle, exactly one cycle after cfg_valid
+   * - cfg_rdata
+     - out
+     - 32
+     - read data, valid with cfg_ack
+
+Descriptor format
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - chan
+     - channel
+   * - 4:2
+     - ce
+     - chip enable
+   * - 7:5
+     - opcode
+     - see below
+   * - 15:8
+     - tag
+     - returned in the completion
+   * - 27:16
+     - words
+     - 32-bit data words, 0 to 4095
+   * - 28
+     - rand
+     - 1: data passes the randomizer
+   * - 31:29
+     - (reserved)
+     - ignored
+   * - 55:32
+     - row
+     - row (page) address, three address bytes
+   * - 63:56
+     - col
+     - column address byte 1; column byte 0 is 00h
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - bus cycles (C = command, A = address, then data)
+   * - 0
+     - RESET
+     - C FFh, busy wait
+   * - 1
+     - READ_ID
+     - C 90h, A 00h, read ``words`` x 4 bytes
+   * - 2
+     - READ
+     - C 00h, A 00h, A col, A row[7:0], A row[15:8], A row[23:16], C 30h,
+       busy wait, read ``words`` x 4 bytes
+   * - 3
+     - PROGRAM
+     - C 80h, the same five address cycles, write ``words`` x 4 bytes,
+       C 10h, busy wait, C 70h, read status
+   * - 4
+     - ERASE
+     - C 60h, A row[7:0], A row[15:8], A row[23:16], C D0h, busy wait,
+       C 70h, read status
+   * - 5
+     - STATUS
+     - C 70h, read status
+   * - 6
+     - TRAIN
+     - 64 steps of: taps, C 62h, A P0, A P1, A P2, A P3, read 8 bytes
+   * - 7
+     - (none)
+     - rejected, no bus cycles
+
+A descriptor whose ce is at or above NUM_CE, or whose timing set has enable 0,
+is rejected with result BAD_CE and no bus cycles. A rejected PROGRAM still
+takes its ``words`` words from the write buffer and discards them, so the
+write stream stays aligned. A READ or READ_ID with ``words`` = 0 reads no data.
+
+A channel runs its operations one at a time, in order. A descriptor for a chip
+enable that is busy with an earlier operation simply waits its turn. The top
+sends descriptors to the channels in the order received; a channel whose
+operation queue (eight entries) is full holds up the descriptors behind it.
+
+Completion format
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - tag
+     - from the descriptor
+   * - 9:8
+     - chan
+     - channel
+   * - 12:10
+     - ce
+     - chip enable
+   * - 15:13
+     - opcode
+     - from the descriptor
+   * - 23:16
+     - status
+     - NAND status byte (PROGRAM, ERASE, STATUS), else 0
+   * - 27:24
+     - result
+     - 0 OK, 1 TIMEOUT, 2 BAD_CE, 3 BAD_OP, 4 FAIL (status bit 0 set after
+       PROGRAM or ERASE), 5 TRAIN_FAIL (a DQ bit had no window)
+   * - 31:28
+     - (zero)
+     -
+
+PHY ports
+=========
+
+Channel n's PHY ports at the top are phy<n>_<name>; at the channel they are
+phy_<name>. All are on clk_core and registered at the port (outputs) or
+registered at the port before any logic (inputs, except phy_rb_n).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - phy_ce_n
+     - out
+     - NUM_CE
+     - chip enables, active low
+   * - phy_cle, phy_ale
+     - out
+     - 1, 1
+     - command and address latch enables
+   * - phy_we_n
+     - out
+     - 1
+     - write enable (SDR and Toggle), the clock CLK in NV-DDR
+   * - phy_re_n
+     - out
+     - 1
+     - read enable (SDR and Toggle), W/R# in NV-DDR
+   * - phy_wp_n
+     - out
+     - 1
+     - write protect, active low
+   * - phy_dq_out, phy_dq_oe
+     - out
+     - 8, 1
+     - data to the NAND and its output enable
+   * - phy_dqs_out, phy_dqs_oe
+     - out
+     - 1, 1
+     - data strobe to the NAND (DDR writes) and its output enable
+   * - phy_dq_in, phy_dq_in_valid
+     - in
+     - 8, 1
+     - one byte captured by the PHY
+   * - phy_rb_n
+     - in
+     - NUM_CE
+     - ready/busy, asynchronous, synchronized in two stages
+   * - phy_dq_delay
+     - out
+     - 48
+     - six-bit delay tap for each DQ bit (bits 6b+5:6b for bit b)
+   * - phy_delay_load
+     - out
+     - 1
+     - one-cycle pulse: the PHY applies phy_dq_delay
+
+Idle values: phy_ce_n all 1, phy_cle 0, phy_ale 0, phy_we_n 1, phy_re_n 1,
+phy_dq_oe 0, phy_dqs_oe 0, phy_dq_out 0, phy_dqs_out 0. The PHY captures
+read data and returns each byte as one beat of phy_dq_in_valid, a few cycles
+after the strobe that asked for it; the engine counts beats and doesn't
+depend on that latency, but it never asks for a byte that the read buffer
+could not take.
+
+An operation lowers phy_ce_n of its chip enable, waits tCS cycles, runs its bus
+cycles and, tCH cycles after the last one, raises phy_ce_n. Between bus cycles
+every output returns to its idle value, except phy_ce_n and, in NV-DDR, the
+CLK on phy_we_n.
+
+SDR and Toggle DDR command and address cycles
+---------------------------------------------
+
+phy_cle (command) or phy_ale (address) is high and phy_dq_out holds the byte
+with phy_dq_oe high for tWP + tWH cycles. phy_we_n is low for the first tWP of
+them and high for the last tWH. The NAND latches the byte where phy_we_n rises.
+
+NV-DDR command and address cycles
+---------------------------------
+
+While phy_ce_n is low in NV-DDR mode, phy_we_n is the clock CLK: low for two
+cycles and high for two, rising on the edges where the channel's phase becomes
+0 (so CLK rises with clk_quarter). phy_re_n (W/R#) is high. A command or address
+cycle holds phy_cle or phy_ale high and the byte on phy_dq_out, with phy_dq_oe
+high, for one CLK period from a falling CLK edge, and the NAND latches it where
+CLK rises.
+
+Write data phase (PROGRAM)
+--------------------------
+
+The data phase starts tADL cycles after the last address cycle ends.
+
+* SDR: for each byte, phy_dq_out holds it with phy_dq_oe high for tWP + tWH
+  cycles, phy_we_n low for the first tWP and high for the last tWH. The NAND
+  latches where phy_we_n rises.
+* Toggle DDR and NV-DDR: phy_dq_oe and phy_dqs_oe are high for the whole
+  phase; in NV-DDR phy_cle and phy_ale are both high as well. phy_dqs_out is
+  low for tPRE cycles (preamble). Then each byte k holds phy_dq_out for two
+  cycles, and phy_dqs_out changes level at the start of the second of them,
+  so that each strobe edge is centred in its byte. The NAND latches a byte on
+  every phy_dqs_out edge. After the last byte phy_dqs_out holds for tPOST
+  cycles (postamble).
+
+With data at hand, DDR moves exactly one byte every two cycles (one clk_half
+cycle). If the write buffer runs dry, the engine holds phy_dq_out and
+phy_dqs_out in place until the next byte is there; the NAND sees no edge.
+
+Read data phase (READ, READ_ID, STATUS, training bursts)
+--------------------------------------------------------
+
+The data phase starts tWHR cycles after the last command or address cycle, or
+tWHR cycles after R/B# is seen ready for READ.
+
+* SDR: for each byte phy_re_n is low for tWP cycles and high for tWH; the PHY
+  samples where phy_re_n rises.
+* Toggle DDR: phy_re_n is low for tPRE cycles, then changes level every two
+  cycles, once for each byte wanted; each change asks for one byte. After the
+  last change it holds for tPOST cycles, then returns high.
+* NV-DDR: phy_re_n (W/R#) is low and phy_cle and phy_ale are both high for the
+  phase, for tPRE cycles and then two cycles for each byte wanted, ending on a
+  whole CLK period, then tPOST cycles with phy_cle and phy_ale low before W/R#
+  returns high.
+
+A status read asks for one byte in SDR and two in the DDR modes; the first byte
+is the status.
+
+The engine asks for a byte only while the read path has room for it, and it
+stops asking at the first byte that would not fit (with a draining host this
+never happens). Bytes from the PHY are taken on every cycle with
+phy_dq_in_valid high, in order.
+
+Busy wait
+---------
+
+After the confirm command (30h, 10h, D0h or FFh) the engine waits tWB cycles,
+then waits for the synchronized phy_rb_n of the chip enable to be 1. If it is
+still 0 after the timeout (timeout x 16 cycles from the end of tWB), the
+operation ends with result TIMEOUT, with no data phase and no status read, and
+TIMEOUTS counts it.
+
+Training
+--------
+
+A TRAIN operation sweeps the PHY's delay taps over 0 to 63. For each step s,
+every DQ bit's tap is set to s (phy_dq_delay = 48 bits of {8{s}}) with a
+phy_delay_load pulse, and after four cycles the engine issues C 62h, A P0,
+A P1, A P2, A P3 (the bytes of TRAIN_PATTERN, P0 = bits 7:0) and reads an
+eight-byte burst. The NAND answers with P0, P1, P2, P3, P0, P1, P2, P3.
+
+DQ bit b passes step s when it matches the pattern in all eight bytes. For each
+bit the training unit keeps the longest run of consecutive passing steps (the
+first one if two are equally long). After step 63 each bit's tap is set to
+the start of its run plus half its length, rounded down; a bit with no passing
+step gets tap 32 and the operation ends with TRAIN_FAIL. TRAIN_STATUS reports
+which bits found a window and the narrowest width.
+
+Loop latency: from the clk_core edge where the port register takes the last
+byte of a burst (phy_dq_in_valid high at the port) to the edge where
+phy_dq_delay shows the next step's taps, at most five cycles. The unit does
+it in four: port register, compare and window update in one cycle, next tap
+code, port register. phy_delay_load is high in the cycle where phy_dq_delay
+first shows the new code.
+
+Randomizer
+==========
+
+For an operation with rand = 1 the data bytes of the data phase pass the
+randomizer: data on the bus = data in the buffer XOR mask, in both directions.
+Status bytes and training bytes never do. The mask comes from a 16-bit LFSR
+``s``:
+
+* at the start of each data phase, s = row[15:0] XOR RAND_SEED[15:0], and if
+  that is 0, s = 0xFFFF,
+* the mask of a byte is s[7:0], and after each byte s takes eight steps of
+  ``s = {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}``.
+
+Byte order on the bus
+=====================
+
+Word w of an operation's data carries bytes 4w to 4w + 3, byte 4w in bits 7:0.
+
+Channel ports (nfc_channel)
+===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+   * - clocks
+     - clk_core, clk_half, clk_quarter, clk_host
+     -
+   * - resets
+     - rst_core_n, rst_half_n, rst_quarter_n, rst_host_n (asynchronous
+       assertion, release timed in their domain)
+     -
+   * - test
+     - test_mode, scan_en, scan_in[3:0], scan_out[3:0]
+     - clk_core (scan)
+   * - PHY
+     - phy_* as above
+     - clk_core
+   * - operations
+     - op_valid, op_ready, op_data[63:0] (descriptor)
+     - clk_half
+   * - completions
+     - cpl_valid, cpl_ready, cpl_data[31:0]
+     - clk_half
+   * - registers
+     - cfg_valid, cfg_write, cfg_addr[7:0], cfg_wdata[31:0], cfg_wstrb[3:0],
+       cfg_ack, cfg_rdata[31:0]
+     - clk_half
+   * - write data in
+     - wbuf_valid, wbuf_ready, wbuf_data[31:0], wbuf_room
+     - clk_host
+   * - read data out
+     - rbuf_valid, rbuf_ready, rbuf_data[31:0], rbuf_last
+     - clk_host
+
+wbuf_room is high while the write buffer can take at least 16 more words.
+Each burst buffer holds 256 words in one SRAM; the read buffer keeps a 256 x 1
+register array beside its SRAM for the last flag, written and read at the same
+addresses as the SRAM.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a FIFO's write and read of one SRAM word in one cycle
+     - cannot happen: a FIFO reads only words whose write pointer has crossed
+       its synchronizer, and never reads the address being written
+   * - AXI write and read of one register in one cycle
+     - the write is done first; the read returns the new value
+   * - register write to the timing set of the operation in progress
+     - the operation keeps the copy it took at its start
+   * - two or more channels present a completion in one clk_half cycle
+     - round robin, starting after the channel last taken
+   * - two or more channels present read data in one clk_host cycle
+     - round robin by word, starting after the channel last taken
+   * - descriptor for a chip enable busy with an earlier operation
+     - waits in the channel's queue and runs in order
+   * - descriptor for a missing or disabled chip enable
+     - BAD_CE completion, no bus cycles, a PROGRAM's words are discarded
+   * - write to DQ_DELAY during TRAIN
+     - the value is loaded, and the training overwrites it at its next step
