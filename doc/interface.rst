@@ -88,7 +88,13 @@ of all five clock generators restart together. The divided-clock gates are held
 off for the four clk_core cycles after the restart, so every clk_half and
 clk_quarter period is at least nominal, including clk_half_out. The clocks
 keep running while rst_nand_n is low. Four clk_core cycles after the restart
-all three NAND-side domains leave reset together, on a clk_quarter edge.
+all three NAND-side domains leave reset together, on a clk_quarter edge: the
+first edge on which a register of any of the three domains can leave its reset
+value is an edge where ``phase`` becomes 0. A phase copy therefore resets to 3
+and counts up on every clk_core edge, and a clk_half register that needs to
+know whether its cycle starts on a clk_quarter edge keeps a bit that resets
+to 1 and toggles on every clk_half edge (0 in cycles that start on a
+clk_quarter edge).
 
 rst_host_n passes a three-stage synchronizer on clk_host.
 
@@ -112,9 +118,9 @@ request through a synchronizer and then:
 
 The handshake (module nfc_flush_ctrl, one on each side of each crossing) uses
 three signals per side, each synchronized by two stages into the other side:
-``flush`` (this side is flushing), ``ack`` (this side has seen the other side's
-pointer at zero for six consecutive cycles of its own clock while flushing) and
-the Gray pointer, whose synchronizer has four stages, two more than ``flush``.
+``flush`` (this side is flushing), ``ack`` (while flushing, this side has seen
+the other side's ``flush`` high and after that the other side's pointer at zero
+for six consecutive cycles of its own clock) and the Gray pointer, whose synchronizer has four stages, two more than ``flush``.
 So a flush request always arrives before the pointer change that a reset
 causes, and a side that is flushing never uses the other side's pointer.
 
