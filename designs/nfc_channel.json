@@ -1,0 +1,109 @@
+{
+  "top": "nfc_channel",
+  "files": [
+    "rtl/nfc_pkg.sv",
+    "rtl/nfc_sync.sv",
+    "rtl/nfc_reset_sync.sv",
+    "rtl/nfc_sram_2p256x32.sv",
+    "rtl/nfc_flush_ctrl.sv",
+    "rtl/nfc_burst_buffer.sv",
+    "rtl/nfc_op_queue.sv",
+    "rtl/nfc_randomizer.sv",
+    "rtl/nfc_gearbox.sv",
+    "rtl/nfc_chan_regs.sv",
+    "rtl/nfc_training.sv",
+    "rtl/nfc_timing_engine.sv",
+    "rtl/nfc_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.024,
+      "target_ns": 6.024
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 12.048,
+      "target_ns": 12.048
+    },
+    {
+      "port": "clk_quarter",
+      "period_ns": 24.096,
+      "target_ns": 24.096
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_quarter_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ferdinand_nfc_tb",
+    "files": [
+      "rtl/nfc_clock_gate.sv",
+      "rtl/nfc_clock_mux.sv",
+      "rtl/nfc_clock_gen.sv",
+      "rtl/nfc_reset_ctrl.sv",
+      "rtl/nfc_desc_queue.sv",
+      "rtl/nfc_desc_crossing.sv",
+      "rtl/nfc_dispatch.sv",
+      "rtl/nfc_cpl_collect.sv",
+      "rtl/nfc_cpl_queue.sv",
+      "rtl/nfc_write_steer.sv",
+      "rtl/nfc_read_steer.sv",
+      "rtl/nfc_axil_slave.sv",
+      "rtl/ferdinand_nfc.sv",
+      "tb/ferdinand_nfc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_channel0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/nfc_ref_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/nfc_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mb_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

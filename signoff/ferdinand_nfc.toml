@@ -1,0 +1,24 @@
+include = "signoff/ferdinand_nfc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ferdinand_nfc/1_synth.v"
+def = "build/ferdinand_nfc/final.def"
+gds = "build/ferdinand_nfc/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "nfc_channel"
+lef = "build/nfc_channel/views/nfc_channel.lef"
+gds = "build/nfc_channel/final.gds"
+lib = { slow = "build/nfc_channel/views/nfc_channel_slow.lib", typical = "build/nfc_channel/views/nfc_channel_typ.lib", fast = "build/nfc_channel/views/nfc_channel_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ferdinand_nfc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ferdinand_nfc.shift.sdc"]
