@@ -1,0 +1,599 @@
+=====================
+ferdinand-nfc: plan
+=====================
+
+ferdinand-nfc is the NAND back end of the storage controller. Four identical
+channels each drive one NAND bus through a PHY, and the top holds the logic
+they share: the descriptor and completion queues, the dispatcher, the write and
+read steering between the host streams and the channels, the AXI4-Lite slave
+and the clock generators. A channel turns operations into ONFI NV-DDR, Toggle
+DDR or SDR bus cycles and moves one byte per clk_half cycle at its PHY. The
+block is built in IHP SG13G2 with the kit's own cells and SRAMs, at a 166 MHz
+core clock, with about 73,000 cells and 11 SRAMs as placed.
+
+What is seen at the ports and registers is stated in the specification
+(doc/interface.rst). This plan is its design part. It says how the block is cut
+into levels and units, how it is clocked and reset, where everything sits, and
+how the main sizes and margins were reached.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - placed as
+     - cells (estimate)
+     - SRAMs
+   * - channel
+     - nfc_channel
+     - u_channel0 to u_channel3
+     - 16,000 each
+     - 2 each
+   * - top
+     - ferdinand_nfc
+     - the block
+     - 9,000 of its own
+     - 3
+
+The channel is hardened once and placed four times in the same orientation.
+Its PHY pins then line up with the top's PHY pins, and its clock pins sit at
+the same offset in every copy, which the clock plan below depends on. The
+design has about 25,000 unique cells.
+
+NUM_CE (chip enables per channel, one timing-parameter set each) moves the
+channel's size most. It is set in nfc_pkg, and the top uses that value with no
+override. The cell counts above are estimates. The first synthesis gives the
+real counts for NUM_CE = 2, 4 and 8, which are recorded in runs/, and NUM_CE is
+then set within 2 to 8 to come nearest 16,000 cells per channel.
+
+Units
+=====
+
+.. list-table:: Channel units
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - nfc_op_queue
+     - clk_half
+     - eight-entry operation FIFO in registers, completions out
+   * - nfc_chan_regs
+     - clk_half
+     - channel registers and timing-parameter sets on the register bus
+   * - nfc_timing_engine
+     - clk_core
+     - bus-cycle sequencer for SDR, NV-DDR and Toggle DDR, R/B# wait and
+       timeout
+   * - nfc_training
+     - clk_core
+     - tap sweep, per-bit window search, centred tap write-back
+   * - nfc_gearbox
+     - clk_quarter, clk_half
+     - 32-bit words to bytes and back
+   * - nfc_randomizer
+     - clk_half
+     - LFSR seeded from the row address
+   * - nfc_burst_buffer (two)
+     - clk_host, clk_quarter
+     - dual-clock FIFO on one SRAM, one per direction
+   * - nfc_flush_ctrl
+     - both sides of a crossing
+     - flush handshake of a clk_host crossing
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - nfc_axil_slave
+     - clk_half
+     - AXI4-Lite slave, top registers, register bus to the channels
+   * - nfc_desc_queue
+     - clk_host
+     - 256 x 64 descriptor FIFO in two SRAMs
+   * - nfc_desc_crossing
+     - clk_host to clk_half
+     - small dual-clock descriptor FIFO in registers
+   * - nfc_dispatch
+     - clk_half
+     - sends each descriptor to the operation queue of its channel
+   * - nfc_cpl_collect
+     - clk_half
+     - round robin over the channels' completions, into a small dual-clock
+       FIFO
+   * - nfc_cpl_queue
+     - clk_host
+     - 256 x 32 completion FIFO in one SRAM
+   * - nfc_write_steer
+     - clk_host
+     - host_wr stream to the channel named in host_wr_chan, host_wr_room
+   * - nfc_read_steer
+     - clk_host
+     - round robin by word over the read buffers, with channel and last
+   * - nfc_clock_gen (five)
+     - clk_core
+     - clock gates and phase counter
+   * - nfc_reset_ctrl
+     - clk_core, clk_host
+     - reset synchronizers, clock restart and release
+
+The timing engine is the largest and hardest unit. The training unit sits next
+to it because its loop has a fixed cycle count (see Timing budgets).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - made by
+     - period (ns)
+     - setup uncertainty (ns)
+   * - clk_core
+     - top port clk_core
+     - 6.024
+     - 0.181
+   * - clk_half
+     - clock generators, clk_core / 2
+     - 12.048
+     - 0.362
+   * - clk_quarter
+     - clock generators, clk_core / 4
+     - 24.096
+     - 0.723
+   * - clk_host
+     - top port clk_host, asynchronous
+     - 7.518
+     - 0.226
+   * - clk_half_out
+     - the top's generator, forwarded to the west edge
+     - 12.048
+     - 0.362
+   * - scan_clk
+     - top port clk_core in mode shift
+     - 40.0
+     - 1.2
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps for every
+clock. Clocks are propagated in sign-off, so the uncertainty covers the
+source's jitter and margin, not skew. The specification lists which units run
+on each clock.
+
+Clock generators
+----------------
+
+The divided clocks are made at the top by five clock generators
+(nfc_clock_gen): u_clock_gen0 to u_clock_gen3, one placed directly north of
+each channel's clock pins, and u_clock_gen_top for the top's own logic. Each
+takes its local clk_core net into three identical scan clock gates
+(sg13g2_slgcp_1 behind nfc_clock_gate). The clk_core gate is always enabled.
+The clk_half gate is enabled on every second clk_core cycle and the
+clk_quarter gate on every fourth, from a two-bit phase counter. The top's
+generator has a fourth gate of the same cell, enabled like the clk_half gate,
+whose output leaves the west edge as clk_half_out.
+
+All three clocks of a channel therefore rise on the same clk_core edge and
+leave identical cells within about 100 um of the channel's pins. A crossing
+among them inside the channel shares all of its clock path up to the gates,
+so flat timing adds little on-chip variation to it. Each divided clock is high
+for one clk_core high phase. In the SDC it is one generated clock over all the
+gate outputs of its kind (``-edges {1 2 5}`` and ``{1 2 9}`` of clk_core). At
+the channel's ports each divided clock is created with the same period and
+waveform as at the top.
+
+Each phase counter is clocked from the clk_core net ahead of its gates, placed
+beside them and left out of tree balancing. Its enable must reach the gates
+within one clk_core cycle of their own clock, and on a balanced branch the
+counter would be clocked up to an insertion delay later than the gates, which
+leaves about one nanosecond. The constraints carry this reason.
+
+Restart on reset release
+------------------------
+
+The phase counters have no reset of their own and keep counting while
+rst_nand_n is low, so the divided clocks and clk_half_out keep running through
+a NAND-side reset. When the synchronized reset is released, all five counters
+restart on the same clk_core edge, which puts every generator in the same
+phase. A restart can come at any phase, and without care it would cut a
+divided period short. For example, if the counter has just become 0 and the
+restart sets it to 0 again on the next edge, clk_half rises one clk_core cycle
+after its previous rising edge, and the AXI4-Lite master outside sees a 6 ns
+clk_half_out period.
+
+The gates for clk_half, clk_quarter and clk_half_out are therefore held off
+for the four clk_core cycles after the restart. The next divided edge then
+comes at least a nominal period after the last one. At the end of those four
+cycles all three NAND-side domains leave reset together, on a clk_quarter
+edge. The testbench checks clk_half_out's period across rst_nand_n pulses.
+
+Phase copies
+------------
+
+The channels cannot see a generator's counter, and the counter sits outside
+the balanced tree. Logic that needs to know the phase (for example the NV-DDR
+clock on phy_we_n, which rises with clk_quarter) keeps its own copy, released
+by the same reset as its domain. The specification gives the reset values that
+keep every copy in step with the generators.
+
+Crossings
+---------
+
+Paths among clk_core, clk_half and clk_quarter are ordinary single-cycle timed
+paths. A path among them gets a multicycle exception only where the RTL holds
+the launching register with an enable that makes it true, and the testbench
+asserts that enable. clk_host is asynchronous to the rest. It crosses only
+through the dual-clock FIFOs (the descriptor and completion crossings at the
+top, the two burst buffers in every channel) and the reset synchronizers, with
+Gray pointers and synchronizers bounded by set_max_delay.
+
+Any register on a falling edge is written so in the RTL, and the flow never
+moves a register to the other edge. Port registers get no clock latency of
+their own, because their budgets count from the mean clock arrival. Useful
+skew elsewhere is a last resort after the RTL has been fixed, and every use is
+recorded in runs/ with its reason. The forum thread "Extended Useful Skew"
+(opening post of 28 November 2024, and the replies of 2 and 4 December 2024)
+discusses per-register clock latency and capture on the opposite edge, and
+notes that a register moved to the other edge needs a matching RTL change for
+the equivalence check to hold.
+
+Modes and resets
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - func
+     - test_mode = 0, scan_en = 0
+     - clk_core, clk_half, clk_quarter, clk_host, clk_half_out
+   * - shift
+     - test_mode = 1, scan_en = 1
+     - scan_clk
+
+In mode shift every gate passes the clock through its test enable, and the
+clock mux (nfc_clock_mux) puts the clk_core port on the clk_host tree, so one
+scan clock at 25 MHz reaches every register. test_mode also holds both resets
+inactive.
+
+There are two reset inputs, rst_nand_n for the three NAND-side clocks and
+rst_host_n for clk_host. Both assert asynchronously and are released through
+synchronizers. The top drives each channel's rst_core_n, rst_half_n,
+rst_quarter_n and rst_host_n from registers of its own, so reset enters a
+channel as a timed path.
+
+Either reset may come alone in mid-traffic. The side in reset clears
+asynchronously. Every clk_host crossing carries the reset to its far side as a
+flush request, through a pair of nfc_flush_ctrl instances. The far side
+finishes any beat it is presenting, holds its ready low, stops using the
+crossing and clears its own pointers synchronously. It resumes when both sides
+are out of reset and each has acknowledged the other. The Gray pointers are
+synchronized through two stages more than the flush flags, so a flush request
+always arrives before the pointer change that the reset causes, and a flushing
+side never uses the other side's pointer. The flush flag and pointer paths are
+also bounded by set_max_delay, which keeps that ordering in the layout.
+
+A host reset alone aborts every operation that the NAND side holds, so that no
+channel waits for write data that will never come. A NAND reset alone raises
+host_nand_reset, and write data for the old operations is discarded until the
+host acknowledges it. The specification states what each reset drops and what
+the ports show.
+
+Memories
+========
+
+All eleven SRAMs are RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um,
+signal pins on Metal2 along one long edge, obstructions up to Metal4). Each is
+placed behind the wrapper nfc_sram_2p256x32, which ties A_DLY and B_DLY high,
+the bit masks high (every write is a whole word) and the BIST inputs off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - level
+     - port A
+     - port B
+   * - descriptor queue, low and high words
+     - top
+     - write, clk_host
+     - read, clk_host
+   * - completion queue
+     - top
+     - write, clk_host
+     - read, clk_host
+   * - write buffer
+     - channel
+     - write, clk_host
+     - read, clk_quarter
+   * - read buffer
+     - channel
+     - read, clk_host
+     - write, clk_quarter
+
+The read access is about 5.3 ns at the slow corner (the kit's Liberty gives
+5.15 to 5.57 ns over its range of clock slew and load). A read on clk_host
+leaves 7.518 - 5.3 - 0.226 = 2.0 ns for the wire, the capturing register's
+setup and the clock skew, and about 1.4 ns once the 0.6 ns skew limit is
+spent. The read data therefore goes straight into a register in the rows
+beside the pins, with no logic before it.
+
+The inputs need about 0.85 ns of hold on the address and about 1.0 ns on the
+data at the slow corner with sharp edges (up to 1.2 ns with slow ones), and
+about 0.4 ns at fast. That is more than a register's clock-to-output of about
+0.33 ns. Each functional input gets a delay cell from hold repair, and the
+rows under every pin edge keep room for them. There are 86 such inputs per
+SRAM (two ports of eight address bits, 32 data bits and three enables). The
+bit masks would need as much hold as the data, and tying them high takes 64
+more inputs per SRAM out of that repair.
+
+The SRAM has no collision handling, so no FIFO ever reads the address that it
+is writing in the same cycle. The read buffer keeps the host_rd_last flag of
+every word in a 256 x 1 register array beside its SRAM, written and read at
+the same addresses, so that an operation's last word is framed even when a
+read ends early.
+
+Rates and throughput
+====================
+
+A channel moves one byte per clk_half cycle at its PHY, which is 83 MB/s, and
+332 MB/s for the four channels. A host stream carries 32 bits per clk_host
+cycle (532 MB/s each way), and a burst SRAM's channel port 32 bits per
+clk_quarter cycle (166 MB/s). Neither side holds the NAND bus back, provided
+the FIFOs read ahead past the SRAM's one-cycle read latency.
+
+One host write stream serves four channels, so a beat for a channel whose
+buffer is full would block the others. host_wr_room shows which channels can
+take 16 more words, and the host presents beats only for those.
+
+The testbench's sustained workload runs programs and reads on all four
+channels at once in DDR modes, with pages of 1,024 words (four times a burst
+buffer), and prints two figures:
+
+* ``FIGURE throughput_mb_s`` is the sum over the four channels of each
+  channel's data-phase rate. That rate is the bytes that crossed the channel's
+  PHY data port, divided by the clk_half cycles from each data phase's first
+  byte to its last, inclusive, times 12.048 ns. With no stall it is 83.0 MB/s
+  per channel, and the goal is 332.
+* ``FIGURE workload_mb_s`` is all those bytes over the whole workload's time,
+  so it also shows the command, address and busy time. It is recorded and has
+  no goal.
+
+The workload's switching activity is also the input for the power estimate.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - budget outside the block
+   * - PHY of channel n (phy0_* to phy3_*)
+     - south, under channel n
+     - clk_core
+     - 3.9 ns in, 3.9 ns out
+   * - host streams (host_*)
+     - north
+     - clk_host
+     - 3.4 ns in and out
+   * - AXI4-Lite (axil_*)
+     - west
+     - clk_half_out
+     - 5.4 ns in and out
+
+Budgets count from the mean clock arrival at the port registers. phy*_rb_n and
+both resets are asynchronous and have no budget.
+
+PHY paths
+---------
+
+The PHY is the tightest interface. Out of the 6.024 ns period the PHY takes
+3.9 ns, and setup uncertainty takes 0.181 ns, which leaves
+6.024 - 3.9 - 0.181 = 1.94 ns inside the block. That covers the top's pin, its
+buffer in the south strip, the wire to the channel pin and the port register,
+including the register's setup (inputs) or its clock-to-output of about
+0.33 ns (outputs) and the early or late derate on the register's clock. So
+about 2 ns remain for the whole on-chip path, and the port registers must sit
+within about 100 um of their pins, in the rows along the channel's south edge.
+
+Training loop
+-------------
+
+The loop from a read beat at the PHY to a new tap code at the PHY may take at
+most five clk_core cycles, because the PHY applies the code before the next
+pattern burst. We do it in four:
+
+#. the port register takes the read beat,
+#. the compare and the window update of every DQ bit, in exactly one cycle,
+#. the next tap code is formed,
+#. the port register drives phy_dq_delay and phy_delay_load.
+
+The compare and window registers sit next to the port registers, because the
+second step must fit one cycle (5.84 ns after uncertainty) with its inputs
+and outputs all in the south rows. The fifth cycle is kept as margin.
+
+Floorplan
+=========
+
+Channel
+-------
+
+The channel's core area follows from its cells, its SRAMs and the target
+utilization of 53%. After scan, repair and the clock tree we count about
+18 um2 per cell (a scan flop with reset, sg13g2_sdfrbpq_1, is 63.5 um2 on its
+own). For 16,000 cells that is 0.288 mm2. The two SRAMs add
+2 x 702.83 x 136.97 um2 = 0.193 mm2, so the core holds 0.481 mm2 and needs
+0.481 / 0.53 = 0.91 mm2.
+
+The width is set by the SRAMs and the pins between them. The two SRAMs sit
+against the north edge at the west and east corners, and the channel's north
+pins sit in the gap between them. The specification's channel ports give 267
+north pins: op (66), cpl (34), cfg (79), wbuf (35), rbuf (35), clocks (4),
+resets (4) and test and scan (10). With the gap at 240 um, each vertical layer
+(Metal2 and Metal4, pitch 0.48 um) has 500 tracks there, about four tracks per
+pin across the two layers. The width is then 2 x 702.83 + 240 = 1,646 um,
+rounded to 1,650 um, and the height is 0.91 mm2 / 1,650 um = 550 um. The
+first synthesis gives the real cell count, and the floorplan script sizes the
+outline from it in the same way and prints the derivation.
+
+::
+
+     north: 267 pins in the gap, clock pins at its middle
+   +--------------------+-----------+--------------------+
+   | write buffer SRAM  |  pins     |  read buffer SRAM  |  137 um
+   | pins face south    |  gap      |  pins face south   |
+   +--------------------+ 240 um    +--------------------+
+   |  SRAM port registers and delay cells, queues, regs  |
+   |  randomizer, gearbox                                |
+   |  timing engine                                      |
+   |  PHY port registers, training compare, R/B# syncs   |
+   +-----------------------------------------------------+
+     south: phy_* pins                 1,650 um x 550 um
+
+From south to north the channel holds:
+
+* the PHY port registers, each below its pin, with the training compare and
+  window registers and the R/B# synchronizers, in the rows along the south
+  edge,
+* the timing engine, and north of it the randomizer and gearbox,
+* the operation queue, channel registers and the SRAM port registers,
+* the two burst SRAMs, in R0 so that their pins face south. The rows under
+  their pin edges hold both ports' registers and the delay cells for the SRAM
+  inputs, so that the clk_host read lands beside the pins.
+
+Signals use Metal1 to Metal5. The plain channels between partitions at the top
+are at most 50 um wide.
+
+Top
+---
+
+The four channels stand in a row along the south edge, 50 um apart, so the
+row is 4 x 1,650 + 3 x 50 = 6,750 um long. About 75 um on each side for the
+core margin and the end rows gives the top's width of about 6.9 mm. Under the
+channels, a strip of rows about 20 um high holds the top's PHY buffers right
+under the channels' phy_* pins, so the PHY paths stay short. The height is
+that strip, the 550 um channels and a band of about 400 um above them, about
+1.0 mm in all.
+
+The band holds, from west to east, the AXI4-Lite slave under the axil_* pins,
+the clock generator over each channel's clock pins, the top's own generator
+and the reset control over the middle of the row, and the dispatch,
+completion and register-bus logic along the channels' north pins. The host
+logic and the three top SRAMs sit under the host pins at the middle of the
+north edge, with their pin edges toward that logic. The band's cells and
+SRAMs (about 0.16 mm2 and 0.29 mm2) fill only a small part of it. Its height
+is set by the SRAMs and by the wiring from about 1,000 channel pins to the
+shared logic, so the top's utilization is low.
+
+The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
+
+Clock trees
+===========
+
+The insertion delay limit is 5.1 ns from the block pin and 2.7 ns from a
+channel's clock port. The top's share is the difference, 2.4 ns, for an
+H-tree over half the 6.9 mm width and a generator. Skew is limited to 0.6 ns
+within a domain and among the divided clocks, about a tenth of the clk_core
+period.
+
+Inside a channel, clk_core, clk_half and clk_quarter are built to one common
+insertion target, so every crossing among them sees only local skew. At the
+top, clk_core drives an H-tree whose leaves are the five clock generators, at
+equal wire length. clk_host drives an H-tree to the four channels' clk_host
+pins and the top's host logic. The top's own registers of each domain are
+balanced to the channel pins plus the channel's insertion, because they talk
+to the channels' registers directly.
+
+With the generator next to the channel, the part of a divided-clock crossing's
+clock path that is not shared is at most the channel's own tree. With one
+central generator it would have been the whole top tree as well, and a
+crossing closed in the channel would miss hold in flat timing. The channel's
+SDC adds hold uncertainty among its three NAND-side clocks for the stretch
+from the gates to its pins. Skew and insertion are measured flat across the
+hierarchy by the project's own script.
+
+Power grid
+==========
+
+The kit's preferred directions set the grid: Metal5 runs horizontal, TopMetal1
+vertical and TopMetal2 horizontal. A channel has Metal1 rails, Metal5 straps
+running east to west and TopMetal1 straps running north to south, with its
+supply pins on TopMetal1. The Metal5 straps cross the SRAMs' vertical Metal4
+supply bars (VDD!, VDDARRAY! and VSS!). Those bars cover the SRAM from 53.4 um
+above its pin edge to its far edge, so the strap pitch over the SRAMs must put
+at least two straps of each net across that 84 um stretch.
+
+The top lays TopMetal2 straps east to west over everything and joins the
+channels' TopMetal1 pins where they cross. Its own rows get the same Metal5 and
+TopMetal1 straps as a channel. The top is fed at points on its TopMetal2
+straps that stand for the chip's bump grid, not along every strap.
+
+Static IR drop may be 3% per rail in all. Because the drops of the two levels
+add, we split it into 1.5% for a channel from its supply pins and 1.5% for the
+top from its feed points to the channel pins and its own rows (about 16 mV
+each at the slow corner's 1.08 V).
+
+Scan
+====
+
+Every register is a scan flop. In shift mode the block has 20 chains, four for
+each channel and four for the top, numbered as in the specification. Chains are
+stitched by location after the first global placement, with at most about
+1,000 registers each and lengths balanced within 10%. The four chains of a
+channel therefore hold up to about 4,000 registers, which the first synthesis
+must confirm.
+
+A lockup latch is placed where a chain passes from one clock tree to another.
+Each synchronizer is stitched as one unit, entered at its first stage and left
+from its last, and a lockup latch follows only a last stage or an ordinary
+register. The crossing check accepts no other load on an inner stage. The
+channel declares test_mode, scan_en, scan_in and scan_out in its RTL, with the
+outputs tied low until stitching.
+
+Risks
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - the PHY budgets leave about 2 ns inside the block
+     - port registers in the south rows of each channel, the channels against
+       the top's south strip
+   * - training compare in one clk_core cycle, loop of at most five
+     - four-cycle loop, compare and window registers next to the port
+       registers
+   * - three trees agreeing across four placements
+     - a generator of identical gate cells north of each channel's clock pins,
+       an H-tree for clk_core to the generators, one insertion target inside
+       the channel
+   * - a divided-clock period cut short by a reset
+     - counters run through reset, restart at release, gates held off four
+       clk_core cycles
+   * - the AXI4-Lite master outside needs clk_half's phase
+     - the forwarded clk_half_out beside the axil_* pins
+   * - one host write stream for four channels
+     - host_wr_room
+   * - SRAM read at clk_host
+     - no logic between the SRAM output and its register
+   * - SRAM input hold at the slow corner
+     - bit masks tied high, room for a delay cell on every input
+   * - one reset alone in mid-traffic
+     - flush handshake with the pointers synchronized after the flush flag,
+       host reset aborts the channels' operations, host_nand_reset
+   * - hold on crossings among divided clocks at both corners
+     - hold uncertainty in the channel's SDC, hold repair with margin, flat
+       timing across the hierarchy
+   * - channel larger than estimated
+     - NUM_CE set from the first synthesis, outline sized from the real count
