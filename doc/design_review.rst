@@ -1,0 +1,210 @@
+===============================
+ferdinand-nfc: design review
+===============================
+
+Before design work the plan was reviewed against the requirements by
+engineers who had no part in writing it. They worked concrete cases through
+it (normal traffic, resets and mode changes, and the budgets recomputed) and
+reported twelve faults, each with a failing case. A second review of the
+reset and clocking changes that followed found five more cases. The plan
+carries every fix except where a row says otherwise.
+
+Each row names the testbench run (``+test=NAME``) or the physical run that
+covers it. A run marked "not built yet" is later work, and the finding stays
+open for sign-off until that run exists and passes.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - clk_half is made inside the block and only clk_core and clk_host are
+       pins. An AXI4-Lite master dividing clk_core by itself can be a whole
+       clk_core cycle out of phase. It then launches 6.024 ns after the
+       inner clk_half edge, which leaves 0.62 ns inside the block instead of
+       6.6 ns, or a one-cycle VALID is never sampled. Sign-off would not see
+       it, because the SDC puts both ends on one generated clock.
+     - high
+     - A fourth gate in the top's generator drives the forwarded clock
+       clk_half_out beside the axil_* pins, and the master runs on it.
+     - axil, with the master clocked from clk_half_out (every write lands
+       exactly once). Timing against clk_half_out: see case 3 of the second
+       review.
+   * - 2
+     - The throughput figure could be read as wall-clock time (313 MB/s for
+       data phases offset by 1 us) or as a sum of phase times that hides
+       stalls between bytes.
+     - medium
+     - throughput_mb_s is the sum of the channels' data-phase rates, counted
+       in clk_half cycles from each phase's first byte to its last.
+       workload_mb_s is recorded beside it.
+     - workload (prints both figures, goal 332 on the first)
+   * - 3
+     - One host write stream feeds four channels. Channel 0 waits tens of
+       microseconds in tPROG while the host's next beat for it waits with
+       valid high, so channels 1 to 3 drain their buffers in 12.3 us and stall
+       in their data phases (about 37 MB/s instead of 83).
+     - medium
+     - host_wr_room shows which channels can take 16 more words, and the host
+       presents beats only for those.
+     - busy_one (one channel busy while three stream, no data phase stalls)
+   * - 4
+     - With one central clock generator, a clk_core to clk_half crossing inside
+       a channel has about 4.8 ns of unshared tree on each side. Flat timing
+       then adds about 0.24 ns of hold pessimism against 0.135 ns in the
+       channel's own run, and a crossing closed in the channel misses hold by
+       about 0.08 ns at both corners.
+     - medium
+     - A clock generator north of each channel's clock pins, and hold
+       uncertainty among the channel's three NAND-side port clocks.
+     - flat timing at both corners, and the per-channel clock-pair tables
+   * - 5
+     - The SRAM inputs need about 0.9 ns of hold at the slow corner and
+       0.35 ns at fast. A register next to the pin gives about 0.33 ns, so
+       every input misses hold by up to about 0.55 ns.
+     - low
+     - Bit masks tied high in the wrapper, and room for a delay cell on every
+       input in the rows under each pin edge.
+     - hold at the SRAM pins, both corners, in the first routed run of each
+       level
+   * - 6
+     - rst_nand_n asserts while the host streams into a write buffer. A
+       synchronized reset keeps host_wr_ready high for two or three clk_host
+       edges and drops those beats, and the far side's copy of a Gray pointer
+       can catch a half-cleared value (Gray 100 clearing through 001000000
+       decodes as 127). An asynchronous reset drops ready within a cycle, and
+       host_rd loses valid before its handshake.
+     - high
+     - The far side gets a flush request through a synchronizer, finishes any
+       beat it presents, holds ready low and clears its pointers
+       synchronously. Only the side in reset clears asynchronously.
+     - nand_reset and host_reset (each reset alone in mid-traffic with a beat
+       waiting, and an access in the first cycle after it ends)
+   * - 7
+     - Channel 1 has sent 600 of a program's 1,024 words when rst_host_n
+       flushes the 100 words in its buffer. The engine waits for word 601 with
+       CE# low forever, and the next program's first 424 words would complete
+       the old page.
+     - medium
+     - A host reset alone aborts every operation that the NAND side holds,
+       ends a program's data phase without its confirm command and empties
+       the operation queues.
+     - host_reset (during a program's and a read's data phase, then a new
+       operation that must complete exactly)
+   * - 8
+     - Stitching by location can step from a synchronizer's first stage to a
+       register on another tree through a lockup latch. The first stage then
+       drives the latch as well as the second stage, which the crossing check
+       rejects.
+     - medium
+     - Each synchronizer is stitched as one unit, and lockup latches follow
+       only last stages or ordinary registers.
+     - sign-off's crossing check after stitching at both levels, and the scan
+       shift simulation (not built yet: scan stitching is later work)
+   * - 9
+     - At 1,500 um wide, the gap between the two 703 um SRAMs is 94 um, or
+       196 tracks on each vertical layer (about 235 usable after the usual
+       global-route adjustment) for 220 to 255 north pins.
+     - high
+     - The channel is about 1,650 um wide and 550 um tall, leaving a 240 um gap
+       with 500 tracks on each vertical layer. The top grows to about 6.9 mm.
+     - channel global route with no overflow, with its congestion map kept
+       in runs/
+   * - 10
+     - Metal5 is horizontal in the kit. Metal5 straps running north to south
+       lie parallel to the SRAMs' vertical Metal4 supply bars and miss most of
+       them, and TopMetal1 pins running east to west lie parallel to the top's
+       TopMetal2 straps.
+     - high
+     - Metal5 straps run east to west across the SRAMs, TopMetal1 straps and
+       pins north to south, TopMetal2 east to west.
+     - sign-off grid and macros checks at both levels
+   * - 11
+     - A phase counter on the balanced clk_core branch is clocked up to 5.1 ns
+       late while the gates it enables are clocked near the root. Its enable
+       arrives at about 6.01 ns against 5.93 ns required, and a miss corrupts
+       both divided clocks.
+     - medium
+     - Each counter is clocked from the clk_core net ahead of its gates,
+       placed beside them and left out of balancing, with the reason in the
+       constraints.
+     - clock-gating setup check at the slow corner. The counters' lockstep is
+       seen by the testbench only through clk_half_out's period.
+   * - 12
+     - 16,000 cells at 15 um2 plus the SRAMs come to 0.43 mm2, which needs
+       0.82 mm2 at 53%, not the 0.90 mm2 outline.
+     - low
+     - About 18 um2 per cell, and the outline sized at 53% from the first
+       synthesis with the SRAMs counted.
+     - first synthesis cell counts in runs/, and the floorplan script's
+       utilization
+
+Reset and clocking review
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - rst_nand_n clears the phase counters, so clk_half_out stops while the
+       NAND side is in reset and restarts at an arbitrary point on release.
+       The AXI4-Lite master outside then sees a missing or a short clk_half
+       period.
+     - high
+     - Fixed. The counters run through reset and restart at its release, the
+       divided gates are held off for four clk_core cycles after the restart,
+       and the clocks keep running while rst_nand_n is low.
+     - the testbench's check of clk_half_out's period across rst_nand_n
+       pulses
+   * - 2
+     - A side resets and its Gray pointer drops to zero. With the pointer and
+       the flush flag crossing through synchronizers of equal length, the far
+       side can see the zeroed pointer a cycle before the flush request and
+       take it as words written or freed.
+     - high
+     - Fixed. Pointer synchronizers are two stages longer than the flush
+       flag's, a flush blocks the crossing at once, and the flush and pointer
+       paths are bounded by set_max_delay.
+     - nand_reset and host_reset, and the crossing constraints
+   * - 3
+     - clk_half_out leaves the top's generator on its own branch, while the
+       axil_* registers sit at the end of the balanced clk_half tree. Nothing
+       ties the two arrivals, and a difference of a few nanoseconds takes the
+       outputs' setup margin and the inputs' hold margin against the 5.4 ns
+       budgets.
+     - medium
+     - Open. The forwarded clock's arrival against the AXI4-Lite registers is
+       specified, but the clock branch and its check come with the clock tree.
+     - not built yet: flat timing at both corners from the forwarded clock
+       (clock tree work)
+   * - 4
+     - After a NAND reset the host goes on sending the remaining words of
+       programs that the reset dropped. They land in the flushed write buffer
+       and become the first words of the next program.
+     - high
+     - Fixed. host_nand_reset tells the host, write data is discarded until
+       host_nand_reset_ack, and the host resends from an operation boundary.
+     - nand_reset
+   * - 5
+     - The read buffer held data only, so host_rd_last had to come from a word
+       count. A read that ends in an R/B# timeout puts no words in the buffer,
+       and the count then frames the next read's words wrongly.
+     - medium
+     - Fixed. A 256 x 1 last-flag array beside each read SRAM, written and
+       read at the same addresses.
+     - timeout (two reads where the first times out, the second framed
+       exactly by host_rd_last)
