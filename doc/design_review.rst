@@ -20,7 +20,7 @@ Plan review
    :header-rows: 1
    :widths: 4 34 8 28 26
 
-   * - #
+   * - no.
      - failing case
      - severity
      - fix, or reason for none
@@ -154,7 +154,7 @@ Reset and clocking review
    :header-rows: 1
    :widths: 4 34 8 28 26
 
-   * - #
+   * - no.
      - failing case
      - severity
      - fix, or reason for none
