@@ -36,7 +36,7 @@ Plan review
      - A fourth gate in the top's generator drives the forwarded clock
        clk_half_out beside the axil_* pins, and the master runs on it.
      - axil, with the master clocked from clk_half_out (every write lands
-       exactly once). Timing against clk_half_out: see case 3 of the second
+       exactly once). Its timing against clk_half_out is case 3 of the second
        review.
    * - 2
      - The throughput figure could be read as wall-clock time (313 MB/s for

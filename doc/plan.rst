@@ -189,9 +189,9 @@ waveform as at the top.
 
 Each phase counter is clocked from the clk_core net ahead of its gates, placed
 beside them and left out of tree balancing. Its enable must reach the gates
-within one clk_core cycle of their own clock, and on a balanced branch the
-counter would be clocked up to an insertion delay later than the gates, which
-leaves about one nanosecond. The constraints carry this reason.
+within one clk_core cycle of their own clock. On a balanced branch the counter
+would be clocked up to 5.1 ns later than the gates, and its enable would miss
+them. The constraints carry this reason.
 
 Restart on reset release
 ------------------------
@@ -226,8 +226,8 @@ Crossings
 
 Paths among clk_core, clk_half and clk_quarter are ordinary single-cycle timed
 paths. A path among them gets a multicycle exception only where the RTL holds
-the launching register with an enable that makes it true, and the testbench
-asserts that enable. clk_host is asynchronous to the rest. It crosses only
+the launching register with an enable that makes it true, and an assertion
+in the RTL checks that enable. clk_host is asynchronous to the rest. It crosses only
 through the dual-clock FIFOs (the descriptor and completion crossings at the
 top, the two burst buffers in every channel) and the reset synchronizers, with
 Gray pointers and synchronizers bounded by set_max_delay.
@@ -409,7 +409,7 @@ within about 100 um of their pins, in the rows along the channel's south edge.
 Training loop
 -------------
 
-The loop from a read beat at the PHY to a new tap code at the PHY may take at
+The loop from a read beat at the port to a new tap code at the port may take at
 most five clk_core cycles, because the PHY applies the code before the next
 pattern burst. We do it in four:
 
@@ -433,7 +433,7 @@ utilization of 53%. After scan, repair and the clock tree we count about
 18 um2 per cell (a scan flop with reset, sg13g2_sdfrbpq_1, is 63.5 um2 on its
 own). For 16,000 cells that is 0.288 mm2. The two SRAMs add
 2 x 702.83 x 136.97 um2 = 0.193 mm2, so the core holds 0.481 mm2 and needs
-0.481 / 0.53 = 0.91 mm2.
+0.481 / 0.53 = 0.907 mm2, about 0.9 mm2.
 
 The width is set by the SRAMs and the pins between them. The two SRAMs sit
 against the north edge at the west and east corners, and the channel's north
@@ -442,7 +442,7 @@ north pins: op (66), cpl (34), cfg (79), wbuf (35), rbuf (35), clocks (4),
 resets (4) and test and scan (10). With the gap at 240 um, each vertical layer
 (Metal2 and Metal4, pitch 0.48 um) has 500 tracks there, about four tracks per
 pin across the two layers. The width is then 2 x 702.83 + 240 = 1,646 um,
-rounded to 1,650 um, and the height is 0.91 mm2 / 1,650 um = 550 um. The
+rounded to 1,650 um, and the height is 0.907 mm2 / 1,650 um = 550 um. The
 first synthesis gives the real cell count, and the floorplan script sizes the
 outline from it in the same way and prints the derivation.
 
@@ -485,9 +485,9 @@ under the channels' phy_* pins, so the PHY paths stay short. The height is
 that strip, the 550 um channels and a band of about 400 um above them, about
 1.0 mm in all.
 
-The band holds, from west to east, the AXI4-Lite slave under the axil_* pins,
-the clock generator over each channel's clock pins, the top's own generator
-and the reset control over the middle of the row, and the dispatch,
+The band holds the AXI4-Lite slave at the west end beside the axil_* pins, a
+clock generator over each channel's clock pins, the top's own generator and
+the reset control over the middle of the row, and the dispatch,
 completion and register-bus logic along the channels' north pins. The host
 logic and the three top SRAMs sit under the host pins at the middle of the
 north edge, with their pin edges toward that logic. The band's cells and
@@ -504,7 +504,10 @@ The insertion delay limit is 5.1 ns from the block pin and 2.7 ns from a
 channel's clock port. The top's share is the difference, 2.4 ns, for an
 H-tree over half the 6.9 mm width and a generator. Skew is limited to 0.6 ns
 within a domain and among the divided clocks, about a tenth of the clk_core
-period.
+period. That is more than a register's clock-to-output of about 0.33 ns, so a
+short path with the full skew against it needs hold repair. We therefore keep
+the skew of the crossings that matter most, those among the divided clocks
+inside a channel, well below the limit by building them to one target.
 
 Inside a channel, clk_core, clk_half and clk_quarter are built to one common
 insertion target, so every crossing among them sees only local skew. At the
