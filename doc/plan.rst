@@ -466,7 +466,7 @@ From south to north the channel holds:
   window registers and the R/B# synchronizers, in the rows along the south
   edge,
 * the timing engine, and north of it the randomizer and gearbox,
-* the operation queue, channel registers and the SRAM port registers,
+* the operation queue and the channel registers,
 * the two burst SRAMs, in R0 so that their pins face south. The rows under
   their pin edges hold both ports' registers and the delay cells for the SRAM
   inputs, so that the clk_host read lands beside the pins.
@@ -532,9 +532,11 @@ The kit's preferred directions set the grid: Metal5 runs horizontal, TopMetal1
 vertical and TopMetal2 horizontal. A channel has Metal1 rails, Metal5 straps
 running east to west and TopMetal1 straps running north to south, with its
 supply pins on TopMetal1. The Metal5 straps cross the SRAMs' vertical Metal4
-supply bars (VDD!, VDDARRAY! and VSS!). Those bars cover the SRAM from 53.4 um
-above its pin edge to its far edge, so the strap pitch over the SRAMs must put
-at least two straps of each net across that 84 um stretch.
+supply bars. In the kit's LEF the VSS! bars run the SRAM's full height, most
+VDD! bars only the 47 um next to its pin edge, and the VDDARRAY! bars the
+84 um beyond 53.4 um. VDD! and VDDARRAY! both join VDD, so we place the VDD
+straps over each SRAM so that at least two cross each of those two stretches,
+and the VSS straps between them.
 
 The top lays TopMetal2 straps east to west over everything and joins the
 channels' TopMetal1 pins where they cross. Its own rows get the same Metal5 and
