@@ -1,0 +1,53 @@
+# How each flow step calls its tool; included by the Makefile.
+#
+# synthesis: gatesyn
+# layout (floorplan, placement, views): laypnr, which runs OpenROAD Tcl
+# equivalence: eqcheck
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; \
+  $(PNR_TOOL) -version 2>&1 | head -1; $(EQUIVALENCE_TOOL) --version 2>&1 | head -1)
+
+# $(call run_synthesis,top,output folder,files,sdc,parameters,black boxes,extra libraries)
+define run_synthesis
+	mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_SDC='$(4)' \
+	  SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_EXTRA_LIBS='$(7)' \
+	  THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(2)/synth.log || true
+endef
+
+# $(call run_layout,level,script,log)
+define run_layout
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	  FLOW_SDC='$(SDC_$(1))' FLOW_CORNER='$(CORNER)' \
+	  $(PNR_TOOL) -threads $(THREADS) -no_init -exit $(2) > $(3) 2>&1 \
+	  || { tail -40 $(3); exit 1; }
+endef
+
+# $(call run_equivalence,level)
+define run_equivalence
+	$(PYTHON) tools/eqcheck_job.py --level $(1) --build $(BUILD)/$(1) \
+	  --netlist $(BUILD)/$(1)/3_place.v --threads $(THREADS) \
+	  --clocks '$(CLOCKS_$(1))' --scan-enable scan_en --scan-outputs scan_out
+endef
+
+# $(call run_check,level,def,log)
+define run_check
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	  CHECK_DEF=$(2) $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(3) 2>&1 || { grep -E '^CHECK|^Error' $(3); exit 1; }
+	grep -E '^check:|^CHECK' $(3)
+endef
+
+# The same, as a shell condition that only says whether it passed
+define run_check_quiet
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	  CHECK_DEF=$(2) $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(3) 2>&1
+endef
