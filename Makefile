@@ -1,0 +1,161 @@
+# ferdinand-nfc build
+#
+# Each stage writes build/<level>/<n>_<stage>.*; a stage is redone when the
+# content of its inputs changes (see the .inputs files), not their dates.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+PYTHON ?= python3
+BUILD := build
+CORNER ?= slow
+
+CHANNEL := nfc_channel
+TOP := ferdinand_nfc
+
+include tools/tools.mk
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+FILES_$(CHANNEL) := $(call design_files,designs/$(CHANNEL).json)
+FILES_$(TOP) := $(call design_files,design.json)
+SDC_$(CHANNEL) := constraints/$(CHANNEL).sdc
+SDC_$(TOP) := constraints/$(TOP).sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+CLOCKS_$(CHANNEL) := clk_core clk_half clk_quarter clk_host
+BLACKBOXES_$(TOP) := $(CHANNEL)
+
+LAYOUT_COMMON := flow/common.tcl flow/scan_swap.tcl flow/power.tcl flow/checks.tcl
+
+# A trial synthesis of the channel with another number of chip enables
+# (make synth-channel NUM_CE=8) goes to a folder of its own.
+ifdef NUM_CE
+CHANNEL_SYNTH := $(BUILD)/$(CHANNEL)/num_ce_$(NUM_CE)
+PARAMETERS_$(CHANNEL) := NUM_CE=$(NUM_CE)
+else
+CHANNEL_SYNTH := $(BUILD)/$(CHANNEL)
+endif
+
+.PHONY: all synth-channel floorplan-channel place-channel views-channel \
+	synth-top floorplan-top place-top synth-channel-trials \
+	check-floorplan-channel check-floorplan-top test-check-floorplan \
+	test-flow-checks ci-flow eqcheck-channel clean FORCE
+
+all: place-top
+
+# Input stamps: the hash of every input and setting of a stage, rewritten
+# only when it changes
+define update_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth-channel: $(CHANNEL_SYNTH)/1_synth.v
+	@cat $(CHANNEL_SYNTH)/synth_counts.txt
+
+$(CHANNEL_SYNTH)/1_synth.inputs: $(FILES_$(CHANNEL)) $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(call update_stamp,$(PARAMETERS_$(CHANNEL)) $(TOOL_VERSIONS))
+
+$(CHANNEL_SYNTH)/1_synth.v: $(CHANNEL_SYNTH)/1_synth.inputs
+	$(call run_synthesis,$(CHANNEL),$(CHANNEL_SYNTH),$(FILES_$(CHANNEL)),$(SDC_$(CHANNEL)),$(PARAMETERS_$(CHANNEL)),,)
+
+synth-channel-trials:
+	for count in 2 4 8; do $(MAKE) --no-print-directory synth-channel NUM_CE=$$count || exit 1; done
+	@grep -H -E 'cells_total|logic_cells_without_buffers|standard_cell_area' \
+	  $(BUILD)/$(CHANNEL)/num_ce_*/synth_counts.txt
+
+synth-top: $(BUILD)/$(TOP)/1_synth.v
+	@cat $(BUILD)/$(TOP)/synth_counts.txt
+
+$(BUILD)/$(TOP)/1_synth.inputs: $(FILES_$(TOP)) $(CONSTRAINTS) tools/synth.tcl FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/$(TOP)/1_synth.v: $(BUILD)/$(TOP)/1_synth.inputs
+	$(call run_synthesis,$(TOP),$(BUILD)/$(TOP),$(FILES_$(TOP)),$(SDC_$(TOP)),,$(BLACKBOXES_$(TOP)),)
+
+# Floorplan: outline, macros, pins, scan flops, power grid
+floorplan-channel: $(BUILD)/$(CHANNEL)/2_floorplan.odb
+floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
+
+$(BUILD)/%/2_floorplan.inputs: $(BUILD)/%/1_synth.v flow/%.tcl flow/floorplan_%.tcl \
+		$(LAYOUT_COMMON) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
+	$(call run_layout,$*,flow/floorplan_$*.tcl,$(BUILD)/$*/2_floorplan.log)
+
+# Placement: global and detailed placement, placed timing, flow checks
+place-channel: $(BUILD)/$(CHANNEL)/3_place.odb
+place-top: $(BUILD)/$(TOP)/3_place.odb
+
+$(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/%.tcl flow/place.tcl \
+		$(LAYOUT_COMMON) $(CONSTRAINTS) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
+	$(call run_layout,$*,flow/place.tcl,$(BUILD)/$*/3_place.log)
+	@cat $(BUILD)/$*/3_place_summary.txt
+
+# The top reads the placed channel's abstract and timing views
+$(BUILD)/$(TOP)/2_floorplan.inputs $(BUILD)/$(TOP)/3_place.inputs: \
+	$(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef $(BUILD)/$(CHANNEL)/views/$(CHANNEL)_slow.lib
+
+views-channel: $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef
+
+$(BUILD)/$(CHANNEL)/views.inputs: $(BUILD)/$(CHANNEL)/3_place.odb flow/views.tcl \
+		flow/common.tcl flow/$(CHANNEL).tcl $(CONSTRAINTS) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef $(BUILD)/$(CHANNEL)/views/$(CHANNEL)_slow.lib &: \
+		$(BUILD)/$(CHANNEL)/views.inputs
+	mkdir -p $(BUILD)/$(CHANNEL)/views
+	for corner in slow typ fast; do \
+	  $(MAKE) --no-print-directory view-corner CORNER=$$corner || exit 1; \
+	done
+
+.PHONY: view-corner
+view-corner:
+	$(call run_layout,$(CHANNEL),flow/views.tcl,$(BUILD)/$(CHANNEL)/views_$(CORNER).log)
+
+# Floorplan and scan targets of the placed design
+check-floorplan-channel: $(BUILD)/$(CHANNEL)/3_place.odb
+	$(call run_check,$(CHANNEL),$(BUILD)/$(CHANNEL)/3_place.def,$(BUILD)/$(CHANNEL)/check_floorplan.log)
+
+check-floorplan-top: $(BUILD)/$(TOP)/3_place.odb
+	$(call run_check,$(TOP),$(BUILD)/$(TOP)/3_place.def,$(BUILD)/$(TOP)/check_floorplan.log)
+
+# The check must fail on the bad layout kept in tests/cases
+test-check-floorplan:
+	mkdir -p $(BUILD)/tests
+	if $(call run_check_quiet,$(CHANNEL),tests/cases/check_floorplan/bad_channel.def,$(BUILD)/tests/check_floorplan_bad.log); then \
+	  echo "check_floorplan passed a bad layout"; exit 1; \
+	else \
+	  grep '^CHECK FAIL' $(BUILD)/tests/check_floorplan_bad.log; \
+	  grep -q '^CHECK FAIL: .* faults against' $(BUILD)/tests/check_floorplan_bad.log \
+	    || { echo "check_floorplan stopped before its verdict"; exit 1; }; \
+	  echo "check_floorplan failed the bad layout, as it must"; \
+	fi
+
+# The place stage's checks must fail on each bad input kept in tests/cases
+test-flow-checks: $(BUILD)/$(CHANNEL)/3_place.odb
+	mkdir -p $(BUILD)/tests
+	$(call run_flow_check_tests,$(CHANNEL))
+
+# What CI runs: the channel through global placement, then the checks
+ci-flow: $(BUILD)/$(CHANNEL)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan-channel
+	$(MAKE) --no-print-directory test-check-floorplan
+
+# Equivalence of the last netlist of the CI flow with the RTL
+eqcheck-channel: $(BUILD)/$(CHANNEL)/3_place.odb
+	$(call run_equivalence,$(CHANNEL))
+
+clean:
+	rm -rf $(BUILD)/$(CHANNEL) $(BUILD)/$(TOP) $(BUILD)/tests
+
+FORCE:

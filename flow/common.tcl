@@ -1,0 +1,260 @@
+# Shared reading and helpers for the stage scripts
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+source [file dirname [info script]]/$level.tcl
+
+set_thread_count $::env(THREADS)
+
+proc flow_fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Libraries of one corner
+proc read_libraries {corner} {
+  global pdk_ref sram_master level
+  array set stdcell_corner {
+    slow slow_1p08V_125C
+    typ typ_1p20V_25C
+    fast fast_1p32V_m40C
+  }
+  array set sram_corner {
+    slow slow_1p08V_125C
+    typ typ_1p20V_25C
+    fast fast_1p32V_m55C
+  }
+  read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
+  read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+  read_liberty $pdk_ref/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib
+  foreach {lef lib} [hardened_views $corner] {
+    read_lef $lef
+    read_liberty $lib
+  }
+}
+
+# Views of the hardened partitions that this level instantiates
+proc hardened_views {corner} {
+  set views {}
+  foreach block $::hardened_blocks {
+    set folder $::env(FLOW_BUILD_ROOT)/$block/views
+    lappend views $folder/$block.lef $folder/${block}_$corner.lib
+  }
+  return $views
+}
+
+proc read_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Routing tracks on the cells' grid; the platform's own tracks for the top metals
+proc make_routing_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Instances whose master is one of the named cells
+proc instances_of {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_instance_names $found]
+}
+
+proc compare_instance_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc instances_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_instance_names $found]
+}
+
+proc is_register {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+# Ports of the design whose names match one of the patterns, in bus order
+proc ports_matching {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return [lsort -command compare_port_names $found]
+}
+
+proc compare_port_names {a b} {
+  regexp {^([^\[]*)(\[(\d+)\])?$} $a -> base_a - index_a
+  regexp {^([^\[]*)(\[(\d+)\])?$} $b -> base_b - index_b
+  set order [string compare $base_a $base_b]
+  if {$order != 0} {
+    return $order
+  }
+  if {$index_a eq ""} {
+    set index_a -1
+  }
+  if {$index_b eq ""} {
+    set index_b -1
+  }
+  return [expr {$index_a - $index_b}]
+}
+
+# Pins spread evenly along one edge between two x positions, alternating
+# over the given vertical layers and snapped to the 0.48 um tracks.
+proc place_pin_row {ports edge x_start x_end layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  if {$edge eq "bottom"} {
+    set y [um [$die yMin]]
+  } else {
+    set y [um [$die yMax]]
+  }
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {$count > 1 ? ($x_end - $x_start) / ($count - 1) : 0.0}]
+  set index 0
+  foreach port $ports {
+    set x [snap [expr {$x_start + $index * $step}] 0.48]
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.2 0.8} \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+# Registers on the first stage of a port: a register whose data pin an
+# input port drives, or whose output drives an output port, through at most
+# one buffer.
+proc port_registers {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $ports {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach inst [port_net_registers $net 1] {
+      if {[lsearch -exact $found $inst] < 0} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc port_net_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"
+          && [[$iterm getMTerm] getName] ne "RESET_B"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0 && [[$inst getMaster] isCore]
+              && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
+          lappend found {*}[port_net_registers [$other getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Legal places for a few cells near targets, packed greedily into the rows
+# from the given row upwards (or downwards), so that placement starts with
+# them where they belong. Each item is {inst x}.
+proc place_in_rows {items y_start direction row_count status} {
+  set block [ord::get_db_block]
+  set site_width 0.48
+  set row_height 3.78
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows $row
+  }
+  set next_free {}
+  for {set r 0} {$r < $row_count} {incr r} {
+    lappend next_free -1e9
+  }
+  set items [lsort -real -index 1 $items]
+  foreach item $items {
+    lassign $item inst x_target
+    set width [um [[$inst getMaster] getWidth]]
+    set placed 0
+    for {set r 0} {$r < $row_count && !$placed} {incr r} {
+      set y [expr {$y_start + $direction * $r * $row_height}]
+      set x [snap [expr {$x_target - $width / 2.0}] $site_width]
+      set free [lindex $next_free $r]
+      if {$x < $free} {
+        if {$free - $x > 2.0 * $width && $r + 1 < $row_count} {
+          continue
+        }
+        set x $free
+      }
+      set row_box [row_span_at $y $x $width]
+      if {$row_box eq ""} {
+        continue
+      }
+      $inst setOrient [lindex $row_box 0]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus $status
+      lset next_free $r [expr {$x + $width}]
+      set placed 1
+    }
+    if {!$placed} {
+      puts "Warning: no row place for [$inst getName] near x $x_target"
+    }
+  }
+}
+
+# Orientation of the row at height y, if it covers x to x + width
+proc row_span_at {y x width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {abs([um [$box yMin]] - $y) < 0.01 && [um [$box xMin]] <= $x + 0.001
+        && [um [$box xMax]] >= $x + $width - 0.001} {
+      return [list [$row getOrient]]
+    }
+  }
+  return ""
+}

@@ -1,0 +1,58 @@
+# nfc_channel: settings by stage
+
+set hardened_blocks {}
+set scan_enable_port scan_en
+
+# Floorplan
+set target_utilization 0.53
+set utilization_tolerance 0.03
+# Share of cell area that the clock tree, hold and timing repair add after
+# placement; the core is sized for the final area.
+set cell_growth 0.18
+# Room for the north pins between the two SRAMs: about 500 tracks on each
+# vertical layer for about 250 pins.
+set north_pin_gap 240.0
+# Margins keep the rows on the 0.48 um track grid in x and 0.42 um in y
+set core_margin_x 3.84
+set core_margin_y 3.78
+set least_core_height 300.0
+# Keep-out between each SRAM and the rows; the rows under the pin edge hold
+# the SRAM registers and the delay cells on its inputs.
+set sram_keepout 10.0
+set sram_west_pattern *rbuf*
+set sram_east_pattern *wbuf*
+
+# Pins
+set phy_pins {phy_*}
+set phy_pin_share 0.6
+set clock_pins {clk_core clk_half clk_quarter clk_host}
+# North pins from west to east; the clocks go between the halves
+set north_pins_west {rbuf_* cpl_* cfg_*}
+set north_pins_east {rst_* test_mode scan_* op_* wbuf_*}
+set pin_layers {Metal2 Metal4}
+
+# PHY port registers: rows along the south edge, within reach of their pins
+set phy_register_rows 6
+set phy_register_reach 100.0
+
+# Scan chains, stitched after the first global placement
+set scan_chains 4
+set scan_chain_longest 1000
+
+# Power grid
+set rail_width 0.44
+# Metal5 straps in the cell area run halfway between two rails. A strap
+# over a rail, or a wider one, blocks the rail's via stacks to TopMetal1 along
+# its whole length. The pitch is a multiple of two rows.
+set metal5_strap_width 1.0
+set metal5_strap_pitch 52.92
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set supply_pin_layer TopMetal1
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set timing_derate 0.05
