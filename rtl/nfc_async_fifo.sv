@@ -70,10 +70,10 @@ module nfc_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      entry <= '0;
-    end else if (wr_push) begin
+  // Entries have no reset. A write-side reset must not change a word that
+  // the read side may be taking before it learns of the flush.
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
       entry[wr_binary[ADDR_BITS-1:0]] <= wr_data;
     end
   end

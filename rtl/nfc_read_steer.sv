@@ -77,13 +77,7 @@ module nfc_read_steer (
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
       host_rd_valid <= 1'b0;
-      host_rd_data <= 32'd0;
-      host_rd_chan <= 2'd0;
-      host_rd_last <= 1'b0;
       spare_valid <= 1'b0;
-      spare_data <= 32'd0;
-      spare_chan <= 2'd0;
-      spare_last <= 1'b0;
     end else if (discard) begin
       if (out_free) begin
         host_rd_valid <= 1'b0;
@@ -91,23 +85,31 @@ module nfc_read_steer (
       spare_valid <= 1'b0;
     end else begin
       if (out_free) begin
-        if (spare_valid) begin
-          host_rd_data <= spare_data;
-          host_rd_chan <= spare_chan;
-          host_rd_last <= spare_last;
-        end else begin
-          host_rd_valid <= take;
-          host_rd_data <= rbuf_data[select];
-          host_rd_chan <= select;
-          host_rd_last <= rbuf_last[select];
-        end
+        host_rd_valid <= spare_valid | take;
+      end
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      host_rd_data <= 32'd0;
+      host_rd_chan <= 2'd0;
+      host_rd_last <= 1'b0;
+      spare_data <= 32'd0;
+      spare_chan <= 2'd0;
+      spare_last <= 1'b0;
+    end else begin
+      if (out_free) begin
+        host_rd_data <= spare_valid ? spare_data : rbuf_data[select];
+        host_rd_chan <= spare_valid ? spare_chan : select;
+        host_rd_last <= spare_valid ? spare_last : rbuf_last[select];
       end
       if (take && (spare_valid || !out_free)) begin
         spare_data <= rbuf_data[select];
         spare_chan <= select;
         spare_last <= rbuf_last[select];
       end
-      spare_valid <= spare_valid_next;
     end
   end
 

@@ -63,7 +63,6 @@ module nfc_sram_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_data <= '0;
       write_pointer <= 9'd0;
       count <= 9'd0;
       in_ready <= 1'b0;
@@ -74,14 +73,20 @@ module nfc_sram_fifo #(
       in_ready <= 1'b0;
     end else begin
       stage_valid <= accept;
-      if (accept) begin
-        stage_data <= in_data;
-      end
       if (stage_valid) begin
         write_pointer <= write_pointer + 9'd1;
       end
       count <= count_next;
       in_ready <= ~count_next[8];
+    end
+  end
+
+  // Data registers stay out of the clear, which only drops their valid flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_data <= '0;
+    end else if (accept) begin
+      stage_data <= in_data;
     end
   end
 
@@ -119,23 +124,26 @@ module nfc_sram_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
       spare_valid <= 1'b0;
-      spare_data <= '0;
     end else if (clear) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!out_valid || pop) begin
-      if (spare_valid) begin
-        out_data <= spare_data;
-        spare_valid <= read_data_valid;
-        spare_data <= read_data;
-      end else begin
-        out_valid <= read_data_valid;
-        out_data <= read_data;
-      end
+      out_valid <= spare_valid | read_data_valid;
+      spare_valid <= spare_valid & read_data_valid;
     end else if (read_data_valid) begin
       spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      spare_data <= '0;
+    end else if (!out_valid || pop) begin
+      out_data <= spare_valid ? spare_data : read_data;
+      spare_data <= read_data;
+    end else if (read_data_valid) begin
       spare_data <= read_data;
     end
   end

@@ -50,10 +50,7 @@ module nfc_write_steer (
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
       wbuf_valid <= 4'h0;
-      wbuf_data <= 32'd0;
       spare_valid <= 1'b0;
-      spare_data <= 32'd0;
-      spare_chan <= 2'd0;
       host_wr_ready <= 1'b0;
     end else if (discard) begin
       wbuf_valid <= 4'h0;
@@ -61,20 +58,26 @@ module nfc_write_steer (
       host_wr_ready <= 1'b1;
     end else begin
       if (head_free) begin
-        if (spare_valid) begin
-          wbuf_valid <= spare_select;
-          wbuf_data <= spare_data;
-        end else begin
-          wbuf_valid <= input_select & {4{accept}};
-          wbuf_data <= host_wr_data;
-        end
+        wbuf_valid <= spare_valid ? spare_select : (input_select & {4{accept}});
+      end
+      spare_valid <= spare_valid_next;
+      host_wr_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      wbuf_data <= 32'd0;
+      spare_data <= 32'd0;
+      spare_chan <= 2'd0;
+    end else begin
+      if (head_free) begin
+        wbuf_data <= spare_valid ? spare_data : host_wr_data;
       end
       if (accept && (spare_valid || !head_free)) begin
         spare_data <= host_wr_data;
         spare_chan <= host_wr_chan;
       end
-      spare_valid <= spare_valid_next;
-      host_wr_ready <= ~spare_valid_next;
     end
   end
 
