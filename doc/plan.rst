@@ -80,9 +80,6 @@ Units
    * - nfc_burst_buffer (two)
      - clk_host, clk_quarter
      - dual-clock FIFO on one SRAM, one per direction
-   * - nfc_flush_ctrl
-     - both sides of a crossing
-     - flush handshake of a clk_host crossing
 
 .. list-table:: Top units
    :header-rows: 1
@@ -121,6 +118,15 @@ Units
    * - nfc_reset_ctrl
      - clk_core, clk_host
      - reset synchronizers, clock restart and release
+   * - nfc_host_nand_reset
+     - clk_host
+     - host_nand_reset, held until the host acknowledges it
+
+The FIFOs share three building blocks. nfc_sram_fifo is the single-clock
+control around an SRAM in the descriptor and completion queues. nfc_async_fifo
+is the dual-clock register FIFO with Gray pointers in the descriptor and
+completion crossings. nfc_flush_ctrl is the flush handshake on each side of
+every clk_host crossing, the burst buffers included.
 
 The timing engine is the largest and hardest unit. The training unit sits next
 to it because its loop has a fixed cycle count (see Timing budgets).
