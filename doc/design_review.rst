@@ -9,9 +9,10 @@ reported twelve faults, each with a failing case. A second review of the
 reset and clocking changes that followed found five more cases. The plan
 carries every fix except where a row says otherwise.
 
-Each row names the testbench run (``+test=NAME``) or the physical run that
-covers it. A run marked "not built yet" is later work, and the finding stays
-open for sign-off until that run exists and passes.
+Each row names the testbench run (``+test=NAME``, listed in tb/README.rst) or
+the physical run that covers it. A run marked "not built yet" is later work,
+and a row that rests on it stays open for sign-off until that run exists and
+passes.
 
 Plan review
 ===========
@@ -55,7 +56,8 @@ Plan review
      - medium
      - host_wr_room shows which channels can take 16 more words, and the host
        presents beats only for those.
-     - busy_one (one channel busy while three stream, no data phase stalls)
+     - busy (channel 0 held in tPROG while channels 1 to 3 stream, no data
+       phase stalls)
    * - 4
      - With one central clock generator, a clk_core to clk_half crossing inside
        a channel has about 4.8 ns of unshared tree on each side. Flat timing
@@ -65,7 +67,8 @@ Plan review
      - medium
      - A clock generator north of each channel's clock pins, and hold
        uncertainty among the channel's three NAND-side port clocks.
-     - flat timing at both corners, and the per-channel clock-pair tables
+     - not built yet: flat timing at both corners and the per-channel
+       clock-pair tables (later work)
    * - 5
      - The SRAM inputs need about 0.9 ns of hold at the slow corner and
        0.35 ns at fast. A register next to the pin gives about 0.33 ns, so
@@ -73,8 +76,8 @@ Plan review
      - low
      - Bit masks tied high in the wrapper, and room for a delay cell on every
        input in the rows under each pin edge.
-     - hold at the SRAM pins, both corners, in the first routed run of each
-       level
+     - not built yet: hold at the SRAM pins at both corners, in the first
+       routed run of each level (the flow stops at placement)
    * - 6
      - rst_nand_n asserts while the host streams into a write buffer. A
        synchronized reset keeps host_wr_ready high for two or three clk_host
@@ -107,8 +110,8 @@ Plan review
      - medium
      - Each synchronizer is stitched as one unit, and lockup latches follow
        only last stages or ordinary registers.
-     - sign-off's crossing check after stitching at both levels, and the scan
-       shift simulation (not built yet: scan stitching is later work)
+     - not built yet: sign-off's crossing check after stitching at both
+       levels, and the scan shift simulation (scan stitching is later work)
    * - 9
      - At 1,500 um wide, the gap between the two 703 um SRAMs is 94 um, or
        196 tracks on each vertical layer (about 235 usable after the usual
@@ -116,8 +119,8 @@ Plan review
      - high
      - The channel is about 1,650 um wide and 550 um tall, leaving a 240 um gap
        with 500 tracks on each vertical layer. The top grows to about 6.9 mm.
-     - channel global route with no overflow, with its congestion map kept
-       in runs/
+     - not built yet: channel global route with no overflow, with its
+       congestion map in runs/ (the flow stops at placement)
    * - 10
      - Metal5 is horizontal in the kit. Metal5 straps running north to south
        lie parallel to the SRAMs' vertical Metal4 supply bars and miss most of
@@ -126,7 +129,8 @@ Plan review
      - high
      - Metal5 straps run east to west across the SRAMs, TopMetal1 straps and
        pins north to south, TopMetal2 east to west.
-     - sign-off grid and macros checks at both levels
+     - not run yet: sign-off grid and macros checks at both levels, which
+       need a routed database
    * - 11
      - A phase counter on the balanced clk_core branch is clocked up to 5.1 ns
        late while the gates it enables are clocked near the root. Its enable
@@ -136,16 +140,17 @@ Plan review
      - Each counter is clocked from the clk_core net ahead of its gates,
        placed beside them and left out of balancing, with the reason in the
        constraints.
-     - clock-gating setup check at the slow corner. The counters' lockstep is
-       seen by the testbench only through clk_half_out's period.
+     - not built yet: clock-gating setup check at the slow corner. The
+       testbench sees the counters only through clk_half_out's period, which
+       every run checks.
    * - 12
      - 16,000 cells at 15 um2 plus the SRAMs come to 0.43 mm2, which needs
        0.82 mm2 at 53%, not the 0.90 mm2 outline.
      - low
      - About 18 um2 per cell, and the outline sized at 53% from the first
        synthesis with the SRAMs counted.
-     - first synthesis cell counts in runs/, and the floorplan script's
-       utilization
+     - first synthesis cell counts for NUM_CE = 2, 4 and 8 in runs/, and
+       the floorplan check's utilization (make check-floorplan-channel)
 
 Reset and clocking review
 =========================
@@ -168,8 +173,8 @@ Reset and clocking review
      - Fixed. The counters run through reset and restart at its release, the
        divided gates are held off for four clk_core cycles after the restart,
        and the clocks keep running while rst_nand_n is low.
-     - the testbench's check of clk_half_out's period across rst_nand_n
-       pulses
+     - the clk_half_out period check in every testbench run, across the
+       rst_nand_n pulses of nand_reset
    * - 2
      - A side resets and its Gray pointer drops to zero. With the pointer and
        the flush flag crossing through synchronizers of equal length, the far
@@ -179,7 +184,8 @@ Reset and clocking review
      - Fixed. Pointer synchronizers are two stages longer than the flush
        flag's, a flush blocks the crossing at once, and the flush and pointer
        paths are bounded by set_max_delay.
-     - nand_reset and host_reset, and the crossing constraints
+     - nand_reset and host_reset, and the set_max_delay bounds on the flush
+       and pointer paths in the constraints
    * - 3
      - clk_half_out leaves the top's generator on its own branch, while the
        axil_* registers sit at the end of the balanced clk_half tree. Nothing
@@ -190,7 +196,7 @@ Reset and clocking review
      - Open. The forwarded clock's arrival against the AXI4-Lite registers is
        specified, but the clock branch and its check come with the clock tree.
      - not built yet: flat timing at both corners from the forwarded clock
-       (clock tree work)
+       (later work, with the clock tree)
    * - 4
      - After a NAND reset the host goes on sending the remaining words of
        programs that the reset dropped. They land in the flushed write buffer
