@@ -15,8 +15,9 @@ The design is not signed off. The last section lists what is still open.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout into the build folder of
-each level. Nothing below is kept in the repository.
+The Makefile builds the views from a clean checkout into the build folder of
+each level, and nothing below is kept in the repository. The last column gives
+the state of each view at the time of writing.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +25,37 @@ each level. Nothing below is kept in the repository.
    * - view
      - levels
      - notes
+     - state
    * - GDS
      - ferdinand_nfc, nfc_channel
      - the top's GDS has the channel and the SRAMs merged in
+     - not built yet (routing is later work)
    * - LEF abstract
      - ferdinand_nfc, nfc_channel
      - pins, obstructions and supply pins (TopMetal2 for the top, TopMetal1
        for the channel)
+     - channel from its placed database (make views-channel), top not built
+       yet
    * - Liberty
      - ferdinand_nfc, nfc_channel
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
        -40 C)
+     - channel from its placed database (make views-channel), top not built
+       yet
    * - Verilog netlist
      - ferdinand_nfc, nfc_channel
      - the top instantiates nfc_channel and RM_IHPSG13_2P_256x32_c2_bm_bist
        as cells
+     - synthesized netlists (make synth-channel, make synth-top), routed
+       netlists not built yet
    * - SPEF
      - ferdinand_nfc, nfc_channel
      - from the routed database, one per corner
+     - not built yet
    * - SDC
      - ferdinand_nfc, nfc_channel
      - one file per mode, func and shift, in constraints/
+     - in the repository
 
 The top's Liberty model is what chip-level timing should use. The channel's
 views are needed only to read the top's netlist flat.
