@@ -39,11 +39,34 @@
   ],
   "bench": {
     "top": "ferdinand_nfc_tb",
-    "files": ["tb/ferdinand_nfc_tb.sv"],
+    "files": [
+      "model/nfc_ref_pkg.sv",
+      "tb/nfc_nand_model.sv",
+      "tb/nfc_phy_model.sv",
+      "tb/nfc_rate_meter.sv",
+      "tb/nfc_desc_driver.sv",
+      "tb/nfc_write_driver.sv",
+      "tb/nfc_read_monitor.sv",
+      "tb/nfc_completion_monitor.sv",
+      "tb/nfc_axil_master.sv",
+      "tb/ferdinand_nfc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=smoke",
+      "+test=train",
+      "+test=timeout",
+      "+test=busy",
+      "+test=nand_reset",
+      "+test=host_reset",
+      "+test=axil",
+      "+test=reject",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/nfc_ref_pkg.sv",
