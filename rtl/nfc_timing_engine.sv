@@ -127,6 +127,10 @@ module nfc_timing_engine #(
     return {value[7:1], value[0] | ~|value[7:1]};
   endfunction
 
+  function automatic logic is_one(input logic [7:1] value);
+    return ~|value;
+  endfunction
+
   state_t state;
   logic [2:0] sub;
   logic [7:0] count;
@@ -161,6 +165,15 @@ module nfc_timing_engine #(
   logic [7:0] t_cs;
   logic [7:0] t_ch;
   logic [23:0] t_timeout;
+  logic t_wp_one;
+  logic t_wh_one;
+  logic t_adl_one;
+  logic t_whr_one;
+  logic t_wb_one;
+  logic t_pre_one;
+  logic t_post_one;
+  logic t_cs_one;
+  logic t_ch_one;
 
   // Step table output
   logic [3:0] seq;
@@ -367,21 +380,25 @@ module nfc_timing_engine #(
   end
 
   // ---------------------------------------------------------------------------
-  // Sequencer decisions
+  // Sequencer decisions. The terminal flags count_last, slots_more and
+  // slots_final are registers, loaded with the copied timing values' flags, to
+  // keep the counters' compares off the decision paths.
 
   logic count_last;
+  logic count_two;
   logic slots_more;
   logic slots_final;
+  logic slots_two;
   logic units_final;
+  logic units_low_zero;
   logic fbuf_avail;
   logic bus_active;
   logic [13:0] read_length;
+  logic read_length_one;
   logic room_ok;
 
-  assign count_last = (count == 8'd1);
-  assign slots_more = (slots_left != 14'd0);
-  assign slots_final = (slots_left == 14'd1);
-  assign units_final = (units_left == 24'd1);
+  assign count_two = (count == 8'd2);
+  assign slots_two = (slots_left == 14'd2);
   assign fbuf_avail = (fbuf_count != 2'd0);
   assign room_ok = room || (beat_dest != DEST_HOST);
 
@@ -389,19 +406,24 @@ module nfc_timing_engine #(
     case (next_kind)
       K_READ_HOST: read_length = {op_words, 2'b00};
       K_READ_STATUS: read_length = m_ddr ? 14'd2 : 14'd1;
-      default: read_length = 14'd8;
+      K_READ_TRAIN: read_length = 14'd8;
+      default: read_length = {op_words, 2'b00};
     endcase
   end
+
+  assign read_length_one = (next_kind == K_READ_STATUS) && !m_ddr;
 
   // Entry into the next step
   state_t entry_state;
   logic [2:0] entry_sub;
   logic [7:0] entry_count;
+  logic entry_one;
 
   always_comb begin
     entry_state = ST_HOLD;
     entry_sub = SUB_GAP;
     entry_count = t_ch;
+    entry_one = t_ch_one;
     if (!aborting || next_kind == K_BUSY) begin
       case (next_kind)
         K_CMD, K_ADDR: begin
@@ -409,22 +431,27 @@ module nfc_timing_engine #(
           if (!m_nvddr) begin
             entry_sub = SUB_A;
             entry_count = t_wp;
+            entry_one = t_wp_one;
           end else begin
             entry_sub = (phase == 2'd0) ? SUB_A : SUB_GAP;
             entry_count = 8'd4;
+            entry_one = 1'b0;
           end
         end
         K_WRITE: begin
           entry_state = ST_WRITE;
           entry_count = t_adl;
+          entry_one = t_adl_one;
         end
         K_READ_HOST, K_READ_STATUS, K_READ_TRAIN: begin
           entry_state = ST_READ;
           entry_count = t_whr;
+          entry_one = t_whr_one;
         end
         K_BUSY: begin
           entry_state = ST_BUSY;
           entry_count = t_wb;
+          entry_one = t_wb_one;
         end
         K_TAPS: begin
           entry_state = ST_TAPS;
@@ -434,29 +461,47 @@ module nfc_timing_engine #(
     end
   end
 
-  // Data-phase decisions at each byte boundary
+  // Byte boundaries of the data phases
+  logic write_decide;
   logic write_pop;
+  logic write_end;
   logic [2:0] write_sub;
   logic [7:0] write_count;
-  logic write_end;
+  logic write_one;
+  logic read_decide;
   logic read_ask;
+  logic read_end;
   logic [2:0] read_sub;
   logic [7:0] read_count;
-  logic read_end;
+  logic read_one;
+
+  assign write_decide = (state == ST_WRITE)
+                     && ((sub == SUB_GAP && count_last && !m_ddr && !aborting)
+                         || ((sub == SUB_PRE || sub == SUB_B) && count_last)
+                         || sub == SUB_WAIT);
+  assign read_decide = (state == ST_READ)
+                    && ((sub == SUB_GAP && count_last && !m_ddr && !aborting)
+                        || ((sub == SUB_PRE || sub == SUB_B || (sub == SUB_A && m_ddr)) && count_last)
+                        || sub == SUB_WAIT);
 
   always_comb begin
     write_pop = 1'b0;
     write_end = 1'b0;
     write_sub = SUB_WAIT;
-    write_count = count;
+    write_count = t_wp;
+    write_one = t_wp_one;
     if (!slots_more || aborting) begin
       write_end = !m_ddr;
       write_sub = SUB_POST;
       write_count = t_post;
+      write_one = t_post_one;
     end else if (fbuf_avail) begin
       write_pop = 1'b1;
       write_sub = SUB_A;
-      write_count = m_ddr ? 8'd1 : t_wp;
+      if (m_ddr) begin
+        write_count = 8'd1;
+        write_one = 1'b1;
+      end
     end
   end
 
@@ -464,20 +509,20 @@ module nfc_timing_engine #(
     read_ask = 1'b0;
     read_end = 1'b0;
     read_sub = SUB_WAIT;
-    read_count = count;
+    read_count = t_post;
+    read_one = t_post_one;
     if (!slots_more || aborting) begin
       read_end = !m_nvddr;
       read_sub = (phase == 2'd0) ? SUB_POST : SUB_PAD;
-      read_count = t_post;
     end else if (room_ok) begin
       read_ask = 1'b1;
       read_sub = SUB_A;
       if (!m_ddr) begin
         read_count = t_wp;
-      end else if (m_toggle && slots_final) begin
-        read_count = t_post;
-      end else begin
+        read_one = t_wp_one;
+      end else if (!m_toggle || !slots_final) begin
         read_count = 8'd2;
+        read_one = 1'b0;
       end
     end
   end
@@ -486,6 +531,8 @@ module nfc_timing_engine #(
   // Sequencer
 
   logic step_done;
+  logic slots_load;
+  logic slots_step;
   logic fetch_pop;
   logic beat_accept;
   logic beat_last;
@@ -494,72 +541,94 @@ module nfc_timing_engine #(
   logic start_now;
   logic bad_op;
   logic bad_ce;
+  logic leave_to_hold;
+  logic timed_out;
 
   assign bad_op = (op_opcode == 3'd7);
   assign bad_ce = !op_ce_valid || !t_enable;
   assign beat_accept = port_dq_valid && beats_pending && !aborting;
   assign beat_last = (beats_left == 14'd1);
-  assign fetch_pop = (state == ST_WRITE && (sub == SUB_PRE || sub == SUB_B || sub == SUB_WAIT || (sub == SUB_GAP && !m_ddr)) && (sub == SUB_WAIT || count_last) && write_pop)
-                  || (state == ST_DISCARD && fbuf_avail);
+  assign fetch_pop = (write_decide && write_pop) || (state == ST_DISCARD && fbuf_avail);
   assign cpl_post = (state == ST_CPL) && phase[0] && queue_cpl_room && !aborting;
   assign take_now = (state == ST_IDLE) && phase[0] && queue_op_valid && !abort_seen;
   assign start_now = (state == ST_CHECK) && !aborting && !bad_op
                   && ((op_opcode == nfc_pkg::OP_PROGRAM && !op_zero)
                       || (!bad_ce && (op_opcode == nfc_pkg::OP_READ || op_opcode == nfc_pkg::OP_READ_ID)));
+  assign slots_load = step_done && (next_kind == K_WRITE || next_kind == K_READ_HOST
+                                    || next_kind == K_READ_STATUS || next_kind == K_READ_TRAIN);
+  assign slots_step = (write_decide && write_pop) || (read_decide && read_ask);
 
   always_comb begin
     step_done = 1'b0;
     case (state)
       ST_SETUP: step_done = count_last && !aborting;
       ST_CYCLE: step_done = count_last && (sub == SUB_B || (sub == SUB_A && m_nvddr));
-      ST_WRITE: step_done = (sub == SUB_POST && count_last)
-                         || (write_end && (sub == SUB_WAIT || (sub == SUB_B && count_last) || (sub == SUB_GAP && count_last && !aborting)));
-      ST_READ: step_done = (sub == SUB_POST && count_last)
-                        || (read_end && (sub == SUB_WAIT || (sub == SUB_A && m_ddr && count_last) || (sub == SUB_B && count_last)
-                                         || (sub == SUB_GAP && count_last && !aborting && !m_ddr)
-                                         || (sub == SUB_PRE && count_last)));
+      ST_WRITE: step_done = (sub == SUB_POST && count_last) || (write_decide && write_end);
+      ST_READ: step_done = (sub == SUB_POST && count_last) || (read_decide && read_end);
       ST_BUSY: step_done = (sub == SUB_WAIT) && rb_selected;
       ST_TAPS: step_done = (sub == SUB_WAIT) && !aborting && !train_done && train_taps_ready;
       default: ;
     endcase
   end
 
+  assign timed_out = (state == ST_BUSY) && (sub == SUB_WAIT) && !rb_selected && (prescale == 4'd0) && units_final;
+
+  // Early ends: abort before a data phase, busy timeout, training end
+  assign leave_to_hold = ((state == ST_SETUP) && aborting)
+                      || ((state == ST_WRITE || state == ST_READ) && sub == SUB_GAP && aborting)
+                      || timed_out
+                      || ((state == ST_TAPS) && sub == SUB_WAIT && (aborting || train_done));
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= ST_IDLE;
       sub <= SUB_GAP;
       count <= 8'd1;
+      count_last <= 1'b1;
       seq <= '0;
       aborting <= 1'b0;
       is_cmd <= 1'b0;
       bus_byte <= '0;
-      slots_left <= '0;
       slot_first <= 1'b0;
-      prescale <= '0;
-      units_left <= '0;
       wbyte <= '0;
       result <= '0;
-      timeouts <= '0;
-      ops_done <= '0;
     end else begin
       if (state == ST_IDLE) begin
         aborting <= 1'b0;
       end else if (abort_seen) begin
         aborting <= 1'b1;
       end
-      slot_first <= 1'b0;
+      slot_first <= read_decide && read_ask;
+      if (fetch_pop) begin
+        wbyte <= fbuf_head;
+      end
 
       if (step_done) begin
         state <= entry_state;
         sub <= entry_sub;
         count <= entry_count;
+        count_last <= entry_one;
         seq <= (next_kind == K_TAPS) ? 4'd1 : seq + 4'd1;
         is_cmd <= (next_kind == K_CMD);
         bus_byte <= next_byte;
-        slots_left <= read_length;
-        if (next_kind == K_WRITE) begin
-          slots_left <= {op_words, 2'b00};
+      end else if (leave_to_hold) begin
+        state <= ST_HOLD;
+        count <= t_ch;
+        count_last <= t_ch_one;
+        if (timed_out) begin
+          result <= nfc_pkg::RESULT_TIMEOUT;
         end
+        if (state == ST_TAPS && !aborting && train_fail) begin
+          result <= nfc_pkg::RESULT_TRAIN_FAIL;
+        end
+      end else if (write_decide) begin
+        sub <= write_sub;
+        count <= write_count;
+        count_last <= write_one;
+      end else if (read_decide) begin
+        sub <= read_sub;
+        count <= read_count;
+        count_last <= read_one;
       end else begin
         case (state)
           ST_IDLE: begin
@@ -576,6 +645,7 @@ module nfc_timing_engine #(
           ST_CHECK: begin
             result <= nfc_pkg::RESULT_OK;
             count <= t_cs;
+            count_last <= t_cs_one;
             if (aborting) begin
               state <= ST_IDLE;
             end else if (bad_op) begin
@@ -597,128 +667,36 @@ module nfc_timing_engine #(
             end
           end
 
-          ST_SETUP: begin
-            if (aborting) begin
-              state <= ST_HOLD;
-              count <= t_ch;
-            end else begin
+          ST_CYCLE, ST_WRITE, ST_READ, ST_SETUP, ST_HOLD: begin
+            if (state == ST_CYCLE && sub == SUB_GAP) begin
+              // NV-DDR: start on a falling CLK edge
+              if (phase == 2'd0) begin
+                sub <= SUB_A;
+              end
+            end else if (state == ST_READ && sub == SUB_PAD) begin
+              // NV-DDR: end the read on a whole CLK period
+              if (phase == 2'd0) begin
+                sub <= SUB_POST;
+              end
+            end else if (!count_last) begin
               count <= count - 8'd1;
+              count_last <= count_two;
+            end else if (state == ST_HOLD) begin
+              state <= aborting ? ST_IDLE : ST_DRAIN;
+            end else if (sub == SUB_GAP) begin
+              sub <= SUB_PRE;
+              count <= t_pre;
+              count_last <= t_pre_one;
+            end else if (sub == SUB_A) begin
+              sub <= SUB_B;
+              if (state == ST_WRITE && m_ddr) begin
+                count <= 8'd1;
+                count_last <= 1'b1;
+              end else begin
+                count <= t_wh;
+                count_last <= t_wh_one;
+              end
             end
-          end
-
-          ST_CYCLE: begin
-            case (sub)
-              SUB_GAP: begin
-                if (phase == 2'd0) begin
-                  sub <= SUB_A;
-                end
-              end
-              SUB_A: begin
-                if (count_last) begin
-                  sub <= SUB_B;
-                  count <= t_wh;
-                end else begin
-                  count <= count - 8'd1;
-                end
-              end
-              default: count <= count - 8'd1;
-            endcase
-          end
-
-          ST_WRITE: begin
-            case (sub)
-              SUB_GAP: begin
-                if (aborting) begin
-                  state <= ST_HOLD;
-                  count <= t_ch;
-                end else if (!count_last) begin
-                  count <= count - 8'd1;
-                end else if (m_ddr) begin
-                  sub <= SUB_PRE;
-                  count <= t_pre;
-                end else begin
-                  sub <= write_sub;
-                  count <= write_count;
-                end
-              end
-              SUB_A: begin
-                if (count_last) begin
-                  sub <= SUB_B;
-                  count <= m_ddr ? 8'd1 : t_wh;
-                end else begin
-                  count <= count - 8'd1;
-                end
-              end
-              SUB_PRE, SUB_B, SUB_WAIT: begin
-                if (count_last || sub == SUB_WAIT) begin
-                  sub <= write_sub;
-                  count <= write_count;
-                end else begin
-                  count <= count - 8'd1;
-                end
-              end
-              default: count <= count - 8'd1;
-            endcase
-            if (write_pop && fetch_pop) begin
-              wbyte <= fbuf_head;
-              slots_left <= slots_left - 14'd1;
-            end
-          end
-
-          ST_READ: begin
-            case (sub)
-              SUB_GAP: begin
-                if (aborting) begin
-                  state <= ST_HOLD;
-                  count <= t_ch;
-                end else if (!count_last) begin
-                  count <= count - 8'd1;
-                end else if (m_ddr) begin
-                  sub <= SUB_PRE;
-                  count <= t_pre;
-                end else begin
-                  sub <= read_sub;
-                  count <= read_count;
-                  slot_first <= read_ask;
-                  if (read_ask) begin
-                    slots_left <= slots_left - 14'd1;
-                  end
-                end
-              end
-              SUB_A: begin
-                if (!count_last) begin
-                  count <= count - 8'd1;
-                end else if (!m_ddr) begin
-                  sub <= SUB_B;
-                  count <= t_wh;
-                end else begin
-                  sub <= read_sub;
-                  count <= read_count;
-                  slot_first <= read_ask;
-                  if (read_ask) begin
-                    slots_left <= slots_left - 14'd1;
-                  end
-                end
-              end
-              SUB_PRE, SUB_B, SUB_WAIT: begin
-                if (count_last || sub == SUB_WAIT) begin
-                  sub <= read_sub;
-                  count <= read_count;
-                  slot_first <= read_ask;
-                  if (read_ask) begin
-                    slots_left <= slots_left - 14'd1;
-                  end
-                end else begin
-                  count <= count - 8'd1;
-                end
-              end
-              SUB_PAD: begin
-                if (phase == 2'd0) begin
-                  sub <= SUB_POST;
-                end
-              end
-              default: count <= count - 8'd1;
-            endcase
           end
 
           ST_BUSY: begin
@@ -727,53 +705,26 @@ module nfc_timing_engine #(
                 if (count_last) begin
                   sub <= SUB_PRE;
                   count <= RB_DELAY;
+                  count_last <= 1'b0;
                 end else begin
                   count <= count - 8'd1;
+                  count_last <= count_two;
                 end
               end
               SUB_PRE: begin
                 if (count_last) begin
                   sub <= SUB_WAIT;
-                  prescale <= 4'd15;
-                  units_left <= t_timeout;
                 end else begin
                   count <= count - 8'd1;
+                  count_last <= count_two;
                 end
               end
-              default: begin
-                prescale <= prescale - 4'd1;
-                if (prescale == 4'd0) begin
-                  units_left <= units_left - 24'd1;
-                  if (units_final) begin
-                    state <= ST_HOLD;
-                    count <= t_ch;
-                    result <= nfc_pkg::RESULT_TIMEOUT;
-                    timeouts <= timeouts + 32'd1;
-                  end
-                end
-              end
+              default: ;
             endcase
           end
 
           ST_TAPS: begin
             sub <= SUB_WAIT;
-            if (sub == SUB_WAIT && (aborting || train_done)) begin
-              state <= ST_HOLD;
-              count <= t_ch;
-              if (train_fail) begin
-                result <= nfc_pkg::RESULT_TRAIN_FAIL;
-              end
-            end
-          end
-
-          ST_HOLD: begin
-            if (!count_last) begin
-              count <= count - 8'd1;
-            end else if (aborting) begin
-              state <= ST_IDLE;
-            end else begin
-              state <= ST_DRAIN;
-            end
           end
 
           ST_DRAIN: begin
@@ -785,11 +736,8 @@ module nfc_timing_engine #(
           end
 
           ST_CPL: begin
-            if (aborting) begin
+            if (aborting || cpl_post) begin
               state <= ST_IDLE;
-            end else if (cpl_post) begin
-              state <= ST_IDLE;
-              ops_done <= ops_done + 32'd1;
             end
           end
 
@@ -805,6 +753,77 @@ module nfc_timing_engine #(
     end
   end
 
+  // Busy timeout in units of 16 cycles, loaded during the synchronizer delay
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      prescale <= '0;
+      units_left <= '0;
+    end else if (state == ST_BUSY && sub == SUB_PRE) begin
+      prescale <= 4'd15;
+      units_left <= t_timeout;
+    end else if (state == ST_BUSY && sub == SUB_WAIT) begin
+      prescale <= prescale - 4'd1;
+      if (prescale == 4'd0) begin
+        units_left[7:0] <= units_left[7:0] - 8'd1;
+        if (units_low_zero) begin
+          units_left[23:8] <= units_left[23:8] - 16'd1;
+        end
+      end
+    end
+  end
+
+  // Slot count of the data phase
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slots_left <= '0;
+      slots_more <= 1'b0;
+      slots_final <= 1'b0;
+    end else if (slots_load) begin
+      slots_left <= read_length;
+      slots_more <= 1'b1;
+      slots_final <= read_length_one;
+    end else if (slots_step) begin
+      slots_left <= slots_left - 14'd1;
+      slots_more <= !slots_final;
+      slots_final <= slots_two;
+    end
+  end
+
+  // Counters: registered increments, and a registered carry between halves
+  // to keep the 32-bit carry chain off one cycle
+  logic count_timeout;
+  logic count_op;
+  logic timeouts_low_full;
+  logic ops_low_full;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      count_timeout <= 1'b0;
+      count_op <= 1'b0;
+      timeouts <= '0;
+      ops_done <= '0;
+      timeouts_low_full <= 1'b0;
+      ops_low_full <= 1'b0;
+    end else begin
+      count_timeout <= timed_out;
+      count_op <= cpl_post;
+      timeouts_low_full <= &timeouts[15:0];
+      ops_low_full <= &ops_done[15:0];
+      if (count_timeout) begin
+        timeouts[15:0] <= timeouts[15:0] + 16'd1;
+        if (timeouts_low_full) begin
+          timeouts[31:16] <= timeouts[31:16] + 16'd1;
+        end
+      end
+      if (count_op) begin
+        ops_done[15:0] <= ops_done[15:0] + 16'd1;
+        if (ops_low_full) begin
+          ops_done[31:16] <= ops_done[31:16] + 16'd1;
+        end
+      end
+    end
+  end
+
   assign engine_busy = (state != ST_IDLE);
   assign bus_active = (state == ST_SETUP) || (state == ST_CYCLE) || (state == ST_WRITE) || (state == ST_READ)
                    || (state == ST_BUSY) || (state == ST_TAPS) || (state == ST_HOLD);
@@ -815,10 +834,15 @@ module nfc_timing_engine #(
       next_kind <= K_END;
       next_byte <= '0;
       rb_selected <= 1'b0;
+      units_final <= 1'b0;
+      units_low_zero <= 1'b0;
     end else begin
       next_kind <= rom_kind;
       next_byte <= rom_byte;
       rb_selected <= |(rb_ready & ce_onehot);
+      // Valid before use: the units change at most once in 16 cycles
+      units_final <= (units_left == 24'd1);
+      units_low_zero <= (units_left[7:0] == 8'd0);
     end
   end
 
@@ -851,6 +875,15 @@ module nfc_timing_engine #(
       t_cs <= 8'd1;
       t_ch <= 8'd1;
       t_timeout <= 24'd1;
+      t_wp_one <= 1'b1;
+      t_wh_one <= 1'b1;
+      t_adl_one <= 1'b1;
+      t_whr_one <= 1'b1;
+      t_wb_one <= 1'b1;
+      t_pre_one <= 1'b1;
+      t_post_one <= 1'b1;
+      t_cs_one <= 1'b1;
+      t_ch_one <= 1'b1;
     end else if (state == ST_FETCH) begin
       op_ce <= desc_ce;
       op_opcode <= desc_opcode;
@@ -876,6 +909,15 @@ module nfc_timing_engine #(
       t_cs <= at_least_one(desc_set[71:64]);
       t_ch <= at_least_one(desc_set[79:72]);
       t_timeout <= {desc_set[119:97], desc_set[96] | ~|desc_set[119:97]};
+      t_wp_one <= is_one(desc_set[15:9]);
+      t_wh_one <= is_one(desc_set[23:17]);
+      t_adl_one <= is_one(desc_set[31:25]);
+      t_whr_one <= is_one(desc_set[39:33]);
+      t_wb_one <= is_one(desc_set[47:41]);
+      t_pre_one <= is_one(desc_set[55:49]);
+      t_post_one <= is_one(desc_set[63:57]);
+      t_cs_one <= is_one(desc_set[71:65]);
+      t_ch_one <= is_one(desc_set[79:73]);
     end
   end
 
