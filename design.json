@@ -16,6 +16,9 @@
     "rtl/nfc_training.sv",
     "rtl/nfc_timing_engine.sv",
     "rtl/nfc_channel.sv",
+    "rtl/nfc_async_fifo.sv",
+    "rtl/nfc_sram_fifo.sv",
+    "rtl/nfc_host_nand_reset.sv",
     "rtl/nfc_clock_gen.sv",
     "rtl/nfc_reset_ctrl.sv",
     "rtl/nfc_desc_queue.sv",
@@ -30,12 +33,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.024, "target_ns": 6.024},
-    {"port": "clk_host", "period_ns": 7.518, "target_ns": 7.518}
+    {
+      "port": "clk_core",
+      "period_ns": 6.024,
+      "target_ns": 6.024
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
   ],
-  "reset": {"port": "rst_nand_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_nand_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_host_n", "active": "low", "sync": false}
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ferdinand_nfc_tb",
@@ -70,9 +89,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/nfc_ref_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ferdinand_nfc.func.sdc"]},
-  "goal": {"figure": "bench_throughput_mb_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ferdinand_nfc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mb_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

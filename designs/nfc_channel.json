@@ -3,7 +3,6 @@
   "files": [
     "rtl/nfc_pkg.sv",
     "rtl/nfc_sync.sv",
-    "rtl/nfc_reset_sync.sv",
     "rtl/nfc_sram_2p256x32.sv",
     "rtl/nfc_flush_ctrl.sv",
     "rtl/nfc_burst_buffer.sv",
@@ -63,8 +62,12 @@
   "bench": {
     "top": "ferdinand_nfc_tb",
     "files": [
+      "rtl/nfc_reset_sync.sv",
       "rtl/nfc_clock_gate.sv",
       "rtl/nfc_clock_mux.sv",
+      "rtl/nfc_async_fifo.sv",
+      "rtl/nfc_sram_fifo.sv",
+      "rtl/nfc_host_nand_reset.sv",
       "rtl/nfc_clock_gen.sv",
       "rtl/nfc_reset_ctrl.sv",
       "rtl/nfc_desc_queue.sv",
@@ -76,13 +79,32 @@
       "rtl/nfc_read_steer.sv",
       "rtl/nfc_axil_slave.sv",
       "rtl/ferdinand_nfc.sv",
+      "model/nfc_ref_pkg.sv",
+      "tb/nfc_nand_model.sv",
+      "tb/nfc_phy_model.sv",
+      "tb/nfc_rate_meter.sv",
+      "tb/nfc_desc_driver.sv",
+      "tb/nfc_write_driver.sv",
+      "tb/nfc_read_monitor.sv",
+      "tb/nfc_completion_monitor.sv",
+      "tb/nfc_axil_master.sv",
       "tb/ferdinand_nfc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=smoke",
+      "+test=train",
+      "+test=timeout",
+      "+test=busy",
+      "+test=nand_reset",
+      "+test=host_reset",
+      "+test=axil",
+      "+test=reject",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_channel0"
   },
