@@ -155,7 +155,8 @@ What each reset drops, and what the ports show:
      - flushed
    * - completion crossing
      - flushed
-     - flushed
+     - flushed; completions that the channels present during the flush are
+       taken and dropped
    * - completion queue (clk_host SRAM)
      - kept; completions already in it are delivered
      - emptied (its own reset)
@@ -181,8 +182,9 @@ While it is high:
 
 The host ends this state by raising host_nand_reset_ack for one clk_host cycle
 or more. host_nand_reset falls on the first cycle after host_nand_reset_ack is
-sampled high while the NAND side is out of reset and every host-side flush has
-ended. An ack sampled earlier is ignored. rst_host_n clears host_nand_reset.
+sampled high while the NAND side is out of reset and the descriptor and
+completion crossings have ended their flushes. A channel's write buffer may
+still be flushing then; its words simply wait on the channel's ready. An ack sampled earlier is ignored. rst_host_n clears host_nand_reset.
 Both sides then restart at an operation boundary: the host resends every
 operation that has no completion, from its first data word.
 
@@ -196,7 +198,8 @@ operation queue and ends the operation in progress at its next safe point:
 * command and address cycles in progress complete.
 
 No completion is posted for an aborted or dropped operation. The channel takes
-no new operation until its flush has ended.
+no new operation until its flush has ended. A descriptor that the dispatcher
+is offering to a channel when its crossing starts a flush is dropped.
 
 Top-level ports (ferdinand_nfc)
 ===============================
