@@ -77,24 +77,27 @@ report_checks -path_count 20 > $out/synth_timing.txt
 write_reference -findings $out/reference.findings $out/reference.v
 
 # Cell counts
-set count(all) 0
-set count(sequential) 0
-set count(buffers) 0
-set count(inverters) 0
-set count(clock_gates) 0
-set count(macros) 0
-set count(ties) 0
-set area(all) 0.0
+foreach kind {all sequential buffers inverters clock_gates ties macros blocks} {
+  set count($kind) 0
+}
+set area(cells) 0.0
 set area(macros) 0.0
 foreach cell [get_cells -hierarchical *] {
   set ref [get_property $cell ref_name]
   set cell_area [get_property $cell area]
   incr count(all)
-  set area(all) [expr {$area(all) + $cell_area}]
+  if {$cell_area eq ""} {
+    # A black box: a hardened partition, synthesized on its own
+    incr count(blocks)
+    continue
+  }
   if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
     incr count(macros)
     set area(macros) [expr {$area(macros) + $cell_area}]
-  } elseif {[get_property $cell is_buffer]} {
+    continue
+  }
+  set area(cells) [expr {$area(cells) + $cell_area}]
+  if {[get_property $cell is_buffer]} {
     incr count(buffers)
   } elseif {[get_property $cell is_inverter]} {
     incr count(inverters)
@@ -106,20 +109,19 @@ foreach cell [get_cells -hierarchical *] {
     incr count(sequential)
   }
 }
-set standard_cells [expr {$count(all) - $count(macros)}]
-set logic_without_buffers [expr {$standard_cells - $count(buffers)}]
+set standard_cells [expr {$count(all) - $count(macros) - $count(blocks)}]
 set report [open $out/synth_counts.txt w]
 puts $report "level $top"
 puts $report "parameters [setting SYNTH_PARAMETERS default]"
-puts $report "cells_total $count(all)"
 puts $report "standard_cells $standard_cells"
-puts $report "logic_cells_without_buffers $logic_without_buffers"
+puts $report "logic_cells_without_buffers [expr {$standard_cells - $count(buffers)}]"
 puts $report "sequential $count(sequential)"
 puts $report "buffers $count(buffers)"
 puts $report "inverters $count(inverters)"
 puts $report "clock_gates $count(clock_gates)"
 puts $report "tie_cells $count(ties)"
 puts $report "macros $count(macros)"
-puts $report [format "standard_cell_area_um2 %.1f" [expr {$area(all) - $area(macros)}]]
+puts $report "hardened_blocks $count(blocks)"
+puts $report [format "standard_cell_area_um2 %.1f" $area(cells)]
 puts $report [format "macro_area_um2 %.1f" $area(macros)]
 close $report
