@@ -24,7 +24,9 @@ FILES_$(CHANNEL) := $(call design_files,designs/$(CHANNEL).json)
 FILES_$(TOP) := $(call design_files,design.json)
 SDC_$(CHANNEL) := constraints/$(CHANNEL).sdc
 SDC_$(TOP) := constraints/$(TOP).sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+# Constraint files of a level: all but those named after the other level
+CONSTRAINTS_$(CHANNEL) := $(filter-out constraints/$(TOP)%,$(wildcard constraints/*))
+CONSTRAINTS_$(TOP) := $(filter-out constraints/$(CHANNEL)%,$(wildcard constraints/*))
 CLOCKS_$(CHANNEL) := clk_core clk_half clk_quarter clk_host
 BLACKBOXES_$(TOP) := $(CHANNEL)
 
@@ -58,7 +60,7 @@ endef
 synth-channel: $(CHANNEL_SYNTH)/1_synth.v
 	@cat $(CHANNEL_SYNTH)/synth_counts.txt
 
-$(CHANNEL_SYNTH)/1_synth.inputs: $(FILES_$(CHANNEL)) $(CONSTRAINTS) tools/synth.tcl FORCE
+$(CHANNEL_SYNTH)/1_synth.inputs: $(FILES_$(CHANNEL)) $(CONSTRAINTS_$(CHANNEL)) tools/synth.tcl FORCE
 	$(call update_stamp,$(PARAMETERS_$(CHANNEL)) $(TOOL_VERSIONS))
 
 $(CHANNEL_SYNTH)/1_synth.v: $(CHANNEL_SYNTH)/1_synth.inputs
@@ -66,13 +68,13 @@ $(CHANNEL_SYNTH)/1_synth.v: $(CHANNEL_SYNTH)/1_synth.inputs
 
 synth-channel-trials:
 	for count in 2 4 8; do $(MAKE) --no-print-directory synth-channel NUM_CE=$$count || exit 1; done
-	@grep -H -E 'cells_total|logic_cells_without_buffers|standard_cell_area' \
+	@grep -H -E 'standard_cells|logic_cells_without_buffers|standard_cell_area' \
 	  $(BUILD)/$(CHANNEL)/num_ce_*/synth_counts.txt
 
 synth-top: $(BUILD)/$(TOP)/1_synth.v
 	@cat $(BUILD)/$(TOP)/synth_counts.txt
 
-$(BUILD)/$(TOP)/1_synth.inputs: $(FILES_$(TOP)) $(CONSTRAINTS) tools/synth.tcl FORCE
+$(BUILD)/$(TOP)/1_synth.inputs: $(FILES_$(TOP)) $(CONSTRAINTS_$(TOP)) tools/synth.tcl FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/$(TOP)/1_synth.v: $(BUILD)/$(TOP)/1_synth.inputs
@@ -93,8 +95,9 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs
 place-channel: $(BUILD)/$(CHANNEL)/3_place.odb
 place-top: $(BUILD)/$(TOP)/3_place.odb
 
+.SECONDEXPANSION:
 $(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/%.tcl flow/place.tcl \
-		$(LAYOUT_COMMON) $(CONSTRAINTS) FORCE
+		$(LAYOUT_COMMON) $$(CONSTRAINTS_$$*) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
@@ -108,7 +111,7 @@ $(BUILD)/$(TOP)/2_floorplan.inputs $(BUILD)/$(TOP)/3_place.inputs: \
 views-channel: $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef
 
 $(BUILD)/$(CHANNEL)/views.inputs: $(BUILD)/$(CHANNEL)/3_place.odb flow/views.tcl \
-		flow/common.tcl flow/$(CHANNEL).tcl $(CONSTRAINTS) FORCE
+		flow/common.tcl flow/$(CHANNEL).tcl $(CONSTRAINTS_$(CHANNEL)) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef $(BUILD)/$(CHANNEL)/views/$(CHANNEL)_slow.lib &: \

@@ -31,7 +31,7 @@ proc check_constraints {} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set messages [utl::teeStringEnd]
   set faults 0
-  foreach line [split $messages "\n"] {
+  foreach line [lsort -unique [split $messages "\n"]] {
     if {[regexp {^Warning: There (is|are) (\d+)} $line -> - count] && $count > 0} {
       check_fault "constraints: [string range $line 9 end]"
       incr faults

@@ -201,59 +201,46 @@ proc port_net_registers {net depth} {
   return $found
 }
 
-# Legal places for a few cells near targets, packed greedily into the rows
-# from the given row upwards (or downwards), so that placement starts with
-# them where they belong. Each item is {inst x}.
-proc place_in_rows {items y_start direction row_count status} {
-  set block [ord::get_db_block]
-  set site_width 0.48
-  set row_height 3.78
-  set rows {}
-  foreach row [$block getRows] {
-    lappend rows $row
-  }
-  set next_free {}
-  for {set r 0} {$r < $row_count} {incr r} {
-    lappend next_free -1e9
-  }
-  set items [lsort -real -index 1 $items]
-  foreach item $items {
-    lassign $item inst x_target
+# Legal places for a few cells near target x positions, packed greedily into
+# the rows from y_start upwards (direction 1) or downwards (-1): a cell takes
+# the first row where it lands within reach of its target. Each item is
+# {inst x}.
+proc place_in_rows {items y_start direction row_count status {reach 20.0}} {
+  set next_free [lrepeat $row_count -1e9]
+  foreach item [lsort -real -index 1 $items] {
+    lassign $item inst target
     set width [um [[$inst getMaster] getWidth]]
+    set wanted [snap [expr {$target - $width / 2.0}] 0.48]
     set placed 0
-    for {set r 0} {$r < $row_count && !$placed} {incr r} {
-      set y [expr {$y_start + $direction * $r * $row_height}]
-      set x [snap [expr {$x_target - $width / 2.0}] $site_width]
-      set free [lindex $next_free $r]
-      if {$x < $free} {
-        if {$free - $x > 2.0 * $width && $r + 1 < $row_count} {
-          continue
-        }
-        set x $free
-      }
-      set row_box [row_span_at $y $x $width]
-      if {$row_box eq ""} {
+    for {set row 0} {$row < $row_count && !$placed} {incr row} {
+      set x [expr {max($wanted, [lindex $next_free $row])}]
+      if {$x - $wanted > $reach && $row < $row_count - 1} {
         continue
       }
-      $inst setOrient [lindex $row_box 0]
+      set y [expr {$y_start + $direction * $row * 3.78}]
+      set orient [row_orient_at $y $x $width]
+      if {$orient eq ""} {
+        continue
+      }
+      $inst setOrient $orient
       $inst setLocation [dbu $x] [dbu $y]
       $inst setPlacementStatus $status
-      lset next_free $r [expr {$x + $width}]
+      lset next_free $row [expr {$x + $width}]
       set placed 1
     }
     if {!$placed} {
-      puts "Warning: no row place for [$inst getName] near x $x_target"
+      puts "Warning: no place in the rows for [$inst getName] near x $target"
     }
   }
 }
 
 # Orientation of the row at height y, if it covers x to x + width
-proc row_span_at {y x width} {
+proc row_orient_at {y x width} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     if {abs([um [$box yMin]] - $y) < 0.01 && [um [$box xMin]] <= $x + 0.001
         && [um [$box xMax]] >= $x + $width - 0.001} {
-      return [list [$row getOrient]]
+      return [$row getOrient]
     }
   }
   return ""

@@ -1,0 +1,60 @@
+# ferdinand_nfc: settings by stage
+
+set hardened_blocks {nfc_channel}
+set scan_enable_port scan_en
+
+# Floorplan
+set die_height 1000.0
+set core_margin_x 3.84
+set core_margin_y 3.78
+# Four channels in a row, the plain channels between them on the site grid
+set channel_pattern u_channel*
+set channel_orientation R0
+set channel_spacing 49.92
+set channel_end_margin 70.0
+# Rows under the channels for the top's PHY port buffers
+set south_strip 18.9
+set sram_keepout 10.0
+set sram_spacing 40.0
+# Rows between the top SRAMs and the north edge, for the host pins' wires
+set sram_north_gap 22.68
+set sram_row_reach 1500.0
+
+# Cells placed before global placement: each channel's clock generator
+# north of its clock pins, the top's generator and the reset control in the
+# middle
+set clock_gen_pattern u_clock_gen%d.*
+set clock_gen_offset 3.78
+set middle_patterns {u_clock_gen_top.* u_reset_ctrl.*}
+set middle_offset 60.0
+set anchored_rows 4
+
+# Pins
+set host_pins {host_*}
+set north_control_pins {clk_core clk_host rst_* test_mode scan_*}
+set west_pins {axil_* clk_half_out}
+set pin_layers {Metal2 Metal4}
+set west_pin_layers {Metal3 Metal5}
+
+# Scan chains of the top's own registers
+set scan_chains 4
+set scan_chain_longest 1000
+
+# Power grid: the channel's straps in the top's own rows, and TopMetal2
+# straps over everything, joined to the channels' TopMetal1 pins
+set rail_width 0.44
+set metal5_strap_width 1.0
+set metal5_strap_pitch 52.92
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal2_strap_width 4.0
+set topmetal2_strap_pitch 60.0
+set supply_pin_layer TopMetal2
+
+# Placement
+set signal_layers Metal2-TopMetal1
+set place_density 0.6
+set timing_derate 0.05
+set cell_growth 0.18

@@ -1,0 +1,158 @@
+# ferdinand_nfc floorplan: channels, SRAMs, pins, anchored cells, scan flops, grid
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/power.tcl
+
+read_libraries slow
+read_verilog $build/1_synth.v
+link_design $level
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set row_height 3.78
+set site_width 0.48
+
+# Outline from the channel's abstract
+set channel_master [$db findMaster nfc_channel]
+set channel_width [um [$channel_master getWidth]]
+set channel_height [um [$channel_master getHeight]]
+set channels [instances_matching $channel_pattern]
+set count [llength $channels]
+set core_width [expr {ceil(($count * $channel_width + ($count - 1) * $channel_spacing
+                            + 2 * $channel_end_margin) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+puts "Outline:"
+puts [format "  width: %d x %.2f + %d x %.2f + 2 x %.0f = %.2f um" $count $channel_width \
+  [expr {$count - 1}] $channel_spacing $channel_end_margin $core_width]
+puts [format "  height: %.2f um (%d rows)" $core_height [expr {round($core_height / $row_height)}]]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+make_routing_tracks
+set_routing_layers -signal $signal_layers
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set die_middle [expr {($core_left + $core_right) / 2.0}]
+
+# Channels in a row above the south strip, all alike
+set channel_y [expr {$core_bottom + ceil($south_strip / $row_height) * $row_height}]
+set x [expr {$core_left + [snap $channel_end_margin $site_width]}]
+foreach channel $channels {
+  place_macro -macro_name [$channel getName] -location [list $x $channel_y] \
+    -orientation $channel_orientation -exact
+  $channel setPlacementStatus FIRM
+  set x [expr {$x + $channel_width + $channel_spacing}]
+}
+set channel_top [expr {$channel_y + $channel_height}]
+
+# Top SRAMs side by side under the host pins, pins facing the logic below
+set srams [instances_of $sram_master]
+set sram_width [um [[$db findMaster $sram_master] getWidth]]
+set sram_height [um [[$db findMaster $sram_master] getHeight]]
+set row_width [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_spacing}]
+set x [expr {$core_left + [snap [expr {$die_middle - $row_width / 2.0 - $core_left}] $site_width]}]
+set sram_y [expr {$core_bottom + [snap [expr {$core_height - $sram_north_gap - $sram_height}] $row_height]}]
+foreach sram $srams {
+  place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0 -exact
+  $sram setPlacementStatus FIRM
+  set x [expr {$x + [snap [expr {$sram_width + $sram_spacing}] $site_width]}]
+}
+cut_rows -halo_width_x $sram_keepout -halo_width_y $sram_keepout
+
+# PHY pins of channel n right under its own pins
+set pin_count 0
+set index 0
+foreach channel $channels {
+  foreach iterm [$channel getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match phy_* $pin]} {
+      continue
+    }
+    set port [string map [list phy_ "phy${index}_"] $pin]
+    set box [$iterm getBBox]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    place_pin -pin_name $port -layer $layer -pin_size {0.2 0.8} -force_to_die_boundary \
+      -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$core yMin]]]
+    incr pin_count
+  }
+  incr index
+}
+puts "PHY pins under the channels: $pin_count"
+
+# Host pins over the SRAMs, clocks in the middle, the other control pins west
+# of them; AXI4-Lite and its forwarded clock on the west edge
+set host [ports_matching $host_pins]
+set half [expr {[llength $host] / 2}]
+set clocks [ports_matching {clk_core clk_host}]
+set sram_left [expr {$die_middle - $row_width / 2.0}]
+set sram_right [expr {$die_middle + $row_width / 2.0}]
+place_pin_row $clocks top [expr {$die_middle - 4}] [expr {$die_middle + 4}] {Metal4}
+place_pin_row [lrange $host 0 [expr {$half - 1}]] top $sram_left [expr {$die_middle - 8}] $pin_layers
+place_pin_row [lrange $host $half end] top [expr {$die_middle + 8}] $sram_right $pin_layers
+set control [ports_matching [lrange $north_control_pins 2 end]]
+place_pin_row $control top [expr {$sram_left - 40 - 2.0 * [llength $control]}] \
+  [expr {$sram_left - 40}] $pin_layers
+
+set west [ports_matching $west_pins]
+set band_low [expr {$channel_top + 20}]
+set band_high [expr {$core_top - 20}]
+set step [expr {($band_high - $band_low) / max([llength $west] - 1, 1)}]
+set index 0
+foreach port $west {
+  set y [expr {$band_low + [snap [expr {$index * $step}] 0.42]}]
+  set layer [lindex $west_pin_layers [expr {$index % [llength $west_pin_layers]}]]
+  place_pin -pin_name $port -layer $layer -location [list 0 $y] -pin_size {0.8 0.2} \
+    -force_to_die_boundary
+  incr index
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  flow_fail "ports without a place in the floorplan: $unplaced"
+}
+
+# Scan flops
+swap_scan_flops $scan_enable_port
+
+# Clock generators just north of their channel's clock pins
+set first_row [expr {$core_bottom + ceil(($channel_top + $clock_gen_offset - $core_bottom) / $row_height) * $row_height}]
+set index 0
+foreach channel $channels {
+  set box [[$channel findITerm clk_core] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set items {}
+  foreach inst [instances_matching [format $clock_gen_pattern $index]] {
+    lappend items [list $inst $x]
+  }
+  place_in_rows $items $first_row 1 $anchored_rows FIRM
+  puts "Clock generator $index: [llength $items] cells at x $x"
+  incr index
+}
+
+# The top's clock generator and the reset control in the middle
+set middle_row [expr {$core_bottom + ceil(($channel_top + $middle_offset - $core_bottom) / $row_height) * $row_height}]
+set items {}
+foreach pattern $middle_patterns {
+  foreach inst [instances_matching $pattern] {
+    lappend items [list $inst $die_middle]
+  }
+}
+place_in_rows $items $middle_row 1 $anchored_rows FIRM
+puts "Middle: [llength $items] cells"
+
+# Power grid
+build_power_grid
+
+write_db $build/2_floorplan.odb
