@@ -51,3 +51,33 @@ define run_check_quiet
 	  CHECK_DEF=$(2) $(PNR_TOOL) -threads $(THREADS) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(3) 2>&1
 endef
+
+# The placement stage on each bad input of tests/cases/flow_checks: it must
+# stop with the expected fault.
+# $(call expect_flow_fault,level,name,expected text,extra environment)
+define expect_flow_fault
+	if FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	    FLOW_SDC='$(SDC_$(1))' $(4) $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/place.tcl \
+	    > $(BUILD)/tests/$(2).log 2>&1; then \
+	  echo "$(2): the placement stage passed a bad input"; exit 1; \
+	fi; \
+	grep -q 'CHECK FAIL: .*$(3)' $(BUILD)/tests/$(2).log \
+	  || { echo "$(2): stopped without the fault '$(3)'"; tail -5 $(BUILD)/tests/$(2).log; exit 1; }; \
+	grep -m 3 'CHECK FAIL' $(BUILD)/tests/$(2).log; echo "$(2): stopped, as it must"
+endef
+
+# $(call make_bad_floorplan,level,name)
+define make_bad_floorplan
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	  TEST_OUTPUT=$(BUILD)/tests/$(2).odb $(PNR_TOOL) -threads $(THREADS) -no_init -exit \
+	  tests/cases/flow_checks/$(2).tcl > $(BUILD)/tests/$(2)_make.log 2>&1
+endef
+
+define run_flow_check_tests
+	$(call expect_flow_fault,$(1),unmatched_constraint,matches nothing,FLOW_SDC=tests/cases/flow_checks/unmatched_constraint.sdc)
+	$(call expect_flow_fault,$(1),unconstrained_endpoints,unconstrained endpoints,FLOW_SDC=tests/cases/flow_checks/unconstrained_endpoints.sdc)
+	$(call make_bad_floorplan,$(1),overlapping_macros)
+	$(call expect_flow_fault,$(1),overlapping_macros,overlap,FLOW_FLOORPLAN=$(BUILD)/tests/overlapping_macros.odb)
+	$(call make_bad_floorplan,$(1),unconnected_supply)
+	$(call expect_flow_fault,$(1),unconnected_supply,unconnected,FLOW_FLOORPLAN=$(BUILD)/tests/unconnected_supply.odb)
+endef
