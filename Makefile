@@ -145,7 +145,7 @@ test-check-floorplan:
 	fi
 
 # The place stage's checks must fail on each bad input kept in tests/cases
-test-flow-checks: $(BUILD)/$(CHANNEL)/3_place.odb
+test-flow-checks: $(BUILD)/$(CHANNEL)/2_floorplan.odb
 	mkdir -p $(BUILD)/tests
 	$(call run_flow_check_tests,$(CHANNEL))
 
@@ -153,6 +153,7 @@ test-flow-checks: $(BUILD)/$(CHANNEL)/3_place.odb
 ci-flow: $(BUILD)/$(CHANNEL)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan-channel
 	$(MAKE) --no-print-directory test-check-floorplan
+	$(MAKE) --no-print-directory test-flow-checks
 
 # Equivalence of the last netlist of the CI flow with the RTL
 eqcheck-channel: $(BUILD)/$(CHANNEL)/3_place.odb

@@ -4,7 +4,12 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 
 read_libraries slow
-read_db $build/2_floorplan.odb
+# FLOW_FLOORPLAN names another floorplan database, for the tests of the checks
+if {[info exists ::env(FLOW_FLOORPLAN)]} {
+  read_db $::env(FLOW_FLOORPLAN)
+} else {
+  read_db $build/2_floorplan.odb
+}
 read_wire_values
 set_routing_layers -signal $signal_layers
 
