@@ -320,10 +320,11 @@ module nfc_burst_buffer #(
       end
     end
 
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        last_flags <= 256'd0;
-      end else if (stage_valid) begin
+    // The flags have no reset, like the SRAM beside them. A write-side reset
+    // must not change a flag that the read side may still take before it
+    // learns of the flush.
+    always_ff @(posedge wr_clk) begin
+      if (stage_valid) begin
         last_flags[stage_addr] <= stage_last;
       end
     end
