@@ -66,11 +66,14 @@ set core_right [um [$core xMax]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
 set sram_y [expr {$core_bottom + [snap [expr {$core_height - $sram_height}] $row_height]}]
-set west_sram [lindex [instances_matching $sram_west_pattern] 0]
-set east_sram [lindex [instances_matching $sram_east_pattern] 0]
-if {$west_sram eq "" || $east_sram eq "" || $west_sram eq $east_sram} {
-  set west_sram [lindex $srams 0]
-  set east_sram [lindex $srams 1]
+set west_sram [lindex $srams 0]
+set east_sram [lindex $srams 1]
+foreach sram $srams {
+  if {[string match $sram_west_pattern [$sram getName]]} {
+    set west_sram $sram
+  } elseif {[string match $sram_east_pattern [$sram getName]]} {
+    set east_sram $sram
+  }
 }
 place_macro -macro_name [$west_sram getName] -location [list $core_left $sram_y] \
   -orientation R0 -exact

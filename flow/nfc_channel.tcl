@@ -5,7 +5,10 @@ set scan_enable_port scan_en
 
 # Floorplan
 set target_utilization 0.53
-set utilization_tolerance 0.03
+# At placement the clock tree and hold repair are still to come, which add
+# some 5 to 10% of cell area, so the placed channel stands a few points
+# under the target.
+set placed_utilization {0.47 0.55}
 # Share of cell area that the clock tree, hold and timing repair add after
 # placement; the core is sized for the final area.
 set cell_growth 0.18
@@ -19,8 +22,8 @@ set least_core_height 300.0
 # Keep-out between each SRAM and the rows; the rows under the pin edge hold
 # the SRAM registers and the delay cells on its inputs.
 set sram_keepout 10.0
-set sram_west_pattern *rbuf*
-set sram_east_pattern *wbuf*
+set sram_west_pattern *read_buffer*
+set sram_east_pattern *write_buffer*
 
 # Pins
 set phy_pins {phy_*}

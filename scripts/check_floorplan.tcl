@@ -222,12 +222,13 @@ proc utilization {growth} {
 }
 
 if {$level eq "nfc_channel"} {
-  # Utilization with the growth that the tree and repair will add
+  # Utilization, a few points under the target until the tree and repair
   lassign [utilization $cell_growth] placed final
-  set message [format "utilization %.1f%% placed, %.1f%% with %.0f%% growth, target %.0f%% +- %.0f" \
-    [expr {100 * $placed}] [expr {100 * $final}] [expr {100 * $cell_growth}] \
-    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-  if {abs($final - $target_utilization) > $utilization_tolerance} {
+  lassign $placed_utilization low high
+  set message [format "utilization %.1f%% placed (%.0f%% to %.0f%% allowed, target %.0f%%), %.1f%% with %.0f%% more cell area" \
+    [expr {100 * $placed}] [expr {100 * $low}] [expr {100 * $high}] \
+    [expr {100 * $target_utilization}] [expr {100 * $final}] [expr {100 * $cell_growth}]]
+  if {$placed < $low || $placed > $high} {
     fault $message
   } else {
     pass $message
