@@ -38,6 +38,7 @@ module nfc_op_queue (
   // Bits 31:29 of a descriptor are reserved and not kept
   logic [60:0] op_entries [7];
   logic [60:0] op_head;
+  logic [60:0] op_refill_data;
   logic        op_head_valid;
   logic [2:0]  op_write_pointer;
   logic [2:0]  op_read_pointer;
@@ -109,11 +110,21 @@ module nfc_op_queue (
     end
   end
 
+  // Seven entries, so the read pointer never reaches 7
+  always_comb begin
+    op_refill_data = op_entries[0];
+    for (int i = 1; i < 7; i++) begin
+      if (op_read_pointer == 3'(i)) begin
+        op_refill_data = op_entries[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       op_head <= 61'd0;
     end else if (op_refill) begin
-      op_head <= op_entries[op_read_pointer];
+      op_head <= op_refill_data;
     end else if (op_bypass) begin
       op_head <= {op_data[63:32], op_data[28:0]};
     end
