@@ -78,9 +78,9 @@ Pins and power
    * - east
      - none
 
-Signal pins lie on the routing layers up to TopMetal1. The block has one supply, VDD and
-VSS, at 1.2 V nominal. Its power pins are the TopMetal2 straps, which run east
-to west over the whole block. The SRAMs' array supply is joined to VDD inside
+Signal pins lie on the routing layers up to TopMetal1. The block has one
+supply, VDD and VSS, at 1.2 V nominal. Its power pins are the TopMetal2
+straps, which run east to west over the whole block. The SRAMs' array supply is joined to VDD inside
 the block.
 
 The chip's grid must land on the top's TopMetal2 straps at the feed points
@@ -101,8 +101,7 @@ near 50%. The setup uncertainty of 3% of the period (0.181 ns) covers the
 source's jitter, and the source must stay within it.
 
 clk_host (7.518 ns) is asynchronous to clk_core and may have any phase
-against it. It clocks only the host streams and
-the logic behind them.
+against it. It clocks only the host streams and the logic behind them.
 
 The insertion delay inside the block is up to 5.1 ns from either clock pin.
 Port budgets count from the mean clock arrival at the port registers. The
