@@ -746,10 +746,14 @@ tWHR cycles after R/B# is seen ready for READ.
 * Toggle DDR: phy_re_n is low for tPRE cycles, then changes level every two
   cycles, once for each byte wanted; each change asks for one byte. After the
   last change it holds for tPOST cycles, then returns high.
-* NV-DDR: phy_re_n (W/R#) is low and phy_cle and phy_ale are both high for the
-  phase, for tPRE cycles and then two cycles for each byte wanted, ending on a
-  whole CLK period, then tPOST cycles with phy_cle and phy_ale low before W/R#
-  returns high.
+* NV-DDR: phy_re_n (W/R#) is low and phy_cle and phy_ale are both high for
+  exactly tPRE cycles plus two cycles for each byte wanted. The phase ends
+  where CLK rises, so the engine starts it up to three cycles after tWHR has
+  passed, on the cycle that makes it end there. Each CLK edge after the first
+  tPRE cycles asks for one byte. Then phy_cle and phy_ale are low for tPOST
+  cycles before W/R# returns high. If the read path runs out of room, the
+  engine ends the phase early at a rising CLK edge, holds the postamble, and
+  starts a new phase (with its own tPRE) for the remaining bytes.
 
 A status read asks for one byte in SDR and two in the DDR modes; the first byte
 is the status.
