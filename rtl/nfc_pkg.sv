@@ -2,7 +2,7 @@
 package nfc_pkg;
 
   // Chip enables per channel, one timing-parameter set each
-  localparam int NUM_CE = 4;
+  localparam int NUM_CE = 8;
 
   localparam int NUM_CHANNELS = 4;
   localparam int CHANNEL_SCAN_CHAINS = 4;
