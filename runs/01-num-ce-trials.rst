@@ -3,7 +3,8 @@ Trial synthesis: choosing NUM_CE
 
 The channel was synthesized at the slow corner for NUM_CE = 2, 4, 6 and 8,
 with the project's synthesis script (registers kept one to one, same
-polarity, tech LEF wire model) on the RTL of commit 452355a. The
+polarity, tech LEF wire model) on the RTL of commit 452355a, with the NV-DDR read change then in progress in
+the engine's working copy. The
 channel's own constraints were not written yet, so these runs used a plain
 clock file (the four port clocks at their periods, clk_host asynchronous).
 The counts are before scan, clock tree and repair.
