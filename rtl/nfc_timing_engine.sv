@@ -105,7 +105,8 @@ module nfc_timing_engine #(
   } kind_t;
 
   // Sub-states; ST_CYCLE uses GAP as its NV-DDR clock alignment, ST_BUSY uses
-  // GAP for tWB and PRE for the synchronizer delay
+  // GAP for tWB and PRE for the synchronizer delay, an NV-DDR read uses PAD to
+  // wait for room and for the start cycle that makes it end where CLK rises
   localparam logic [2:0] SUB_GAP = 3'd0;
   localparam logic [2:0] SUB_PRE = 3'd1;
   localparam logic [2:0] SUB_A = 3'd2;
@@ -396,11 +397,27 @@ module nfc_timing_engine #(
   logic [13:0] read_length;
   logic read_length_one;
   logic room_ok;
+  logic [1:0] start_phase;
+  logic read_start;
+  logic read_resume;
 
   assign count_two = (count == 8'd2);
   assign slots_two = (slots_left == 14'd2);
   assign fbuf_avail = (fbuf_count != 2'd0);
   assign room_ok = room || (beat_dest != DEST_HOST);
+
+  // An NV-DDR read phase of tPRE + 2n cycles ends where CLK rises, so its
+  // preamble starts where the phase copy is 3 - tPRE (n is always even)
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      start_phase <= 2'd1;
+    end else begin
+      start_phase <= 2'd2 - t_pre[1:0];
+    end
+  end
+
+  assign read_start = (phase == start_phase) && room_ok;
+  assign read_resume = m_nvddr && slots_more && !aborting;
 
   always_comb begin
     case (next_kind)
@@ -511,9 +528,18 @@ module nfc_timing_engine #(
     read_sub = SUB_WAIT;
     read_count = t_post;
     read_one = t_post_one;
-    if (!slots_more || aborting) begin
-      read_end = !m_nvddr;
-      read_sub = (phase == 2'd0) ? SUB_POST : SUB_PAD;
+    if (m_nvddr) begin
+      // NV-DDR ends only where CLK rises next, after an even number of bytes
+      if (phase == 2'd2 && (!slots_more || aborting || (sub == SUB_A && !room_ok))) begin
+        read_sub = SUB_POST;
+      end else begin
+        read_ask = 1'b1;
+        read_sub = SUB_A;
+        read_count = 8'd2;
+        read_one = 1'b0;
+      end
+    end else if (!slots_more || aborting) begin
+      read_end = 1'b1;
     end else if (room_ok) begin
       read_ask = 1'b1;
       read_sub = SUB_A;
@@ -564,7 +590,7 @@ module nfc_timing_engine #(
       ST_SETUP: step_done = count_last && !aborting;
       ST_CYCLE: step_done = count_last && (sub == SUB_B || (sub == SUB_A && m_nvddr));
       ST_WRITE: step_done = (sub == SUB_POST && count_last) || (write_decide && write_end);
-      ST_READ: step_done = (sub == SUB_POST && count_last) || (read_decide && read_end);
+      ST_READ: step_done = (sub == SUB_POST && count_last && !read_resume) || (read_decide && read_end);
       ST_BUSY: step_done = (sub == SUB_WAIT) && rb_selected;
       ST_TAPS: step_done = (sub == SUB_WAIT) && !aborting && !train_done && train_taps_ready;
       default: ;
@@ -576,6 +602,7 @@ module nfc_timing_engine #(
   // Early ends: abort before a data phase, busy timeout, training end
   assign leave_to_hold = ((state == ST_SETUP) && aborting)
                       || ((state == ST_WRITE || state == ST_READ) && sub == SUB_GAP && aborting)
+                      || ((state == ST_READ) && sub == SUB_PAD && aborting)
                       || timed_out
                       || ((state == ST_TAPS) && sub == SUB_WAIT && (aborting || train_done));
 
@@ -674,19 +701,25 @@ module nfc_timing_engine #(
                 sub <= SUB_A;
               end
             end else if (state == ST_READ && sub == SUB_PAD) begin
-              // NV-DDR: end the read on a whole CLK period
-              if (phase == 2'd0) begin
-                sub <= SUB_POST;
+              if (read_start) begin
+                sub <= SUB_PRE;
+                count <= t_pre;
+                count_last <= t_pre_one;
               end
             end else if (!count_last) begin
               count <= count - 8'd1;
               count_last <= count_two;
             end else if (state == ST_HOLD) begin
               state <= aborting ? ST_IDLE : ST_DRAIN;
+            end else if (sub == SUB_GAP && state == ST_READ && m_nvddr && !read_start) begin
+              sub <= SUB_PAD;
             end else if (sub == SUB_GAP) begin
               sub <= SUB_PRE;
               count <= t_pre;
               count_last <= t_pre_one;
+            end else if (sub == SUB_POST) begin
+              // NV-DDR read paused for room
+              sub <= SUB_PAD;
             end else if (sub == SUB_A) begin
               sub <= SUB_B;
               if (state == ST_WRITE && m_ddr) begin
@@ -1148,8 +1181,8 @@ module nfc_timing_engine #(
       ST_READ: begin
         if (m_nvddr) begin
           if (sub != SUB_GAP) begin
-            next_re_n = 1'b0;
-            next_cle = (sub == SUB_PRE) || (sub == SUB_A) || (sub == SUB_PAD);
+            next_re_n = (sub == SUB_PAD);
+            next_cle = (sub == SUB_PRE) || (sub == SUB_A);
             next_ale = next_cle;
           end
         end else if (m_toggle) begin
