@@ -149,7 +149,7 @@ Plan review
      - low
      - About 18 um2 per cell, and the outline sized at 53% from the first
        synthesis with the SRAMs counted.
-     - first synthesis cell counts for NUM_CE = 2, 4 and 8 in runs/, and
+     - first synthesis cell counts for NUM_CE from 2 to 8 in runs/, and
        the floorplan check's utilization (make check-floorplan-channel)
 
 Reset and clocking review

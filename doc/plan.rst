@@ -46,8 +46,8 @@ design has about 25,000 unique cells.
 NUM_CE (chip enables per channel, one timing-parameter set each) moves the
 channel's size most. It is set in nfc_pkg, and the top uses that value with no
 override. The cell counts above are estimates. The first synthesis gives the
-real counts for NUM_CE = 2, 4 and 8, which are recorded in runs/, and NUM_CE is
-then set within 2 to 8 to come nearest 16,000 cells per channel.
+real counts for NUM_CE from 2 to 8, which are recorded in runs/, and NUM_CE is
+then set within that range to come nearest 16,000 cells per channel.
 
 Units
 =====
