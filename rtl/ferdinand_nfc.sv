@@ -143,6 +143,8 @@ module ferdinand_nfc
   logic [3:0]       channel_rst_half_n;
   logic [3:0]       channel_rst_quarter_n;
   logic [3:0]       channel_rst_host_n;
+  logic [1:0]       top_phase;
+  logic [3:0][1:0]  channel_phase;
 
   // Host side
   logic             nand_reset_next;
@@ -224,7 +226,8 @@ module ferdinand_nfc
     .clk_forward(clk_half_out),
     .rst_core_n(),
     .rst_half_n(rst_half_top_n),
-    .rst_quarter_n()
+    .rst_quarter_n(),
+    .phase(top_phase)
   );
 
   // Host side
@@ -382,7 +385,8 @@ module ferdinand_nfc
     .clk_forward(),
     .rst_core_n(channel_rst_core_n[0]),
     .rst_half_n(channel_rst_half_n[0]),
-    .rst_quarter_n(channel_rst_quarter_n[0])
+    .rst_quarter_n(channel_rst_quarter_n[0]),
+    .phase(channel_phase[0])
   );
 
   nfc_clock_gen u_clock_gen1 (
@@ -397,7 +401,8 @@ module ferdinand_nfc
     .clk_forward(),
     .rst_core_n(channel_rst_core_n[1]),
     .rst_half_n(channel_rst_half_n[1]),
-    .rst_quarter_n(channel_rst_quarter_n[1])
+    .rst_quarter_n(channel_rst_quarter_n[1]),
+    .phase(channel_phase[1])
   );
 
   nfc_clock_gen u_clock_gen2 (
@@ -412,7 +417,8 @@ module ferdinand_nfc
     .clk_forward(),
     .rst_core_n(channel_rst_core_n[2]),
     .rst_half_n(channel_rst_half_n[2]),
-    .rst_quarter_n(channel_rst_quarter_n[2])
+    .rst_quarter_n(channel_rst_quarter_n[2]),
+    .phase(channel_phase[2])
   );
 
   nfc_clock_gen u_clock_gen3 (
@@ -427,7 +433,8 @@ module ferdinand_nfc
     .clk_forward(),
     .rst_core_n(channel_rst_core_n[3]),
     .rst_half_n(channel_rst_half_n[3]),
-    .rst_quarter_n(channel_rst_quarter_n[3])
+    .rst_quarter_n(channel_rst_quarter_n[3]),
+    .phase(channel_phase[3])
   );
 
   nfc_channel u_channel0 (
@@ -636,5 +643,10 @@ module ferdinand_nfc
 
   // The top's own chains are stitched later
   assign scan_out[SCAN_CHAINS-1:NUM_CHANNELS*CHANNEL_SCAN_CHAINS] = '0;
+
+  // The five phase counters have no reset, so they are compared only once the
+  // restart has zeroed them together
+  assert property (@(posedge clk_core) disable iff (!nand_release)
+    channel_phase == {4{top_phase}});
 
 endmodule

@@ -19,10 +19,10 @@ module nfc_clock_gen #(
   output logic clk_forward,
   output logic rst_core_n,
   output logic rst_half_n,
-  output logic rst_quarter_n
+  output logic rst_quarter_n,
+  output logic [1:0] phase
 );
 
-  logic [1:0] phase;
   logic [1:0] hold;
   logic       half_enable;
   logic       quarter_enable;
