@@ -140,9 +140,9 @@ Plan review
      - Each counter is clocked from the clk_core net ahead of its gates,
        placed beside them and left out of balancing, with the reason in the
        constraints.
-     - not built yet: clock-gating setup check at the slow corner. The
-       testbench sees the counters only through clk_half_out's period, which
-       every run checks.
+     - the assertion in the top's RTL that all five counters agree from the
+       restart on, active in every testbench run. Not run yet: the gates'
+       enable setup check at the slow corner, in the top's placed timing.
    * - 12
      - 16,000 cells at 15 um2 plus the SRAMs come to 0.43 mm2, which needs
        0.82 mm2 at 53%, not the 0.90 mm2 outline.
@@ -193,8 +193,10 @@ Reset and clocking review
        outputs' setup margin and the inputs' hold margin against the 5.4 ns
        budgets.
      - medium
-     - Open. The forwarded clock's arrival against the AXI4-Lite registers is
-       specified, but the clock branch and its check come with the clock tree.
+     - Open. The constraints time axil_* against clk_half_out at its pin as
+       well as against clk_half at the registers, and both must hold. The
+       branch that brings clk_half_out's pin arrival to the registers' mean
+       arrival comes with the clock tree.
      - not built yet: flat timing at both corners from the forwarded clock
        (later work, with the clock tree)
    * - 4

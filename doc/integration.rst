@@ -113,8 +113,11 @@ Forwarded clock and the AXI4-Lite master
 
 The AXI4-Lite master must be clocked from clk_half_out and not from a divider
 of its own, because only clk_half_out carries the phase of the block's
-clk_half. Its inputs and outputs are timed against clk_half_out at the
-block's pins with 5.4 ns outside the block in each direction.
+clk_half. The axil_* ports have 5.4 ns outside the block in each direction.
+They are timed against clk_half at the mean arrival of the block's registers
+and against clk_half_out at its pin, and both must hold. The clock tree brings
+clk_half_out's pin arrival to the registers' mean arrival, where the two
+coincide.
 
 clk_half_out keeps running while rst_nand_n is low, and its period never comes
 out short, including across a reset. Its phase is set at the first release of

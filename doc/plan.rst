@@ -216,7 +216,9 @@ The gates for clk_half, clk_quarter and clk_half_out are therefore held off
 for the four clk_core cycles after the restart. The next divided edge then
 comes at least a nominal period after the last one. At the end of those four
 cycles all three NAND-side domains leave reset together, on a clk_quarter
-edge. The testbench checks clk_half_out's period across rst_nand_n pulses.
+edge. An assertion in the top checks that the five counters agree from the
+restart on, and the testbench checks clk_half_out's period across rst_nand_n
+pulses.
 
 Phase copies
 ------------
