@@ -1,0 +1,69 @@
+# ferdinand_nfc port budgets in functional mode
+#
+# Each budget counts from the mean clock arrival at the registers of its
+# clock, which the flow balances to the channels' registers behind their pins.
+
+source /opt/signoff/sdc.tcl
+
+set_load 0.020 [all_outputs]
+
+# PHY of each channel, south edge, clk_core
+set outside [at_mean_arrival clk_core]
+set phy_inputs [get_ports {phy*_dq_in*}]
+set phy_outputs [get_ports -filter "direction == output" phy*]
+set_input_delay {*}$outside -max 3.9 $phy_inputs
+set_input_delay {*}$outside -min 0.0 $phy_inputs
+set_output_delay {*}$outside -max 3.9 $phy_outputs
+set_output_delay {*}$outside -min 0.0 $phy_outputs
+
+# R/B# is asynchronous and goes through the top's strip to the channels'
+# synchronizers. The bound only keeps that wire short, and leaves the channel
+# its own 2.5 ns.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports phy*_rb_n*]
+set_false_path -hold -from [get_ports phy*_rb_n*]
+
+# Host streams, north edge, clk_host
+set outside [at_mean_arrival clk_host]
+set host_inputs [get_ports -filter "direction == input" host_*]
+set host_outputs [get_ports -filter "direction == output" host_*]
+set_input_delay {*}$outside -max 3.4 $host_inputs
+set_input_delay {*}$outside -min 0.0 $host_inputs
+set_output_delay {*}$outside -max 3.4 $host_outputs
+set_output_delay {*}$outside -min 0.0 $host_outputs
+
+# AXI4-Lite, west edge, clk_half
+set outside [at_mean_arrival clk_half]
+set axil_inputs [get_ports -filter "direction == input" axil_*]
+set axil_outputs [get_ports -filter "direction == output" axil_*]
+set_input_delay {*}$outside -max 5.4 $axil_inputs
+set_input_delay {*}$outside -min 0.0 $axil_inputs
+set_output_delay {*}$outside -max 5.4 $axil_outputs
+set_output_delay {*}$outside -min 0.0 $axil_outputs
+
+# The master outside runs on clk_half_out, whose phase at the pins is its own
+# path's and not that of our registers. The same budget is therefore also
+# timed against the forwarded clock at its pin, and both must hold. The flow
+# brings clk_half_out's pin arrival to the registers' mean, where the two
+# coincide.
+set_input_delay -clock clk_half_out -max 5.4 -add_delay $axil_inputs
+set_input_delay -clock clk_half_out -min 0.0 -add_delay $axil_inputs
+set_output_delay -clock clk_half_out -max 5.4 -add_delay $axil_outputs
+set_output_delay -clock clk_half_out -min 0.0 -add_delay $axil_outputs
+
+# Both resets assert asynchronously and enter three-stage reset
+# synchronizers in the reset control. The bound only keeps those wires short.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_nand_n rst_host_n}]
+set_false_path -hold -from [get_ports {rst_nand_n rst_host_n}]
+
+# Scan ports
+# Once the chains are stitched, the scan ports carry nothing while scan_en is
+# low, and they are bounded like the asynchronous inputs. The top's own chains
+# start at bits 19 to 16. Before stitching those drive nothing, and the
+# channels' scan pins have no arcs yet, so no exception is set.
+set scan_loads [get_pins -of_objects [get_nets {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}] -filter "direction == input"]
+if {[llength $scan_loads]} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
+}
