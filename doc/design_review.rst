@@ -5,9 +5,9 @@ ferdinand-nfc: design review
 Before design work the plan was reviewed against the requirements by
 engineers who had no part in writing it. They worked concrete cases through
 it (normal traffic, resets and mode changes, and the budgets recomputed) and
-reported twelve faults, each with a failing case. A second review of the
-reset and clocking changes that followed found five more cases. The plan
-carries every fix except where a row says otherwise.
+reported twelve faults, each with a failing case. A second review found five
+more cases. The plan and the specification carry every fix except where a row
+says otherwise.
 
 Each row names the testbench run (``+test=NAME``, listed in tb/README.rst) or
 the physical run that covers it. A run marked "not built yet" is later work,

@@ -16,4 +16,4 @@ controller, built in IHP SG13G2 at a 166 MHz core clock. Its documents are:
 * `Integration notes <integration.rst>`_: what chip integration receives and
   must provide.
 
-Run records and the table of runs are in runs/.
+The records of the runs that decided something are in runs/.
