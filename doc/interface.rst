@@ -77,7 +77,10 @@ Reset inputs
 Two reset inputs assert asynchronously and are active low:
 
 * rst_nand_n resets everything on clk_core, clk_half and clk_quarter, which
-  includes every register, the AXI4-Lite slave and every channel's NAND side.
+  includes the AXI4-Lite slave and every channel's NAND side. The clock
+  generators' phase and hold counters are the exception: they have no reset,
+  so that the divided clocks keep running, and they take a known value at the
+  first reset release.
 * rst_host_n resets everything on clk_host.
 
 In shift mode (test_mode = 1) both resets are held inactive inside the block.
@@ -184,9 +187,13 @@ The host ends this state by raising host_nand_reset_ack for one clk_host cycle
 or more. host_nand_reset falls on the first cycle after host_nand_reset_ack is
 sampled high while the NAND side is out of reset and the descriptor and
 completion crossings have ended their flushes. A channel's write buffer may
-still be flushing then; its words simply wait on the channel's ready. An ack sampled earlier is ignored. rst_host_n clears host_nand_reset.
-Both sides then restart at an operation boundary: the host resends every
-operation that has no completion, from its first data word.
+still be flushing then; its words simply wait on the channel's ready. An ack
+sampled earlier is ignored. rst_host_n clears host_nand_reset.
+Both sides then restart at an operation boundary. An operation without a
+completion has an unknown outcome: it may have finished on the NAND with its
+completion lost in the completion crossing. The host decides what to resend
+(a program, for example, only after reading or erasing its page), and sends
+each resent program's data from its first word.
 
 A host reset alone aborts the NAND side's operations. Each channel empties its
 operation queue and ends the operation in progress at its next safe point:
@@ -319,8 +326,11 @@ Write data. The host sends, for each channel, exactly the words of that
 channel's programs in descriptor order, ``words`` words for each program.
 Words for different channels may interleave freely. The host should present a
 beat for channel n only while host_wr_room[n] is high; host_wr_room[n] stays
-high while at least 16 words fit, so a host that sees it high may send up to
-16 words without looking again. host_wr_ready depends only on the top's own
+high while the channel's write buffer has room for at least 16 more words.
+Words already accepted by the top but not yet in the channel's buffer (two at
+most) are not counted, so a host that sends more than a few words on one
+look at the bit may find host_wr_ready low for a while; nothing is lost.
+host_wr_ready depends only on the top's own
 input buffer (two words), so a beat for a full channel holds up the stream
 until that channel drains. Write data may arrive before or after its
 descriptor.
@@ -788,12 +798,13 @@ the start of its run plus half its length, rounded down; a bit with no passing
 step gets tap 32 and the operation ends with TRAIN_FAIL. TRAIN_STATUS reports
 which bits found a window and the narrowest width.
 
-Loop latency: from the clk_core edge where the port register takes the last
-byte of a burst (phy_dq_in_valid high at the port) to the edge where
-phy_dq_delay shows the next step's taps, at most five cycles. The unit does
-it in four: port register, compare and window update in one cycle, next tap
-code, port register. phy_delay_load is high in the cycle where phy_dq_delay
-first shows the new code.
+Loop latency: count the clk_core cycle in which the last byte of a burst is
+presented at the port (phy_dq_in_valid high) as cycle 1. The next step's taps
+must be on phy_dq_delay by cycle 5. The unit has them there in cycle 4: the
+port register takes the byte at the end of cycle 1, the compare and window
+update take exactly cycle 2, the next tap code is formed in cycle 3, and the
+port register shows it in cycle 4. phy_delay_load is high in the cycle where
+phy_dq_delay first shows the new code.
 
 Randomizer
 ==========
