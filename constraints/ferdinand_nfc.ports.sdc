@@ -56,14 +56,10 @@ set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_nand_n rst_host_n}
 set_false_path -hold -from [get_ports {rst_nand_n rst_host_n}]
 
 # Scan ports
-# Once the chains are stitched, the scan ports carry nothing while scan_en is
-# low, and they are bounded like the asynchronous inputs. The top's own chains
-# start at bits 19 to 16. Before stitching those drive nothing, and the
-# channels' scan pins have no arcs yet, so no exception is set.
-set scan_loads [get_pins -of_objects [get_nets {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}] -filter "direction == input"]
-if {[llength $scan_loads]} {
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
-  set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
-  set_false_path -hold -to [get_ports scan_out*]
-}
+# The scan ports carry nothing while scan_en is low. They are bounded like the
+# asynchronous inputs, so that the chains' end segments stay short. Bits 15 to
+# 0 reach the channels' scan pins even before the chains are stitched.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
