@@ -408,15 +408,8 @@ module nfc_timing_engine #(
 
   // An NV-DDR read phase of tPRE + 2n cycles ends where CLK rises, so its
   // preamble starts where the phase copy is 3 - tPRE (n is always even)
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      start_phase <= 2'd1;
-    end else begin
-      start_phase <= 2'd2 - t_pre[1:0];
-    end
-  end
-
-  assign read_start = (phase == start_phase) && room_ok;
+  assign start_phase = phase + t_pre[1:0];
+  assign read_start = (start_phase == 2'd2) && room_ok;
   assign read_resume = m_nvddr && slots_more && !aborting;
 
   always_comb begin
