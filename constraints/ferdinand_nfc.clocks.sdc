@@ -13,18 +13,28 @@ create_clock -name clk_host -period 7.518 [get_ports clk_host]
 # second or fourth cycle. The clocks are defined on the gates' outputs, which
 # have no arc from the enable, so their latency runs through the gate alone
 # and never through the phase counter.
-#
-# The phase counters are clocked from the clk_core net ahead of the gates and
-# are kept out of tree balancing. On the balanced branch a counter would be
-# clocked up to 5.1 ns late while its gates sit near the root, which leaves its
-# enable about 1 ns against the gates' setup. The gates' own enable checks
-# from the Liberty time it.
 set half_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_clock_gen*u_gate_half*]
 set quarter_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *u_clock_gen*u_gate_quarter*]
 create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5} \
   [get_pins -of_objects $half_gates -filter "direction == output"]
 create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 2 9} \
   [get_pins -of_objects $quarter_gates -filter "direction == output"]
+
+# Phase counters
+# The counters are clocked from the clk_core net ahead of the gates and are
+# kept out of tree balancing. On the balanced branch a counter would be clocked
+# up to 5.1 ns late while its gates sit near the root, which leaves its enable
+# about 1 ns against the gates' setup. The gates' own enable checks from the
+# Liberty time it. Once the tree is built the counters get a copy of clk_core
+# of their own, so that the mean arrival of clk_core, which the port budgets
+# count from, is that of the balanced registers alone. The tree builder never
+# sees this clock.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set counters [get_cells {*u_clock_gen*phase[* *u_clock_gen*hold[*}]
+  create_generated_clock -name clk_phase -source [get_ports clk_core] -divide_by 1 \
+    [get_pins -of_objects $counters -filter "name == CLK"]
+  set_clock_uncertainty -setup 0.181 [get_clocks clk_phase]
+}
 
 # Forwarded clock
 # The top's generator has a fourth gate, with the half gate's enable, that
