@@ -22,7 +22,6 @@ set_max_delay 2.5 -ignore_clock_latency -from [get_ports phy_rb_n*]
 set_false_path -hold -from [get_ports phy_rb_n*]
 
 # Domain resets from the top's clock generator, launched by clk_core
-set outside [at_mean_arrival clk_core]
 set nand_resets [get_ports {rst_core_n rst_half_n rst_quarter_n}]
 set_input_delay {*}$outside -max 1.0 $nand_resets
 set_input_delay {*}$outside -min 0.0 $nand_resets
