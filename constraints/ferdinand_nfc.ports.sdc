@@ -63,3 +63,15 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# Lockup latches
+# Where a chain passes from one clock tree to another it goes through a lockup
+# latch, clocked from the tree of the flop ahead of it. With scan_en low the
+# step from the latch carries nothing, and between clk_host and the NAND side
+# it joins two unrelated clocks, so it is bounded like a crossing. Before
+# stitching there are no latches.
+set lockups [all_registers -level_sensitive]
+if {[llength $lockups]} {
+  set_max_delay 3.0 -ignore_clock_latency -from $lockups
+  set_false_path -hold -from $lockups
+}
