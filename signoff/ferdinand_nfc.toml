@@ -15,6 +15,24 @@ lef = "build/nfc_channel/views/nfc_channel.lef"
 gds = "build/nfc_channel/final.gds"
 lib = { slow = "build/nfc_channel/views/nfc_channel_slow.lib", typical = "build/nfc_channel/views/nfc_channel_typ.lib", fast = "build/nfc_channel/views/nfc_channel_fast.lib" }
 
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The phase counters' copy of clk_core ahead of the gates (constraints/README.rst)
+[[timing.clock]]
+name = ["clk_phase"]
+modes = ["func"]
+period_ns = 6.024
+uncertainty_ns = [0.05, 0.181]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ferdinand_nfc.func.sdc"]

@@ -9,6 +9,45 @@ gds = "build/nfc_channel/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Channel port budgets, derived from the top's (constraints/README.rst)
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["op_*", "cpl_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["wbuf_*", "rbuf_*", "rst_host_n"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["rst_core_n", "rst_half_n", "rst_quarter_n"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["clk_core", "clk_half", "clk_quarter"]
+driver = "sg13g2_slgcp_1"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nfc_channel.func.sdc"]
