@@ -779,15 +779,16 @@ module nfc_timing_engine #(
     end
   end
 
-  // Busy timeout in units of 16 cycles, loaded during the synchronizer delay
+  // Busy timeout in units of 16 cycles, loaded during tWB and counted from its
+  // end, through the synchronizer delay
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       prescale <= '0;
       units_left <= '0;
-    end else if (state == ST_BUSY && sub == SUB_PRE) begin
+    end else if (state == ST_BUSY && sub == SUB_GAP) begin
       prescale <= 4'd15;
       units_left <= t_timeout;
-    end else if (state == ST_BUSY && sub == SUB_WAIT) begin
+    end else if (state == ST_BUSY) begin
       prescale <= prescale - 4'd1;
       if (prescale == 4'd0) begin
         units_left[7:0] <= units_left[7:0] - 8'd1;
