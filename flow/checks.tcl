@@ -25,17 +25,52 @@ proc read_constraints {files} {
   return $unmatched
 }
 
-# Every endpoint is timed and every register clocked
+# Every endpoint is timed and every register clocked. check_setup also lists
+# endpoints that only a set_max_delay bounds (asynchronous inputs, the scan
+# enable), which count as constrained here, as in sign-off.
 proc check_constraints {} {
-  utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
-  set messages [utl::teeStringEnd]
   set faults 0
+  utl::teeStringBegin
+  check_setup -no_clock -generated_clocks -loops
+  set messages [utl::teeStringEnd]
   foreach line [lsort -unique [split $messages "\n"]] {
     if {[regexp {^Warning: There (is|are) (\d+)} $line -> - count] && $count > 0} {
       check_fault "constraints: [string range $line 9 end]"
       incr faults
     }
+  }
+
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::teeStringEnd]
+  set listed {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      set object [get_pins -quiet $name]
+      if {$object eq ""} {
+        set object [get_ports -quiet $name]
+      }
+      lappend listed {*}$object
+    }
+  }
+  set timed {}
+  if {[llength $listed] > 0} {
+    foreach path [find_timing_paths -to $listed -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      dict set timed [get_full_name [$path pin]] 1
+    }
+  }
+  set untimed {}
+  foreach object $listed {
+    if {![dict exists $timed [get_full_name $object]]} {
+      lappend untimed [get_full_name $object]
+    }
+  }
+  if {[llength $untimed] > 0} {
+    check_fault "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
+    incr faults
+  } else {
+    puts "Constraints: [llength $listed] endpoints are bounded by set_max_delay alone"
   }
   return $faults
 }

@@ -79,23 +79,28 @@ puts $summary [format "macro_area_um2 %.0f" $macro_area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $summary [format "utilization_with_growth_pct %.1f" \
   [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_area}]]
-foreach clock_object [all_clocks] {
-  set clock [get_name $clock_object]
-  set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+set periods {}
+foreach clock [all_clocks] {
+  dict set periods [get_name $clock] [get_property $clock period]
+}
+foreach group [sta::path_group_names] {
+  if {$group eq "unconstrained"} {
+    continue
+  }
+  set worst [lindex [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1] 0]
   if {[llength $worst] == 0} {
-    puts $summary "clock $clock no paths"
     continue
   }
   set tns 0.0
   set failing 0
-  foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 \
+  foreach path [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -slack_max 0] {
     set tns [expr {$tns + [$path slack]}]
     incr failing
   }
-  set period [get_property $clock_object period]
-  puts $summary [format "clock %s period_ns %.3f wns_ns %.3f tns_ns %.3f failing_endpoints %d" \
-    $clock $period [expr {[$worst slack] * 1e9}] [expr {$tns * 1e9}] $failing]
+  set period [expr {[dict exists $periods $group] ? [format %.3f [dict get $periods $group]] : "-"}]
+  puts $summary [format "group %-12s period_ns %-7s wns_ns %7.3f tns_ns %9.3f failing_endpoints %d" \
+    [string map {" " _} $group] $period [expr {[$worst slack] * 1e9}] [expr {$tns * 1e9}] $failing]
 }
 close $summary
 
