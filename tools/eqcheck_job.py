@@ -53,7 +53,7 @@ def main():
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-outputs", default="scan_out")
-    parser.add_argument("--budget", default="1500")
+    parser.add_argument("--budget", default="600")
     args = parser.parse_args()
 
     work = os.path.join(os.path.realpath(args.build), "eqcheck")
