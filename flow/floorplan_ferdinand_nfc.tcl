@@ -64,7 +64,15 @@ foreach sram $srams {
   $sram setPlacementStatus FIRM
   set x [expr {$x + [snap [expr {$sram_width + $sram_spacing}] $site_width]}]
 }
-cut_rows -halo_width_x $sram_keepout -halo_width_y $sram_keepout
+# Rows stop at the macros' edges, so that the south strip keeps its rows
+# under the channels; the SRAMs' keep-outs are placement blockages.
+cut_rows
+foreach sram $srams {
+  set box [$sram getBBox]
+  set margin [dbu $sram_keepout]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
 
 # PHY pins of channel n right under its own pins
 set pin_count 0
