@@ -471,7 +471,7 @@ bus. Unlisted offsets read 0 and ignore writes.
    * - 0x9C
      - OPS_DONE
      - RO
-     - operations completed, modulo 2^32
+     - completions posted (rejections and timeouts included), modulo 2^32
    * - 0xA0
      - TIMEOUTS
      - RO
@@ -596,7 +596,8 @@ Descriptor format
      - rejected, no bus cycles
 
 A descriptor whose ce is at or above NUM_CE, or whose timing set has enable 0,
-is rejected with result BAD_CE and no bus cycles. A rejected PROGRAM still
+is rejected with result BAD_CE and no bus cycles. Opcode 7 gives BAD_OP
+whatever its ce. A rejected PROGRAM still
 takes its ``words`` words from the write buffer and discards them, so the
 write stream stays aligned. A READ or READ_ID with ``words`` = 0 reads no data.
 
@@ -777,7 +778,9 @@ Busy wait
 ---------
 
 After the confirm command (30h, 10h, D0h or FFh) the engine waits tWB cycles,
-then waits for the synchronized phy_rb_n of the chip enable to be 1. If it is
+then waits for the synchronized phy_rb_n of the chip enable to be 1. Because
+of the synchronizer, the first look at R/B# comes three cycles after tWB
+ends, so a tWB of at least the NAND's own tWB less three cycles is enough. If it is
 still 0 after the timeout (timeout x 16 cycles from the end of tWB), the
 operation ends with result TIMEOUT, with no data phase and no status read, and
 TIMEOUTS counts it.
