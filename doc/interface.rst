@@ -780,7 +780,7 @@ Busy wait
 After the confirm command (30h, 10h, D0h or FFh) the engine waits tWB cycles,
 then waits for the synchronized phy_rb_n of the chip enable to be 1. Because
 of the synchronizer, the first look at R/B# comes three cycles after tWB
-ends, so a tWB of at least the NAND's own tWB less three cycles is enough. If it is
+ends. If it is
 still 0 after the timeout (timeout x 16 cycles from the end of tWB), the
 operation ends with result TIMEOUT, with no data phase and no status read, and
 TIMEOUTS counts it.
