@@ -2,10 +2,10 @@
 ferdinand-nfc: design review
 ===============================
 
-Before design work the plan was reviewed against the requirements by
-engineers who had no part in writing it. They worked concrete cases through
-it (normal traffic, resets and mode changes, and the budgets recomputed) and
-reported twelve faults, each with a failing case. A second review found five
+Before design work the plan was reviewed against the requirements,
+independently of its writing. The review worked concrete cases through it
+(normal traffic, resets and mode changes, and the budgets recomputed) and
+found twelve faults, each with a failing case. A second review found five
 more cases. The plan and the specification carry every fix except where a row
 says otherwise.
 
