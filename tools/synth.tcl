@@ -13,19 +13,21 @@ proc setting {name {default ""}} {
 set top [setting SYNTH_TOP]
 set out [setting SYNTH_OUT]
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 file mkdir $out
 
 set_thread_count [setting THREADS 4]
 
-# Libraries: standard cells first, since the first file sets the units
-read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Libraries: standard cells first, since the first file sets the units. The
+# cells' views are the platform's and the SRAM's the kit's, as in sign-off.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $pdk_ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 foreach lib [setting SYNTH_EXTRA_LIBS] {
   read_liberty $lib
 }
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk_ref/sg13g2_sram/lef/${sram}.lef
 
 # Scan flops come in after the floorplan, and delay cells with hold repair
