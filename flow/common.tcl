@@ -28,8 +28,9 @@ proc snap {value step} {
 }
 
 # Libraries of one corner
+# The cells' views are the platform's, the SRAM's the kit's, as in sign-off
 proc read_libraries {corner} {
-  global pdk_ref sram_master level
+  global pdk_ref platform sram_master level
   array set stdcell_corner {
     slow slow_1p08V_125C
     typ typ_1p20V_25C
@@ -40,10 +41,10 @@ proc read_libraries {corner} {
     typ typ_1p20V_25C
     fast fast_1p32V_m55C
   }
-  read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
   read_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
-  read_liberty $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+  read_liberty $platform/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
   read_liberty $pdk_ref/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib
   foreach {lef lib} [hardened_views $corner] {
     read_lef $lef
