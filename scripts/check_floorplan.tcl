@@ -337,8 +337,12 @@ if {$level eq "nfc_channel"} {
     }
     set previous $channel
   }
+  if {$faults == 0} {
+    pass "[llength $channels] channels in one row, $channel_spacing um apart, over the south strip"
+  }
 
   # Top SRAMs facing south at the middle of the north edge
+  set before $faults
   foreach sram [macros_of $sram_master] {
     if {[$sram getOrient] ne "R0"} {
       fault "SRAM [$sram getName] is in [$sram getOrient], not R0 with its pins facing south"
@@ -348,6 +352,9 @@ if {$level eq "nfc_channel"} {
     if {abs($x - $middle) > $sram_row_reach} {
       fault "SRAM [$sram getName] is far from the middle of the north edge"
     }
+  }
+  if {$faults == $before} {
+    pass "[llength [macros_of $sram_master]] SRAMs in R0 at the middle of the north edge"
   }
 
   # Pins by prefix; each channel's PHY pins right under it
