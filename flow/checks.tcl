@@ -27,7 +27,8 @@ proc read_constraints {files} {
 
 # Every endpoint is timed and every register clocked. check_setup also lists
 # endpoints that only a set_max_delay bounds (asynchronous inputs, the scan
-# enable), which count as constrained here, as in sign-off.
+# enable), a forwarded clock's port, and scan outputs that nothing drives
+# before the chains are stitched; these pass, as in sign-off.
 proc check_constraints {} {
   set faults 0
   utl::teeStringBegin
@@ -60,11 +61,27 @@ proc check_constraints {} {
       dict set timed [get_full_name [$path pin]] 1
     }
   }
-  set untimed {}
-  foreach object $listed {
-    if {![dict exists $timed [get_full_name $object]]} {
-      lappend untimed [get_full_name $object]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set timed [get_full_name $source] 1
     }
+  }
+  set stitched [scan_chains_stitched]
+  set untimed {}
+  set unstitched 0
+  foreach object $listed {
+    set name [get_full_name $object]
+    if {[dict exists $timed $name]} {
+      continue
+    }
+    if {!$stitched && [string match $::scan_output_pattern $name]} {
+      incr unstitched
+      continue
+    }
+    lappend untimed $name
+  }
+  if {$unstitched > 0} {
+    puts "Constraints: $unstitched scan outputs have no driver until the chains are stitched"
   }
   if {[llength $untimed] > 0} {
     check_fault "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
@@ -73,6 +90,18 @@ proc check_constraints {} {
     puts "Constraints: [llength $listed] endpoints are bounded by set_max_delay alone"
   }
   return $faults
+}
+
+# A scan flop whose SCD is not its own Q is part of a chain
+proc scan_chains_stitched {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Macros inside the core, on the manufacturing and site grid, apart

@@ -2,6 +2,7 @@
 
 set hardened_blocks {nfc_channel}
 set scan_enable_port scan_en
+set scan_output_pattern scan_out*
 
 # Floorplan
 set die_height 1000.0

@@ -2,6 +2,7 @@
 
 set hardened_blocks {}
 set scan_enable_port scan_en
+set scan_output_pattern scan_out*
 
 # Floorplan
 set target_utilization 0.53
