@@ -56,7 +56,7 @@ endef
 # stop with the expected fault.
 # $(call expect_flow_fault,level,name,expected text,extra environment)
 define expect_flow_fault
-	if FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
+	@if FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
 	    FLOW_SDC='$(SDC_$(1))' $(4) $(PNR_TOOL) -threads $(THREADS) -no_init -exit flow/place.tcl \
 	    > $(BUILD)/tests/$(2).log 2>&1; then \
 	  echo "$(2): the placement stage passed a bad input"; exit 1; \
