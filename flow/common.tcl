@@ -27,10 +27,10 @@ proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# Libraries of one corner
-# The cells' views are the platform's, the SRAM's the kit's, as in sign-off
+# Libraries of one corner: the cells' views are the platform's and the
+# SRAM's the kit's, as sign-off reads them
 proc read_libraries {corner} {
-  global pdk_ref platform sram_master level
+  global pdk_ref platform sram_master
   array set stdcell_corner {
     slow slow_1p08V_125C
     typ typ_1p20V_25C
