@@ -163,3 +163,13 @@ clean:
 	rm -rf $(BUILD)/$(CHANNEL) $(BUILD)/$(TOP) $(BUILD)/tests
 
 FORCE:
+
+# Layout pictures for the README, drawn by OpenROAD from the placed DEF
+.PHONY: pictures
+pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
+	for level in $(CHANNEL) $(TOP); do \
+	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level FLOW_BUILD_ROOT=$(BUILD) \
+	    PICTURE_DEF=$(BUILD)/$$level/3_place.def PICTURE_FILE=doc/images/$${level}_placed.png \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$level/picture.log; exit 1; }; \
+	done
