@@ -90,7 +90,8 @@
   "spec": "doc/interface.rst",
   "model": "model/nfc_ref_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "nfc_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
