@@ -60,9 +60,9 @@ module nfc_burst_buffer #(
   logic [8:0] wr_side_rd_gray;
   logic [8:0] wr_side_rd_binary;
   logic [8:0] wr_pointer;
-  logic [8:0] wr_pointer_next;
+  logic [8:0] wr_pointer_plus_one;
   logic [8:0] wr_gray;
-  logic [8:0] wr_level_next;
+  logic [8:0] wr_level;
   logic       wr_accept;
   logic       stage_valid;
   logic [7:0] stage_addr;
@@ -124,8 +124,11 @@ module nfc_burst_buffer #(
 
   // A beat taken in the first flushing cycle is dropped
   assign wr_accept = wr_valid & wr_ready & ~wr_flushing;
-  assign wr_pointer_next = wr_pointer + {8'd0, wr_accept};
-  assign wr_level_next = wr_pointer_next - wr_side_rd_binary;
+
+  // The level comes from registers alone and the beat only picks the
+  // outcome, because wr_valid arrives late from the port
+  assign wr_pointer_plus_one = wr_pointer + 9'd1;
+  assign wr_level = wr_pointer - wr_side_rd_binary;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -148,10 +151,15 @@ module nfc_burst_buffer #(
       wr_ready <= 1'b0;
       wr_room <= 1'b0;
     end else begin
-      wr_pointer <= wr_pointer_next;
       wr_gray <= wr_pointer ^ (wr_pointer >> 1);
-      wr_ready <= wr_level_next != 9'd256;
-      wr_room <= wr_level_next <= 9'(256 - ROOM);
+      if (wr_accept) begin
+        wr_pointer <= wr_pointer_plus_one;
+        wr_ready <= wr_level != 9'd255;
+        wr_room <= wr_level < 9'(256 - ROOM);
+      end else begin
+        wr_ready <= wr_level != 9'd256;
+        wr_room <= wr_level <= 9'(256 - ROOM);
+      end
     end
   end
 
