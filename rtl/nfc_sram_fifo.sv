@@ -1,9 +1,10 @@
 // Single-clock FIFO control around a two-port 256-word SRAM
 //
 // Words enter through one register and are written to the SRAM on the next
-// cycle. Reads run ahead of the consumer into a two-word output buffer whose
-// first word drives the outputs, and no more reads are in flight than that
-// buffer can take. SRAM read data lands in a register with nothing in front.
+// cycle. Reads run ahead of the consumer into a two-word output buffer, with
+// no more in flight than it can take. The pointers and the word count follow
+// the input register and each read one cycle late, so the handshakes only
+// pick among values already formed from registers.
 module nfc_sram_fifo #(
   parameter int WIDTH = 32
 ) (
@@ -30,12 +31,14 @@ module nfc_sram_fifo #(
   logic             accept;
   logic             pop;
   logic             issue;
+  logic             available;
   logic             stage_valid;
   logic [WIDTH-1:0] stage_data;
-  logic [8:0]       write_pointer;
-  logic [8:0]       read_pointer;
-  logic [8:0]       count;
-  logic [8:0]       count_next;
+  logic [7:0]       write_pointer;
+  logic [7:0]       read_pointer;
+  logic [7:0]       read_address;
+  logic [8:0]       stored;
+  logic [8:0]       occupancy;
   logic [1:0]       claimed;
   logic             read_pending;
   logic             read_data_valid;
@@ -46,38 +49,45 @@ module nfc_sram_fifo #(
   assign accept = in_valid & in_ready;
   assign pop = out_valid & out_ready;
 
+  // Words in the SRAM between the pointers, and all words held
+  assign occupancy = stored + {8'd0, stage_valid} - {8'd0, read_pending};
+  assign available = read_pending ? (stored[8:1] != 8'd0) : (stored != 9'd0);
+
   // A read may start while fewer than two words are claimed by the output
   // buffer and the reads in flight.
-  assign issue = (write_pointer != read_pointer) & (~claimed[1] | pop);
-
-  assign count_next = count + {8'd0, accept} - {8'd0, issue};
+  assign issue = available & (~claimed[1] | pop);
 
   // SRAM ports
+  assign read_address = read_pending ? read_pointer + 8'd1 : read_pointer;
   assign sram_write = stage_valid;
-  assign sram_write_addr = write_pointer[7:0];
+  assign sram_write_addr = write_pointer;
   assign sram_write_data = stage_data;
   assign sram_read = issue;
-  assign sram_read_addr = read_pointer[7:0];
+  assign sram_read_addr = read_address;
 
-  // Input register and write side
+  // Input register, write side and word count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      write_pointer <= 9'd0;
-      count <= 9'd0;
+      write_pointer <= 8'd0;
+      stored <= 9'd0;
       in_ready <= 1'b0;
     end else if (clear) begin
       stage_valid <= 1'b0;
-      write_pointer <= 9'd0;
-      count <= 9'd0;
+      write_pointer <= 8'd0;
+      stored <= 9'd0;
       in_ready <= 1'b0;
     end else begin
       stage_valid <= accept;
       if (stage_valid) begin
-        write_pointer <= write_pointer + 9'd1;
+        write_pointer <= write_pointer + 8'd1;
       end
-      count <= count_next;
-      in_ready <= ~count_next[8];
+      stored <= occupancy;
+      case ({accept, issue})
+        2'b10: in_ready <= occupancy < 9'd255;
+        2'b01: in_ready <= 1'b1;
+        default: in_ready <= ~occupancy[8];
+      endcase
     end
   end
 
@@ -93,19 +103,17 @@ module nfc_sram_fifo #(
   // Read side
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 9'd0;
+      read_pointer <= 8'd0;
       claimed <= 2'd0;
       read_pending <= 1'b0;
       read_data_valid <= 1'b0;
     end else if (clear) begin
-      read_pointer <= 9'd0;
+      read_pointer <= 8'd0;
       claimed <= 2'd0;
       read_pending <= 1'b0;
       read_data_valid <= 1'b0;
     end else begin
-      if (issue) begin
-        read_pointer <= read_pointer + 9'd1;
-      end
+      read_pointer <= read_address;
       claimed <= claimed + {1'b0, issue} - {1'b0, pop};
       read_pending <= issue;
       read_data_valid <= read_pending;
