@@ -1,9 +1,10 @@
 // Completions from the four channels, round robin, across to clk_host
 //
-// A channel's completion is taken when the crossing has room, choosing round
-// robin among the channels that present one, starting after the channel last
-// taken. While the crossing flushes after a host reset, completions are taken
-// and dropped, so none from before the reset reaches the host.
+// A grant register names the channel that may hand over its completion in the
+// next cycle, the first after the channel last taken among those presenting
+// one, and the channels' ready comes from it alone. While the crossing
+// flushes after a host reset, completions are taken and dropped, so none from
+// before the reset reaches the host.
 module nfc_cpl_collect (
   input  logic             clk_half,
   input  logic             rst_half_n,
@@ -21,35 +22,76 @@ module nfc_cpl_collect (
   output logic             host_flushing
 );
 
-  logic [1:0] last;
-  logic [1:0] grant;
-  logic       push_valid;
-  logic       push_ready;
-  logic       flushing;
-  logic       take;
+  logic [3:0]  grant;
+  logic [3:0]  grant_next;
+  logic [1:0]  granted;
+  logic [1:0]  last;
+  logic [1:0]  last_next;
+  logic [3:0]  taken;
+  logic [3:0]  waiting;
+  logic        open;
+  logic        take;
+  logic        took;
+  logic        push_valid;
+  logic        push_ready;
+  logic        flushing;
+  logic [31:0] push_data;
 
-  // First channel after the last one taken that presents a completion
+  // Handover from the granted channel
+  assign open = push_ready | flushing;
+  assign cpl_ready = grant & {4{open}};
+  assign taken = cpl_valid & cpl_ready;
+  assign take = |taken;
+  assign push_valid = |(cpl_valid & grant);
+
   always_comb begin
-    grant = last;
+    granted = 2'd0;
+    push_data = 32'd0;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (grant[channel]) begin
+        granted = 2'(channel);
+      end
+      push_data = push_data | (cpl_data[channel] & {32{grant[channel]}});
+    end
+  end
+
+  // Next grant, round robin after the channel last taken
+  assign last_next = take ? granted : last;
+  assign waiting = cpl_valid & ~taken;
+
+  always_comb begin
+    grant_next = 4'd0;
     for (int step = 4; step >= 1; step--) begin
-      if (cpl_valid[2'(last + 2'(step))]) begin
-        grant = 2'(last + 2'(step));
+      if (waiting[2'(last_next + 2'(step))]) begin
+        grant_next = 4'd1 << 2'(last_next + 2'(step));
       end
     end
   end
 
-  assign push_valid = |cpl_valid;
-  assign take = push_valid & (push_ready | flushing);
-  assign cpl_ready = (4'b0001 << grant) & {4{push_ready | flushing}};
-
   // Channel 0 comes first after reset
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
+      grant <= 4'd0;
       last <= 2'd3;
+    end else begin
+      grant <= grant_next;
+      if (take) begin
+        last <= granted;
+      end
+    end
+  end
+
+  // The count follows one cycle late, so that a channel's valid, which
+  // crosses the die, does not also run through its carry chain
+  always_ff @(posedge clk_half or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      took <= 1'b0;
       completed <= 32'd0;
-    end else if (take) begin
-      last <= grant;
-      completed <= completed + 32'd1;
+    end else begin
+      took <= take;
+      if (took) begin
+        completed <= completed + 32'd1;
+      end
     end
   end
 
@@ -61,7 +103,7 @@ module nfc_cpl_collect (
     .wr_rst_n(rst_half_n),
     .wr_valid(push_valid),
     .wr_ready(push_ready),
-    .wr_data(cpl_data[grant]),
+    .wr_data(push_data),
     .wr_flushing(flushing),
     .rd_clk(clk_host),
     .rd_rst_n(rst_host_n),
