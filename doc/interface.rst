@@ -343,8 +343,12 @@ operation that returns no data (an R/B# timeout, a rejected operation, or
 
 Completions. One for each operation that was not dropped by a reset, in the
 order the completion collector takes them: in operation order within a
-channel, round robin among channels that present one in the same clk_half
-cycle (channel 0 first after reset).
+channel, and round robin among channels. The collector registers its choice
+of the next channel one clk_half cycle ahead, from the channels presenting a
+completion then, starting after the channel last taken (channel 0 first after
+reset). So a completion waits at least one clk_half cycle, and one channel
+alone hands over at most one completion every two clk_half cycles.
+COMPLETED counts a completion one clk_half cycle after it is taken.
 
 AXI4-Lite slave (west edge, clk_half)
 -------------------------------------
