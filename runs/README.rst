@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are in ns at the
+slow corner; "ideal" means before the clock tree. Area is the standard-cell
+area in um2. Each record gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `01 <01-num-ce-trials.rst>`_
+     - 452355a
+     - nfc_channel
+     - synthesis, NUM_CE = 2 to 8
+     -
+     -
+     -
+     -
+     -
+     - 287,660 (NUM_CE = 8)
+   * - `02 <02-first-placement.rst>`_ before
+     - 1bd749d
+     - nfc_channel
+     - placement
+     - -0.013
+     - -0.013
+     - ideal
+     - not routed
+     - not routed
+     - 358,384
+   * - `02 <02-first-placement.rst>`_ before
+     - 1bd749d
+     - ferdinand_nfc
+     - placement
+     - -0.022
+     - -0.064
+     - ideal
+     - not routed
+     - not routed
+     - 200,346
+   * - `02 <02-first-placement.rst>`_ after
+     - 21761fc
+     - nfc_channel
+     - placement
+     - +0.506
+     - 0
+     - ideal
+     - not routed
+     - not routed
+     -
+   * - `02 <02-first-placement.rst>`_ after
+     - 21761fc
+     - ferdinand_nfc
+     - placement
+     - +0.533
+     - 0
+     - ideal
+     - not routed
+     - not routed
+     -
