@@ -9,6 +9,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 PYTHON ?= python3
 BUILD := build
 CORNER ?= slow
@@ -31,6 +32,19 @@ CLOCKS_$(CHANNEL) := clk_core clk_half clk_quarter clk_host
 BLACKBOXES_$(TOP) := $(CHANNEL)
 
 LAYOUT_COMMON := flow/common.tcl flow/scan_swap.tcl flow/power.tcl flow/checks.tcl
+STAGE_COMMON := $(LAYOUT_COMMON) flow/stage.tcl
+
+# Kit views for the GDS merge
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/$(SRAM).lef
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+GDS_LEFS_$(CHANNEL) := $(KIT_LEFS)
+GDS_FILES_$(CHANNEL) := $(KIT_GDS)
+GDS_LEFS_$(TOP) := $(KIT_LEFS) $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef
+GDS_FILES_$(TOP) := $(KIT_GDS) $(BUILD)/$(CHANNEL)/final.gds
 
 # A trial synthesis of the channel with another number of chip enables
 # (make synth-channel NUM_CE=8) goes to a folder of its own.
@@ -43,6 +57,8 @@ endif
 
 .PHONY: all synth-channel floorplan-channel place-channel views-channel \
 	synth-top floorplan-top place-top synth-channel-trials \
+	cts-channel grt-channel route-channel final-channel gds-channel \
+	cts-top grt-top route-top final-top gds-top \
 	check-floorplan-channel check-floorplan-top test-check-floorplan \
 	test-flow-checks ci-flow eqcheck-channel clean FORCE
 
@@ -97,7 +113,7 @@ place-top: $(BUILD)/$(TOP)/3_place.odb
 
 .SECONDEXPANSION:
 $(BUILD)/%/3_place.inputs: $(BUILD)/%/2_floorplan.odb flow/%.tcl flow/place.tcl \
-		$(LAYOUT_COMMON) $$(CONSTRAINTS_$$*) FORCE
+		$(wildcard flow/scan_stitch.tcl) $(LAYOUT_COMMON) $$(CONSTRAINTS_$$*) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
@@ -110,7 +126,8 @@ $(BUILD)/$(TOP)/2_floorplan.inputs $(BUILD)/$(TOP)/3_place.inputs: \
 
 views-channel: $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef
 
-$(BUILD)/$(CHANNEL)/views.inputs: $(BUILD)/$(CHANNEL)/3_place.odb flow/views.tcl \
+# The views come from the routed channel and its extracted parasitics
+$(BUILD)/$(CHANNEL)/views.inputs: $(BUILD)/$(CHANNEL)/final.odb flow/views.tcl \
 		flow/common.tcl flow/$(CHANNEL).tcl $(CONSTRAINTS_$(CHANNEL)) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
@@ -124,6 +141,69 @@ $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef $(BUILD)/$(CHANNEL)/views/$(CHANNEL)_sl
 .PHONY: view-corner
 view-corner:
 	$(call run_layout,$(CHANNEL),flow/views.tcl,$(BUILD)/$(CHANNEL)/views_$(CORNER).log)
+
+# Clock tree: trees, the common insertion target, repair at both corners
+cts-channel: $(BUILD)/$(CHANNEL)/4_cts.odb
+cts-top: $(BUILD)/$(TOP)/4_cts.odb
+
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/%.tcl flow/cts.tcl \
+		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
+	$(call run_layout,$*,flow/cts.tcl,$(BUILD)/$*/4_cts.log)
+	@cat $(BUILD)/$*/4_cts_summary.txt
+
+# Global route and repair on the routes; judged here before detailed routing
+grt-channel: $(BUILD)/$(CHANNEL)/5_1_grt.odb
+grt-top: $(BUILD)/$(TOP)/5_1_grt.odb
+
+$(BUILD)/%/5_1_grt.inputs: $(BUILD)/%/4_cts.odb flow/%.tcl flow/global_route.tcl \
+		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
+	$(call run_layout,$*,flow/global_route.tcl,$(BUILD)/$*/5_1_grt.log)
+	@cat $(BUILD)/$*/5_1_grt_summary.txt
+
+# Antenna repair and detailed route
+route-channel: $(BUILD)/$(CHANNEL)/5_2_route.odb
+route-top: $(BUILD)/$(TOP)/5_2_route.odb
+
+$(BUILD)/%/5_2_route.inputs: $(BUILD)/%/5_1_grt.odb flow/%.tcl flow/detail_route.tcl \
+		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/%/5_2_route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
+	$(call run_layout,$*,flow/detail_route.tcl,$(BUILD)/$*/5_2_route.log)
+	@grep -E '^Detailed route took|violations' $(BUILD)/$*/5_2_route.log | tail -4
+
+# Fill, final database, DEF, netlist and parasitics
+final-channel: $(BUILD)/$(CHANNEL)/final.odb
+final-top: $(BUILD)/$(TOP)/final.odb
+
+$(BUILD)/%/6_finish.inputs: $(BUILD)/%/5_2_route.odb flow/%.tcl flow/finish.tcl \
+		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: \
+		$(BUILD)/%/6_finish.inputs
+	$(call run_layout,$*,flow/finish.tcl,$(BUILD)/$*/6_finish.log)
+	@cat $(BUILD)/$*/6_final_summary.txt
+
+# GDS: the final DEF with the cells' layouts merged in by KLayout
+gds-channel: $(BUILD)/$(CHANNEL)/final.gds
+gds-top: $(BUILD)/$(TOP)/final.gds
+
+$(BUILD)/%/gds.inputs: $(BUILD)/%/final.def flow/gds.py $$(GDS_LEFS_$$*) $$(GDS_FILES_$$*) FORCE
+	$(call update_stamp,$(shell klayout -v))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/$*/final.def -rd out=$@ -rd top=$* \
+	  -rd lefs='$(GDS_LEFS_$*)' -rd gds='$(GDS_FILES_$*)' -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/gds.log
 
 # Floorplan and scan targets of the placed design
 check-floorplan-channel: $(BUILD)/$(CHANNEL)/3_place.odb
@@ -163,6 +243,16 @@ clean:
 	rm -rf $(BUILD)/$(CHANNEL) $(BUILD)/$(TOP) $(BUILD)/tests
 
 FORCE:
+
+# Pictures of the finished levels
+.PHONY: pictures-final
+pictures-final: $(BUILD)/$(CHANNEL)/final.def $(BUILD)/$(TOP)/final.def
+	for level in $(CHANNEL) $(TOP); do \
+	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level FLOW_BUILD_ROOT=$(BUILD) \
+	    PICTURE_DEF=$(BUILD)/$$level/final.def PICTURE_FILE=doc/images/$${level}_final.png \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture_final.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$level/picture_final.log; exit 1; }; \
+	done
 
 # Layout pictures for the README, drawn by OpenROAD from the placed DEF
 .PHONY: pictures

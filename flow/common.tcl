@@ -30,6 +30,35 @@ proc snap {value step} {
 # Libraries of one corner: the cells' views are the platform's and the
 # SRAM's the kit's, as sign-off reads them
 proc read_libraries {corner} {
+  read_layout_views
+  foreach lib [liberty_files $corner] {
+    read_liberty $lib
+  }
+}
+
+# Libraries of several corners in one session, for the repairs after the
+# tree. Views written from the layout take one corner a session.
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  read_layout_views
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_layout_views {} {
+  global pdk_ref platform sram_master
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
+  foreach {lef lib} [hardened_views slow] {
+    read_lef $lef
+  }
+}
+
+proc liberty_files {corner} {
   global pdk_ref platform sram_master
   array set stdcell_corner {
     slow slow_1p08V_125C
@@ -41,15 +70,12 @@ proc read_libraries {corner} {
     typ typ_1p20V_25C
     fast fast_1p32V_m55C
   }
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  read_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
-  read_liberty $platform/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
-  read_liberty $pdk_ref/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib
+  set files [list $platform/lib/sg13g2_stdcell_$stdcell_corner($corner).lib \
+    $pdk_ref/sg13g2_sram/lib/${sram_master}_$sram_corner($corner).lib]
   foreach {lef lib} [hardened_views $corner] {
-    read_lef $lef
-    read_liberty $lib
+    lappend files $lib
   }
+  return $files
 }
 
 # Views of the hardened partitions that this level instantiates

@@ -60,3 +60,28 @@ set supply_pin_layer TopMetal1
 set signal_layers Metal2-Metal5
 set place_density 0.62
 set timing_derate 0.05
+
+# Cells that no repair may add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+# Sinks that the skew figures leave out
+set clock_skip_patterns {}
+set setup_margin 0.05
+set hold_margin 0.1
+# clk_core, clk_half and clk_quarter share one insertion target
+set balanced_clocks {clk_core clk_half clk_quarter}
+set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4}
+
+# Global route
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Detailed route
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,4 +1,4 @@
-# Abstract and timing views of the placed partition, one corner per session
+# Abstract and timing views of the routed partition, one corner per session
 #
 # With several corners loaded the fast view would take the slow corner's
 # clock-to-output and hide hold misses at the top.
@@ -7,20 +7,19 @@ source [file dirname [info script]]/common.tcl
 
 set corner $::env(FLOW_CORNER)
 read_libraries $corner
-read_db $build/3_place.odb
-read_wire_values
+read_db $build/final.odb
+read_spef $build/final.spef
 
 # The views leave out the driving cells of the constraints, which the timing
 # model would otherwise count into every arc from the clock port.
 rename set_driving_cell flow_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 rename set_driving_cell ""
 rename flow_set_driving_cell set_driving_cell
-set_timing_derate -early [expr {1.0 - $timing_derate}]
-set_timing_derate -late [expr {1.0 + $timing_derate}]
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
 file mkdir $build/views
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {

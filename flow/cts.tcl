@@ -1,0 +1,55 @@
+# Clock tree: trees, constraints again with the tree built, setup and hold repair
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/stage.tcl
+
+read_corner_libraries $timing_corners
+read_db $build/3_place.odb
+read_wire_values
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+if {[read_constraints $::env(FLOW_SDC)] > 0} {
+  flow_fail "constraints match nothing"
+}
+
+# Trees
+# The kit's fanout limit of 8 binds the clock nets too, so the leaf clusters
+# hold at most eight sinks.
+set start [clock seconds]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+puts "Clock tree took [expr {[clock seconds] - $start}] s"
+report_cts -out_file $build/4_cts_tree.txt
+
+# The NAND-side clocks of a channel reach their registers together, so that
+# their crossings see only local skew.
+estimate_parasitics -placement
+balance_clock_roots $balanced_clocks $balance_buffers slow
+
+# Legal places for the tree's cells before any timing is read
+detailed_placement
+
+read_tree_constraints
+estimate_parasitics -placement
+write_summary 4_cts_tree $clock_skip_patterns
+
+# Setup, then hold at both corners. The SRAM inputs need close to a nanosecond
+# of hold at the slow corner, and their delay cells are sized with the margin.
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+detailed_placement
+puts "Repair after the tree took [expr {[clock seconds] - $start}] s"
+
+if {[catch {check_placement -verbose} message]} {
+  flow_fail "placement is not legal after the tree: $message"
+}
+estimate_parasitics -placement
+write_summary 4_cts $clock_skip_patterns
+write_timing_reports 4_cts
+
+write_db $build/4_cts.odb

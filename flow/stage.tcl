@@ -1,0 +1,232 @@
+# Shared steps of the stages after placement
+
+set timing_corners {slow fast}
+
+# Database of an earlier stage, with both corners, the wire values, the
+# routing layers and the constraints as they stand once the tree is built
+proc open_stage {database} {
+  global timing_corners signal_layers
+  read_corner_libraries $timing_corners
+  read_db $database
+  read_wire_values
+  set_routing_layers -signal $signal_layers
+  set_dont_use $::dont_use_cells
+  read_tree_constraints
+}
+
+# The SDC again with the tree built, so that the port budgets count from the
+# registers' mean clock arrival. It is read once a session, because a delay
+# with a reference pin cannot be replaced.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  if {[read_constraints $::env(FLOW_SDC)] > 0} {
+    flow_fail "constraints match nothing after the tree"
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Worst and total negative slack and failing endpoints, by corner
+proc slack_figures {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 \
+                  -sort_by_slack] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [$path slack]}]
+    incr failing
+  }
+  if {$worst eq ""} {
+    set worst 0.0
+  }
+  return [list [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing]
+}
+
+# Clock arrival at every register clock pin of a clock, macros left out: the
+# mean of early and late, so that the derates do not count as skew
+proc clock_arrivals {clock corner} {
+  set arrivals {}
+  set name [get_name $clock]
+  set head "($name ^) r "
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master ne "NULL" && [$master isBlock]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set at [string first $head $text]
+    if {$at < 0} {
+      continue
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+proc clock_figures {clock corner {skip {}}} {
+  set times {}
+  foreach {pin time} [clock_arrivals $clock $corner] {
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern $pin]} {
+        set skipped 1
+      }
+    }
+    if {!$skipped} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    return {}
+  }
+  set times [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] [lindex $times 0] $mean [lindex $times end] \
+            [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^sg13g2_(fill|decap)} $name]} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+        incr buffers
+      }
+    }
+  }
+  return [list $cells $buffers $cell_area $macro_area \
+            [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+# Stage summary: cells, slack at both corners, and each clock's arrivals
+proc write_summary {stage {clock_skip {}}} {
+  global build level timing_corners
+  set summary [open $build/${stage}_summary.txt w]
+  puts $summary "level $level stage $stage"
+  lassign [cell_figures] cells buffers cell_area macro_area utilization
+  puts $summary "cells $cells"
+  puts $summary "buffers_and_delays $buffers"
+  puts $summary [format "cell_area_um2 %.0f" $cell_area]
+  puts $summary [format "macro_area_um2 %.0f" $macro_area]
+  puts $summary [format "utilization_pct %.1f" $utilization]
+  foreach corner $timing_corners {
+    foreach {check delay} {setup max hold min} {
+      lassign [slack_figures $corner $delay] worst total failing
+      puts $summary [format "%-5s %-4s wns_ns %7.3f tns_ns %9.3f failing_endpoints %d" \
+        $check $corner $worst $total $failing]
+    }
+  }
+  foreach corner $timing_corners {
+    foreach clock [all_clocks] {
+      if {[$clock is_virtual]} {
+        continue
+      }
+      set figures [clock_figures $clock $corner $clock_skip]
+      if {[llength $figures] == 0} {
+        continue
+      }
+      lassign $figures count least mean most spread
+      puts $summary [format "clock %-12s %-4s sinks %5d arrival_ns min %6.3f mean %6.3f max %6.3f spread %6.3f" \
+        [get_name $clock] $corner $count $least $mean $most $spread]
+    }
+  }
+  close $summary
+}
+
+# Timing reports of a stage at both corners
+proc write_timing_reports {stage} {
+  global build timing_corners
+  foreach corner $timing_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+      -digits 3 > $build/${stage}_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 \
+      > $build/${stage}_hold_$corner.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_electrical.txt
+}
+
+# One insertion target for a group of clocks: buffers go in right after the
+# ports of the earlier trees until their mean arrivals at the registers reach
+# the latest one, and the last buffer takes the size that comes nearest.
+proc balance_clock_roots {clocks buffer_cells corner} {
+  set means {}
+  foreach clock $clocks {
+    dict set means $clock [lindex [clock_figures [get_clocks $clock] $corner] 2]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach clock $clocks {
+    set mean [dict get $means $clock]
+    set box [[$block findBTerm $clock] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[$box yMin] < [$core yMin]} {
+      set y [expr {[um [$core yMin]] + 8.0}]
+    } else {
+      set y [expr {[um [$core yMax]] - 8.0}]
+    }
+    set added {}
+    set before $mean
+    while {$mean < $target && [llength $added] < 12} {
+      set before $mean
+      lappend added [insert_buffer -net [get_nets -of_objects [get_ports $clock]] \
+        -buffer_cell [lindex $buffer_cells end] -buffer_name ${clock}_balance \
+        -net_name ${clock}_balance -location [list $x $y]]
+      estimate_parasitics -placement
+      set mean [lindex [clock_figures [get_clocks $clock] $corner] 2]
+    }
+    # A last buffer that overshoots by more than the gap without it goes again
+    if {[llength $added] > 0 && $mean - $target > $target - $before} {
+      set last [get_cells -quiet [get_full_name [lindex $added end]]]
+      if {[llength $last] == 1} {
+        remove_buffers $last
+        set added [lrange $added 0 end-1]
+        estimate_parasitics -placement
+        set mean [lindex [clock_figures [get_clocks $clock] $corner] 2]
+      }
+    }
+    if {[llength $added] > 0} {
+      set last [lindex $added end]
+      set best [lindex $buffer_cells end]
+      set best_gap [expr {abs($mean - $target)}]
+      foreach cell $buffer_cells {
+        replace_cell $last $cell
+        estimate_parasitics -placement
+        set gap [expr {abs([lindex [clock_figures [get_clocks $clock] $corner] 2] - $target)}]
+        if {$gap < $best_gap} {
+          set best $cell
+          set best_gap $gap
+        }
+      }
+      replace_cell $last $best
+      estimate_parasitics -placement
+      set mean [lindex [clock_figures [get_clocks $clock] $corner] 2]
+    }
+    puts [format "Clock balance: %s %d buffers, mean arrival %.3f ns against %.3f ns" \
+      $clock [llength $added] $mean $target]
+  }
+}
