@@ -212,8 +212,8 @@ proc port_net_registers {net depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[is_register $inst]} {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"
-          && [[$iterm getMTerm] getName] ne "RESET_B"} {
+      if {[$iterm getMTerm] ne "NULL"
+          && [lsearch -exact {CLK RESET_B SCD SCE} [[$iterm getMTerm] getName]] < 0} {
         lappend found $inst
       }
     } elseif {$depth > 0 && [[$inst getMaster] isCore]

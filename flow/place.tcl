@@ -30,6 +30,9 @@ set start [clock seconds]
 global_placement -timing_driven -density $place_density
 puts "Global placement took [expr {[clock seconds] - $start}] s"
 
+# Scan chains, stitched by location
+source [file dirname [info script]]/scan_stitch.tcl
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

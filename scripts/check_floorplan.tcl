@@ -98,80 +98,265 @@ proc check_pin_side {patterns edge layers {x_low -1e9} {x_high 1e9} {what ""}} {
   }
 }
 
-# The register that drives a net, through buffers that repair put in
-proc scan_source {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+# Scan chains
+# Each chain is traced from its scan input through SCD pins, lockup latches
+# and buffers to a scan output. At the top a chain may pass through a
+# channel, whose own check covers its inside.
+
+proc scan_flop {inst} {
+  return [regexp {^sg13g2_sdf} [[$inst getMaster] getName]]
+}
+
+proc scan_latch {inst} {
+  return [regexp {^sg13g2_dllrq} [[$inst getMaster] getName]]
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# Root of the clock on a pin: a port or the cell that is not a buffer
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [plain_name [lindex [$net getBTerms] 0]]
+    }
     set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-    if {$driver eq "" || [is_register $driver]} {
-      return $driver
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [plain_name $net] : [plain_name $driver]}]
     }
-    set input ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
+    set net [[$driver findITerm A] getNet]
+  }
+  return "-"
+}
+
+# Scan loads of a net, through buffers: SCD pins, latch inputs, channel
+# scan inputs and scan output ports, as {kind object}
+proc scan_loads {net {depth 0}} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[scan_flop $inst] && $pin eq "SCD"} {
+      lappend loads [list flop $inst]
+    } elseif {[scan_latch $inst] && $pin eq "D"} {
+      lappend loads [list latch $inst]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend loads [list block $iterm]
+    } elseif {$depth < 64 && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_loads $output [expr {$depth + 1}]]
       }
     }
-    if {$input eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net $input
+  }
+  return $loads
+}
+
+proc sync_stage {inst} {
+  if {[regexp {^(.*)\.stage\[(\d+)\]\$[^.]*$} [plain_name $inst] -> prefix index]} {
+    return [list $prefix $index]
   }
   return ""
 }
 
-# Every register is a scan flop; once stitched, the chains have the planned
-# count and length
 proc check_scan {expected_chains longest} {
+  set block [ord::get_db_block]
+  set flops {}
   set plain 0
-  set scan {}
   foreach inst [standard_cells] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_df} $master]} {
       incr plain
-    } elseif {[regexp {^sg13g2_sdf} $master]} {
-      lappend scan $inst
+    } elseif {[scan_flop $inst]} {
+      lappend flops $inst
     }
   }
   if {$plain > 0} {
     fault "$plain registers are not scan flops"
   } else {
-    pass "all [llength $scan] registers are scan flops"
+    pass "all [llength $flops] registers are scan flops"
   }
 
-  # A flop whose SCD comes from another flop's Q is stitched
-  set next {}
-  set heads 0
-  set stitched 0
-  foreach inst $scan {
-    set scd [[$inst findITerm SCD] getNet]
-    if {$scd eq "NULL"} {
-      fault "scan input of [$inst getName] is unconnected"
+  # Last stage of each synchronizer
+  array set last_stage {}
+  foreach inst $flops {
+    set stage [sync_stage $inst]
+    if {$stage ne ""} {
+      lassign $stage prefix index
+      if {![info exists last_stage($prefix)] || $index > $last_stage($prefix)} {
+        set last_stage($prefix) $index
+      }
+    }
+  }
+
+  set own {}
+  set through {}
+  set lockups 0
+  set on_chain 0
+  set blocks [lsort -command compare_instance_names [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm {scan_in[0]}] ne "NULL" ? $inst : [continue]}
+  }]]
+  foreach port [ports_matching {scan_in*}] {
+    set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL" || [llength [scan_loads $net]] == 0} {
       continue
     }
-    set driver [scan_source $scd]
-    if {$driver ne "" && $driver ne $inst} {
-      incr stitched
-    } elseif {[llength [$scd getBTerms]] > 0} {
-      incr heads
+    set elements {}
+    set ended ""
+    for {set steps 0} {$steps <= [llength $flops] + 100} {incr steps} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        fault "scan chain from $port [expr {[llength $loads] ? "forks" : "stops"}] at net [plain_name $net]"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        set ended [$object getName]
+        break
+      }
+      lappend elements [list $kind $object]
+      if {$kind eq "block"} {
+        set net [[[$object getInst] findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]] getNet]
+      } else {
+        set net [[$object findITerm Q] getNet]
+      }
+      if {$net eq "NULL"} {
+        fault "scan chain from $port stops at [plain_name $object]"
+        break
+      }
     }
+    if {$ended eq ""} {
+      continue
+    }
+    regexp {\[(\d+)\]} $port -> in_index
+    regexp {\[(\d+)\]} $ended -> out_index
+    if {$in_index != $out_index} {
+      fault "scan chain from $port ends at $ended"
+    }
+
+    # A chain through a channel enters the pin of its own number
+    if {[llength $elements] == 1 && [lindex $elements 0 0] eq "block"} {
+      set iterm [lindex $elements 0 1]
+      regexp {\[(\d+)\]} [[$iterm getMTerm] getName] -> pin_index
+      set per_block [llength [lsearch -all -glob [lmap term [[[$iterm getInst] getMaster] getMTerms] {$term getName}] scan_in*]]
+      set position [lsearch -exact $blocks [$iterm getInst]]
+      if {$pin_index != $in_index % $per_block || $position != $in_index / $per_block} {
+        fault "$port reaches [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+      }
+      lappend through $port
+      continue
+    }
+
+    # Own chain: lockups between trees, synchronizers whole
+    set length 0
+    set ahead ""
+    set latch ""
+    foreach element $elements {
+      lassign $element kind object
+      if {$kind eq "block"} {
+        fault "scan chain from $port mixes a channel with own registers"
+        continue
+      }
+      if {$kind eq "latch"} {
+        if {$latch ne "" || $ahead eq ""} {
+          fault "lockup latch [plain_name $object] does not follow a flop"
+        } elseif {[clock_root [$object findITerm GATE_N]] ne [clock_root [$ahead findITerm CLK]]} {
+          fault "lockup latch [plain_name $object] is not clocked by the tree of [plain_name $ahead]"
+        }
+        set latch $object
+        incr lockups
+        continue
+      }
+      incr length
+      if {$ahead ne ""} {
+        set changes [expr {[clock_root [$ahead findITerm CLK]] ne [clock_root [$object findITerm CLK]]}]
+        if {$changes && $latch eq ""} {
+          fault "scan chain from $port passes from [plain_name $ahead] to [plain_name $object], another clock tree, without a lockup latch"
+        } elseif {!$changes && $latch ne ""} {
+          fault "lockup latch [plain_name $latch] lies between flops of one clock tree"
+        }
+        set before [sync_stage $ahead]
+        set after [sync_stage $object]
+        if {$before ne "" && [lindex $before 1] < $last_stage([lindex $before 0])
+            && ($latch ne "" || $after ne [list [lindex $before 0] [expr {[lindex $before 1] + 1}]])} {
+          fault "scan chain leaves synchronizer [lindex $before 0] from stage [lindex $before 1]"
+        }
+        if {$after ne "" && [lindex $after 1] > 0
+            && ($before ne [list [lindex $after 0] [expr {[lindex $after 1] - 1}]])} {
+          fault "scan chain enters synchronizer [lindex $after 0] at stage [lindex $after 1]"
+        }
+      } else {
+        set first [sync_stage $object]
+        if {$first ne "" && [lindex $first 1] > 0} {
+          fault "scan chain enters synchronizer [lindex $first 0] at stage [lindex $first 1]"
+        }
+      }
+      set ahead $object
+      set latch ""
+    }
+    if {$latch ne ""} {
+      fault "scan chain from $port ends on lockup latch [plain_name $latch]"
+    }
+    if {$ahead ne ""} {
+      set last [sync_stage $ahead]
+      if {$last ne "" && [lindex $last 1] < $last_stage([lindex $last 0])} {
+        fault "scan chain from $port ends on stage [lindex $last 1] of synchronizer [lindex $last 0]"
+      }
+    }
+    incr on_chain $length
+    lappend own [list $port $length]
   }
-  if {$stitched == 0 && $heads == 0} {
-    pass "scan chains are not stitched yet; SCD holds each flop"
+
+  if {[llength $own] == 0 && [llength $through] == 0} {
+    fault "scan chains are not stitched"
     return
   }
-  if {$heads != $expected_chains} {
-    fault "$heads scan chains start at ports, planned $expected_chains"
-  } else {
-    pass "$heads scan chains"
+  if {$on_chain != [llength $flops]} {
+    fault "[expr {[llength $flops] - $on_chain}] of [llength $flops] scan flops are on no chain"
   }
-  set average [expr {double([llength $scan]) / max($heads, 1)}]
-  if {$average > $longest} {
-    fault [format "scan chains average %.0f flops, over %d" $average $longest]
+  if {[llength $own] != $expected_chains} {
+    fault "[llength $own] scan chains of own registers, planned $expected_chains"
+  }
+  if {[llength $own] > 0} {
+    set lengths [lmap chain $own {lindex $chain 1}]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set most [tcl::mathfunc::max {*}$lengths]
+    set spread [expr {100.0 * ($most - $shortest) / max($most, 1)}]
+    set message [format "%d scan chains of %d to %d flops (%.1f%% apart), %d lockup latches" \
+      [llength $own] $shortest $most $spread $lockups]
+    if {$most > $longest} {
+      fault "$message: over $longest"
+    } elseif {$spread > 10.0} {
+      fault "$message: more than 10% apart"
+    } else {
+      pass $message
+    }
+  }
+  if {[llength $blocks] > 0} {
+    set expected 0
+    foreach inst $blocks {
+      incr expected [llength [lsearch -all -glob [lmap term [[$inst getMaster] getMTerms] {$term getName}] scan_in*]]
+    }
+    if {[llength $through] != $expected} {
+      fault "[llength $through] scan chains pass through the channels, planned $expected"
+    } else {
+      pass "$expected scan chains pass through the channels, each from its own ports"
+    }
   }
 }
 
