@@ -55,3 +55,15 @@ sdc = ["constraints/nfc_channel.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nfc_channel.shift.sdc"]
+
+# Scan chains, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, clocked from the tree of the flop ahead, reset tied inactive"
