@@ -301,10 +301,7 @@ set scan_trees {}
 foreach tree [array names scan_tree_units] {
   lappend scan_trees [list $tree [llength $scan_tree_units($tree)]]
 }
-set scan_trees [lmap item [lsort -index 0 $scan_trees] {lindex $item 0}]
-set scan_trees [lsort -command {apply {{a b} {
-  expr {[llength $::scan_tree_units($b)] - [llength $::scan_tree_units($a)]}
-}}} $scan_trees]
+set scan_trees [lmap item [lsort -integer -decreasing -index 1 [lsort -index 0 $scan_trees]] {lindex $item 0}]
 
 set scan_sequence {}
 set scan_last ""
@@ -441,11 +438,23 @@ foreach chain $scan_ordered input $scan_inputs output $scan_outputs {
     set ahead $inst
   }
 
-  # The chain's end takes the place of the tie cell on the output
+  # The chain's end takes the place of the tie cell on the output. A last
+  # flop that already drives a port gets a buffer of its own for scan_out,
+  # so that no net carries two ports.
   set port $output
   set out_bterm [$scan_block findBTerm $port]
   set tie_net [$out_bterm getNet]
   $out_bterm disconnect
+  if {[llength [$net getBTerms]] > 0} {
+    set buffer [odb::dbInst_create $scan_block [[ord::get_db] findMaster sg13g2_buf_1] scan_out_buffer_$number]
+    lassign [$ahead getLocation] x y
+    $buffer setOrient [$ahead getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $scan_block scan_out_buffer_${number}_x]
+    [$buffer findITerm X] connect $net
+  }
   $out_bterm connect $net
   scan_remove_dead_drivers $tie_net
   incr wire [scan_distance $last_point [scan_port_center $port]]
