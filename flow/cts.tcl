@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/clock.tcl
 
 read_corner_libraries $timing_corners
 read_db $build/3_place.odb
@@ -14,18 +15,10 @@ if {[read_constraints $::env(FLOW_SDC)] > 0} {
 }
 
 # Trees
-# The kit's fanout limit of 8 binds the clock nets too, so the leaf clusters
-# hold at most eight sinks.
 set start [clock seconds]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter
-puts "Clock tree took [expr {[clock seconds] - $start}] s"
+source [file dirname [info script]]/clock_tree_$level.tcl
+puts "Clock trees took [expr {[clock seconds] - $start}] s"
 report_cts -out_file $build/4_cts_tree.txt
-
-# The NAND-side clocks of a channel reach their registers together, so that
-# their crossings see only local skew.
-estimate_parasitics -placement
-balance_clock_roots $balanced_clocks $balance_buffers slow
 
 # Legal places for the tree's cells before any timing is read
 detailed_placement

@@ -59,3 +59,45 @@ set signal_layers Metal2-TopMetal1
 set place_density 0.6
 set timing_derate 0.05
 set cell_growth 0.18
+
+# Cells that no repair may add
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set clock_skip_patterns {}
+set balanced_clocks {}
+set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Global route
+set clock_layers Metal3-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Detailed route
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# H-trees: the clk_core taps sit at the clock generators, the clk_host taps at
+# the channels' clk_host pins. Both run along the band just above the
+# channels, with a repeater at least every 400 um.
+set clock_gen_gates {u_clock_gen*.u_gate_*}
+set centre_generator u_clock_gen_top
+set forward_gate_pattern {u_clock_gen_top.g_forward.u_gate_forward.u_gate}
+set clock_mux_pattern {u_clock_mux.u_mux}
+set htree_buffer sg13g2_buf_16
+set htree_hop 400.0
+set core_htree_height 30.0
+set host_htree_height 45.0
+# The forwarded clock's line to the west pin has longer steps, since it has
+# to come nearly as early as the clk_half tree's far end
+set forward_hop 1800.0
+set forward_port_buffer sg13g2_buf_8
+# The host logic's own tree stands behind the clk_host centre tap, which
+# therefore takes two buffers where the channels' ways take eight.
+set host_centre_steps 2

@@ -31,8 +31,12 @@ if design is None:
 for cell in layout.each_cell():
     if cell.cell_index() != design.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A hardened partition's GDS holds the kit's cells again; the copies read
+# later replace the earlier ones rather than adding to them.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in layouts:
-    layout.read(path)
+    layout.read(path, merge)
 
 # Every cell that the design uses must have come back with its layout. The
 # kit's SRAM views hold a few empty bit-cell placeholders of their own.

@@ -3,8 +3,66 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/clock.tcl
 
 open_stage $build/4_cts.odb
+
+# Antenna diodes where nets cross a hardened partition's edge: the
+# partition's abstract carries no antenna values, so the router cannot see
+# the gates and wires behind its pins. A diode goes beside every input pin
+# of the partition and beside every gate that one of its outputs drives.
+proc place_partition_diodes {diode_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::hardened_blocks [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        # Just outside the partition, across the edge from the pin
+        set pin [$iterm getBBox]
+        set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        if {[$pin yMin] <= [$box yMin]} {
+          set y [expr {[um [$box yMin]] - 4.0}]
+        } else {
+          set y [expr {[um [$box yMax]] + 2.0}]
+        }
+        set places [list [list $x $y]]
+      } else {
+        set places {}
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {$load_inst ne $inst && [$load isInputSignal] && ![[$load_inst getMaster] isBlock]} {
+            lappend places [instance_center $load_inst]
+          }
+        }
+      }
+      foreach place $places {
+        lassign $place x y
+        set diode [odb::dbInst_create $block $master antenna_partition_$count]
+        $diode setLocation [dbu [snap $x 0.48]] [dbu [snap $y 3.78]]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+if {[llength $hardened_blocks] > 0} {
+  set diodes [place_partition_diodes $antenna_diode]
+  global_connect
+  detailed_placement
+  puts "Antenna diodes at the partitions' edges: $diodes"
+}
 
 # Capacity held back for the detailed router. Metal2 carries the cells' pin
 # access and the SRAM pins, so it keeps the most room.

@@ -73,7 +73,7 @@ set setup_margin 0.05
 set hold_margin 0.1
 # clk_core, clk_half and clk_quarter share one insertion target
 set balanced_clocks {clk_core clk_half clk_quarter}
-set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4}
+set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
 
 # Global route
 set clock_layers Metal3-Metal5

@@ -39,8 +39,10 @@ proc slack_figures {corner delay} {
   set failing 0
   foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1000000 \
                   -endpoint_path_count 1 -slack_max 0] {
-    set total [expr {$total + [$path slack]}]
-    incr failing
+    if {[$path slack] < 0} {
+      set total [expr {$total + [$path slack]}]
+      incr failing
+    }
   }
   if {$worst eq ""} {
     set worst 0.0
@@ -167,66 +169,4 @@ proc write_timing_reports {stage} {
       > $build/${stage}_hold_$corner.txt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_electrical.txt
-}
-
-# One insertion target for a group of clocks: buffers go in right after the
-# ports of the earlier trees until their mean arrivals at the registers reach
-# the latest one, and the last buffer takes the size that comes nearest.
-proc balance_clock_roots {clocks buffer_cells corner} {
-  set means {}
-  foreach clock $clocks {
-    dict set means $clock [lindex [clock_figures [get_clocks $clock] $corner] 2]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  foreach clock $clocks {
-    set mean [dict get $means $clock]
-    set box [[$block findBTerm $clock] getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {[$box yMin] < [$core yMin]} {
-      set y [expr {[um [$core yMin]] + 8.0}]
-    } else {
-      set y [expr {[um [$core yMax]] - 8.0}]
-    }
-    set added {}
-    set before $mean
-    while {$mean < $target && [llength $added] < 12} {
-      set before $mean
-      lappend added [insert_buffer -net [get_nets -of_objects [get_ports $clock]] \
-        -buffer_cell [lindex $buffer_cells end] -buffer_name ${clock}_balance \
-        -net_name ${clock}_balance -location [list $x $y]]
-      estimate_parasitics -placement
-      set mean [lindex [clock_figures [get_clocks $clock] $corner] 2]
-    }
-    # A last buffer that overshoots by more than the gap without it goes again
-    if {[llength $added] > 0 && $mean - $target > $target - $before} {
-      set last [get_cells -quiet [get_full_name [lindex $added end]]]
-      if {[llength $last] == 1} {
-        remove_buffers $last
-        set added [lrange $added 0 end-1]
-        estimate_parasitics -placement
-        set mean [lindex [clock_figures [get_clocks $clock] $corner] 2]
-      }
-    }
-    if {[llength $added] > 0} {
-      set last [lindex $added end]
-      set best [lindex $buffer_cells end]
-      set best_gap [expr {abs($mean - $target)}]
-      foreach cell $buffer_cells {
-        replace_cell $last $cell
-        estimate_parasitics -placement
-        set gap [expr {abs([lindex [clock_figures [get_clocks $clock] $corner] 2] - $target)}]
-        if {$gap < $best_gap} {
-          set best $cell
-          set best_gap $gap
-        }
-      }
-      replace_cell $last $best
-      estimate_parasitics -placement
-      set mean [lindex [clock_figures [get_clocks $clock] $corner] 2]
-    }
-    puts [format "Clock balance: %s %d buffers, mean arrival %.3f ns against %.3f ns" \
-      $clock [llength $added] $mean $target]
-  }
 }
