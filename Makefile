@@ -32,7 +32,7 @@ CLOCKS_$(CHANNEL) := clk_core clk_half clk_quarter clk_host
 BLACKBOXES_$(TOP) := $(CHANNEL)
 
 LAYOUT_COMMON := flow/common.tcl flow/scan_swap.tcl flow/power.tcl flow/checks.tcl
-STAGE_COMMON := $(LAYOUT_COMMON) flow/stage.tcl
+STAGE_COMMON := $(LAYOUT_COMMON) flow/stage.tcl flow/clock.tcl
 
 # Kit views for the GDS merge
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -146,7 +146,7 @@ view-corner:
 cts-channel: $(BUILD)/$(CHANNEL)/4_cts.odb
 cts-top: $(BUILD)/$(TOP)/4_cts.odb
 
-$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/%.tcl flow/cts.tcl \
+$(BUILD)/%/4_cts.inputs: $(BUILD)/%/3_place.odb flow/%.tcl flow/cts.tcl flow/clock_tree_%.tcl \
 		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
