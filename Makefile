@@ -174,7 +174,7 @@ $(BUILD)/%/5_2_route.inputs: $(BUILD)/%/5_1_grt.odb flow/%.tcl flow/detail_route
 		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 
-$(BUILD)/%/5_2_route.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/%/5_2_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 	$(call run_layout,$*,flow/detail_route.tcl,$(BUILD)/$*/5_2_route.log)
 	@grep -E '^Detailed route took|violations' $(BUILD)/$*/5_2_route.log | tail -4

@@ -72,7 +72,7 @@ foreach {layer adjustment} $layer_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set start [clock seconds]
-global_route -congestion_report_file $build/5_1_grt_congestion.rpt -guide_file $build/5_1_grt.guide
+global_route -verbose -congestion_report_file $build/5_1_grt_congestion.rpt -guide_file $build/5_1_grt.guide
 puts "Global route took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
