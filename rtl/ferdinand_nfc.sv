@@ -131,6 +131,7 @@ module ferdinand_nfc
   logic             clk_core_top;
   logic             clk_half_top;
   logic             rst_half_top_n;
+  logic             half_top_release_n;
   logic             rst_host_top_n;
   logic             rst_nand_sync_n;
   logic             restart;
@@ -225,10 +226,13 @@ module ferdinand_nfc
     .clk_quarter(),
     .clk_forward(clk_half_out),
     .rst_core_n(),
-    .rst_half_n(rst_half_top_n),
+    .rst_half_n(half_top_release_n),
     .rst_quarter_n(),
     .phase(top_phase)
   );
+
+  // The reset register is a scan flop, so shift mode holds its output inactive
+  assign rst_half_top_n = half_top_release_n | test_mode;
 
   // Host side
   nfc_host_nand_reset u_host_nand_reset (

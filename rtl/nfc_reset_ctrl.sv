@@ -22,6 +22,9 @@ module nfc_reset_ctrl (
   logic rst_nand_hold_n;
   logic rst_host_hold_n;
   logic rst_host_sync_n;
+  logic nand_sync_n;
+  logic host_sync_n;
+  logic host_top_n;
   logic nand_up;
   logic release_1;
   logic release_2;
@@ -36,8 +39,12 @@ module nfc_reset_ctrl (
   ) u_nand_sync (
     .clk(clk_core),
     .rst_n(rst_nand_hold_n),
-    .rst_sync_n(rst_nand_sync_n)
+    .rst_sync_n(nand_sync_n)
   );
+
+  // Synchronizers and reset registers are scan flops too, so shift mode
+  // holds their outputs inactive as well as their inputs
+  assign rst_nand_sync_n = nand_sync_n | test_mode;
 
   // The generators zero their phase on the edge after restart (R); their
   // reset registers take nand_release at R + 3, so registers move from R + 4.
@@ -63,18 +70,22 @@ module nfc_reset_ctrl (
   ) u_host_sync (
     .clk(clk_host),
     .rst_n(rst_host_hold_n),
-    .rst_sync_n(rst_host_sync_n)
+    .rst_sync_n(host_sync_n)
   );
+
+  assign rst_host_sync_n = host_sync_n | test_mode;
 
   always_ff @(posedge clk_host or negedge rst_host_sync_n) begin
     if (!rst_host_sync_n) begin
-      rst_host_top_n <= 1'b0;
+      host_top_n <= 1'b0;
       rst_host_channel_n <= 4'h0;
     end else begin
-      rst_host_top_n <= 1'b1;
+      host_top_n <= 1'b1;
       rst_host_channel_n <= 4'hF;
     end
   end
+
+  assign rst_host_top_n = host_top_n | test_mode;
 
   // NAND-side state seen from the host
   nfc_sync #(
