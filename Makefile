@@ -18,6 +18,7 @@ CHANNEL := nfc_channel
 TOP := ferdinand_nfc
 
 include tools/tools.mk
+include scripts/scan.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
