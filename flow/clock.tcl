@@ -1,6 +1,10 @@
 # Clock tree parts placed by script: buffers, repeater lines, H-trees and
 # delay padding against a target arrival
 
+# Wire estimates for the padding: placement before routing, global routes
+# once they stand
+set clock_estimate -placement
+
 # A clock buffer at x y in microns, with a new net on its output
 proc clock_buffer {name cell x y} {
   set block [ord::get_db_block]
@@ -181,7 +185,7 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
     set before $mean
     lappend added [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $buffer_cells end] \
       -buffer_name $name -net_name $name -location [list $x $y]]
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_estimate
     set mean [mean_arrival $pins $corner]
   }
   # The last buffer takes the size that comes nearest, or goes if the gap
@@ -192,7 +196,7 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
     set best_gap [expr {abs($target - $before)}]
     foreach cell $buffer_cells {
       replace_cell $last $cell
-      estimate_parasitics -placement
+      estimate_parasitics $::clock_estimate
       set gap [expr {abs([mean_arrival $pins $corner] - $target)}]
       if {$gap < $best_gap} {
         set best $cell
@@ -205,7 +209,7 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
     } else {
       replace_cell $last $best
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_estimate
     set mean [mean_arrival $pins $corner]
   }
   puts [format "Clock padding %s: %d buffers, mean arrival %.3f ns against %.3f ns" \

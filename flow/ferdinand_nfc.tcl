@@ -71,6 +71,8 @@ set balanced_clocks {}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
 set setup_margin 0.05
 set hold_margin 0.1
+set scan_input_pattern scan_in*
+set scan_input_delay sg13g2_dlygate4sd1_1
 
 # Global route
 set clock_layers Metal3-TopMetal1

@@ -71,6 +71,8 @@ set cts_cluster_diameter 60.0
 set clock_skip_patterns {}
 set setup_margin 0.05
 set hold_margin 0.1
+set scan_input_pattern scan_in*
+set scan_input_delay sg13g2_dlygate4sd1_1
 # clk_core, clk_half and clk_quarter share one insertion target
 set balanced_clocks {clk_core clk_half clk_quarter}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}

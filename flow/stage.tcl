@@ -1,6 +1,10 @@
 # Shared steps of the stages after placement
 
 set timing_corners {slow fast}
+# Sign-off extracts with the kit's nominal rules and times the slow corner
+# with 12% more wire capacitance and the fast one with 12% less. The
+# estimates that the repairs use follow the same spread.
+set corner_wire_capacitance {slow 1.12 fast 0.88 typ 1.0}
 
 # Database of an earlier stage, with both corners, the wire values, the
 # routing layers and the constraints as they stand once the tree is built
@@ -8,10 +12,30 @@ proc open_stage {database} {
   global timing_corners signal_layers
   read_corner_libraries $timing_corners
   read_db $database
-  read_wire_values
+  read_corner_wire_values
   set_routing_layers -signal $signal_layers
   set_dont_use $::dont_use_cells
   read_tree_constraints
+}
+
+# The platform's wire values, with each corner's capacitance scaled
+proc read_corner_wire_values {} {
+  global platform timing_corners corner_wire_capacitance
+  read_wire_values
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach corner $timing_corners {
+    set factor [dict get $corner_wire_capacitance $corner]
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]
+          && [regexp -- {-capacitance\s+(\S+)} $arguments -> capacitance]
+          && ![string match "*-via*" $arguments]} {
+        regsub -- {-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $factor}]" arguments
+        $command {*}$arguments -corner $corner
+      }
+    }
+  }
 }
 
 # The SDC again with the tree built, so that the port budgets count from the
@@ -27,9 +51,15 @@ proc read_tree_constraints {} {
 
 # Worst and total negative slack and failing endpoints, by corner
 proc slack_figures {corner delay} {
+  # Lockup latches borrow time and end at zero slack; they are left out of
+  # the worst slack.
+  set latches [all_registers -level_sensitive]
   set worst ""
-  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 \
-                  -sort_by_slack] {
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 20 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    if {$delay eq "max" && [lsearch -exact $latches [get_cells -of_objects [$path pin]]] >= 0} {
+      continue
+    }
     set slack [$path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
