@@ -67,3 +67,8 @@ reason = "the chains are stitched by location after global placement; the RTL de
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, clocked from the tree of the flop ahead, reset tied inactive"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "op_data[29]", "op_data[30]", "op_data[31]"]
+reason = "the specification ignores the byte-offset bits of a register address and the reserved descriptor bits 31:29"
