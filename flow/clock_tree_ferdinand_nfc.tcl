@@ -2,143 +2,133 @@
 # to the four channels and the host logic, local trees behind them, and the
 # top's own registers balanced to the channels' registers behind their pins
 
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set channels [instances_matching $channel_pattern]
-set core_source [[$block findBTerm clk_core] getNet]
-set host_mux [lindex [instances_matching $clock_mux_pattern] 0]
-set host_source [clock_output $host_mux]
-set row_top [um [[[lindex $channels 0] getBBox] yMax]]
+proc build_clock_trees {} {
+  global channel_pattern clock_mux_pattern forward_gate_pattern clock_gen_gates centre_generator
+  global core_htree_height host_htree_height htree_hop htree_buffer host_centre_steps
+  global forward_hop forward_port_buffer balance_buffers sram_master
+  global cts_cluster_size cts_cluster_diameter
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  set channels [instances_matching $channel_pattern]
+  set core_source [[$block findBTerm clk_core] getNet]
+  set host_mux [lindex [instances_matching $clock_mux_pattern] 0]
+  set host_source [clock_output $host_mux]
+  set row_top [um [[[lindex $channels 0] getBBox] yMax]]
 
-# Placement left repeaters on the forwarded clock's way to its pin. They go,
-# and a line of clock buffers takes their place below.
-set forward_gate [lindex [instances_matching $forward_gate_pattern] 0]
-set forward_net [clock_output $forward_gate]
-set port_buffer ""
-set repeaters {}
-set net $forward_net
-while {$port_buffer eq ""} {
-  set next ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set next [$iterm getInst]
-    }
-  }
-  set following [clock_output $next]
-  if {[llength [$following getBTerms]] > 0} {
-    set port_buffer $next
-  } else {
-    lappend repeaters [get_cells [$next getName]]
-    set net $following
-  }
-}
-if {[llength $repeaters] > 0} {
-  remove_buffers $repeaters
-}
-puts "Forwarded clock: [llength $repeaters] repeaters of the placement removed"
-
-# clk_core H-tree: a tap at each generator drives its gates and its phase
-# counter, which therefore stays ahead of the gates and out of balancing. The
-# channels' taps are evened out. The top generator's tap is left a little
-# early, because the forwarded clock has a long way to its pin behind it.
-set leaves {}
-set centre {}
-foreach generator [lsort -unique [lmap inst [instances_matching $clock_gen_gates] {
-                      lindex [split [$inst getName] .] 0}]] {
-  set sinks {}
-  set xs {}
-  foreach inst [instances_matching $generator.*] {
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1"} {
-      lappend xs [lindex [instance_center $inst] 0]
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq $core_source && [$iterm isInputSignal]} {
-        lappend sinks $iterm
+  # Placement may have left repeaters on the forwarded clock's way to its
+  # pin. They go, and a line of clock buffers takes their place below.
+  set forward_gate [lindex [instances_matching $forward_gate_pattern] 0]
+  set net [clock_output $forward_gate]
+  set port_buffer ""
+  set repeaters {}
+  while {$port_buffer eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
       }
     }
-  }
-  set leaf [list $generator [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $sinks]
-  if {[string match $centre_generator $generator]} {
-    set centre $leaf
-  } else {
-    lappend leaves $leaf
-  }
-}
-set leaves [lsort -real -index 1 $leaves]
-set box [[$block findBTerm clk_core] getBBox]
-set core_taps [build_htree htree_core $core_source [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-  [um [$box yMin]] [concat $leaves [list $centre]] [expr {$row_top + $core_htree_height}] \
-  $htree_hop $htree_buffer]
-global_connect
-estimate_parasitics -placement
-equalize_taps $core_taps slow $balance_buffers $centre_generator
-
-# clk_host H-tree: a tap at each channel's clk_host pin, and the centre tap
-# for the top's own host logic and SRAMs
-set leaves {}
-set channel_host_pins {}
-foreach channel $channels {
-  set iterm [$channel findITerm clk_host]
-  lappend leaves [list [$channel getName] [lindex [instance_center $channel] 0] [list $iterm]]
-  lassign [instance_center $channel] x
-  set box [$iterm getBBox]
-  lset leaves end 1 [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-set sinks {}
-foreach iterm [$host_source getITerms] {
-  if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
-      || [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $sram_master} {
-    lappend sinks $iterm
-  }
-}
-lassign [instance_center $host_mux] host_x host_y
-set host_taps [build_htree htree_host $host_source $host_x $host_y \
-  [concat [lsort -real -index 1 $leaves] [list [list host $host_x $sinks]]] \
-  [expr {$row_top + $host_htree_height}] $htree_hop $htree_buffer $host_centre_steps]
-
-# Local trees behind the taps and the top generator's gates
-set top_generator [lindex [instances_matching $centre_generator.u_gate_core*] 0]
-set top_core_net [clock_output $top_generator]
-set top_half_net [clock_output [lindex [instances_matching $centre_generator.u_gate_half*] 0]]
-global_connect
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -clk_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
-estimate_parasitics -placement
-
-# The channels' clk_host taps are evened out. The host logic's tap is short,
-# since its own tree comes behind it, and it is padded to the channels below.
-equalize_taps $host_taps slow $balance_buffers host
-
-# Each channel generator's reset registers get a branch of their own, so
-# that the gate drives the channel's clk_core pin alone
-set reset_branches {}
-foreach channel $channels {
-  set index [string index [$channel getName] end]
-  set net [[$channel findITerm clk_core] getNet]
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set following [clock_output $next]
+    if {[llength [$following getBTerms]] > 0} {
+      set port_buffer $next
+    } else {
+      lappend repeaters [get_cells [$next getName]]
+      set net $following
     }
   }
-  if {[llength $registers] == 0} {
-    continue
+  if {[llength $repeaters] > 0} {
+    remove_buffers $repeaters
   }
-  set gate [lindex [$net getITerms] 0]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
+
+  # clk_core H-tree: a tap at each generator drives its gates and its phase
+  # counter, which therefore stays ahead of the gates and out of balancing.
+  set leaves {}
+  set centre {}
+  foreach generator [lsort -unique [lmap inst [instances_matching $clock_gen_gates] {
+                        lindex [split [$inst getName] .] 0}]] {
+    set sinks {}
+    set xs {}
+    foreach inst [instances_matching $generator.*] {
+      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend xs [lindex [instance_center $inst] 0]
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $core_source && [$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set leaf [list $generator [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $sinks]
+    if {[string match $centre_generator $generator]} {
+      set centre $leaf
+    } else {
+      lappend leaves $leaf
     }
   }
-  set branch [insert_buffer -buffer_cell [lindex $balance_buffers end] -load_pins $registers \
-    -buffer_name reset_clock$index -net_name reset_clock$index -location [instance_center $gate]]
-  lappend reset_branches $channel [get_full_name $branch] $registers
-}
-estimate_parasitics -placement
+  set box [[$block findBTerm clk_core] getBBox]
+  build_htree htree_core $core_source [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [um [$box yMin]] [concat [lsort -real -index 1 $leaves] [list $centre]] \
+    [expr {$row_top + $core_htree_height}] $htree_hop $htree_buffer
 
-# Balance to the channels: their pins' arrival plus their own insertion
+  # clk_host H-tree: a tap at each channel's clk_host pin, and the centre
+  # tap for the top's own host logic and SRAMs
+  set leaves {}
+  foreach channel $channels {
+    set iterm [$channel findITerm clk_host]
+    set box [$iterm getBBox]
+    lappend leaves [list [$channel getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] [list $iterm]]
+  }
+  set sinks {}
+  foreach iterm [$host_source getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && (![$master isBlock] || [$master getName] eq $sram_master)} {
+      lappend sinks $iterm
+    }
+  }
+  lassign [instance_center $host_mux] host_x host_y
+  set host_taps [build_htree htree_host $host_source $host_x $host_y \
+    [concat [lsort -real -index 1 $leaves] [list [list host $host_x $sinks]]] \
+    [expr {$row_top + $host_htree_height}] $htree_hop $htree_buffer $host_centre_steps]
+
+  # Each channel generator's reset registers get a branch of their own, so
+  # that the gate drives the channel's clk_core pin alone
+  foreach channel $channels {
+    set index [string index [$channel getName] end]
+    set net [[$channel findITerm clk_core] getNet]
+    set registers {}
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $registers] > 0} {
+      insert_buffer -buffer_cell [lindex $balance_buffers end] -load_pins $registers \
+        -buffer_name reset_branch${index}_ -net_name reset_branch${index}_ -location [instance_center $gate]
+    }
+  }
+
+  # Forwarded clock: a line of buffers from the gate to the west pin
+  set forward_net [clock_output $forward_gate]
+  lassign [instance_center $port_buffer] x y
+  set steps [expr {max(1, int(ceil(abs([lindex [instance_center $forward_gate] 0] - $x) / $forward_hop)))}]
+  set line_start [clock_buffer forward_line_0 $htree_buffer {*}[instance_center $forward_gate]]
+  move_sinks [list [$line_start findITerm A]] $forward_net
+  set line_end [clock_line forward_line $line_start $x $y $steps $htree_buffer]
+  move_sinks [list [$port_buffer findITerm A]] [clock_output $line_end]
+  replace_cell [get_cells [$port_buffer getName]] $forward_port_buffer
+  global_connect
+
+  # Local trees behind the host logic's tap and the top generator's gates
+  set top_core_net [clock_output [lindex [instances_matching $centre_generator.u_gate_core*] 0]]
+  set top_half_net [clock_output [lindex [instances_matching $centre_generator.u_gate_half*] 0]]
+  clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -clk_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
+}
+
 proc channel_insertion {clock corner} {
   set summary [open $::env(FLOW_BUILD_ROOT)/nfc_channel/6_final_summary.txt]
   set text [read $summary]
@@ -157,41 +147,109 @@ proc channel_pin_arrival {clock corner} {
   return $mean
 }
 
-# The top's clk_core and clk_half registers behind the top generator
-foreach {clock net} [list clk_core $top_core_net clk_half $top_half_net] {
-  set target [expr {[channel_pin_arrival $clock slow] + [channel_insertion $clock slow]}]
-  pad_clock_net $net [register_clock_pins [clock_sinks $net]] $target slow $balance_buffers \
-    ${clock}_top_balance
+# Padding of one group from scratch: earlier padding buffers go first, so
+# that the group can also come earlier than it stood
+proc repad {driver pins target name} {
+  set old [get_cells -quiet ${name}*]
+  if {[llength $old] > 0} {
+    remove_buffers $old
+    estimate_parasitics $::clock_estimate
+  }
+  set inst [[ord::get_db_block] findInst $driver]
+  if {[llength $pins] == 0} {
+    set pins [clock_load_pins [clock_output $inst]]
+  }
+  pad_clock_net [clock_output $inst] $pins $target slow $::balance_buffers $name
 }
 
-# The reset registers, against their own channel
-foreach {channel branch registers} $reset_branches {
-  set target [expr {[mean_arrival [get_pins [$channel getName]/clk_core] slow] \
-                    + [channel_insertion clk_core slow]}]
-  pad_clock_net [clock_output [$block findInst $branch]] $registers $target slow \
-    $balance_buffers ${branch}_balance
+proc clock_load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
 }
 
-# Host logic and SRAMs behind the centre tap
-set host_net [dict get $host_taps host]
-set target [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}]
-pad_clock_net $host_net [register_clock_pins [clock_sinks $host_net]] $target slow $balance_buffers \
-  clk_host_top_balance
+proc tap_driver {tree leaf} {
+  set last ""
+  foreach inst [instances_matching ${tree}_${leaf}_*] {
+    if {[regexp "^${tree}_${leaf}_(\\d+)$" [$inst getName] -> step]
+        && ($last eq "" || $step > [lindex $last 0])} {
+      set last [list $step [$inst getName]]
+    }
+  }
+  return [lindex $last 1]
+}
 
-# Forwarded clock: a line of buffers to the west pin, then padded to the mean
-# arrival of the AXI4-Lite registers' clock, which its budgets count from
-set forward_net [clock_output $forward_gate]
-lassign [instance_center $port_buffer] x y
-set steps [expr {max(1, int(ceil(abs([lindex [instance_center $forward_gate] 0] - $x) / $forward_hop)))}]
-set line_start [clock_buffer forward_line_0 $htree_buffer {*}[instance_center $forward_gate]]
-move_sinks [list [$line_start findITerm A]] $forward_net
-set line_end [clock_line forward_line $line_start $x $y $steps $htree_buffer]
-move_sinks [list [$port_buffer findITerm A]] [clock_output $line_end]
-replace_cell [get_cells [$port_buffer getName]] $forward_port_buffer
-global_connect
-estimate_parasitics -placement
-set top_half_net [clock_output [lindex [instances_matching $centre_generator.u_gate_half*] 0]]
-set target [mean_arrival [register_clock_pins [clock_sinks $top_half_net]] slow]
-pad_clock_net $forward_net [get_ports clk_half_out] $target slow $balance_buffers clk_half_out_balance
+# Taps, the top's own registers and the forwarded clock against their
+# targets, at the slow corner
+proc balance_clock_trees {} {
+  global channel_pattern centre_generator forward_gate_pattern
+  set channels [instances_matching $channel_pattern]
 
-global_connect
+  # The channels' clk_core taps are evened out. The top generator's tap is
+  # left early, because the forwarded clock has a long way behind it.
+  foreach {tree leaves} [list htree_core [lmap channel $channels {
+                             string map {u_channel u_clock_gen} [$channel getName]}] \
+                           htree_host [lmap channel $channels {$channel getName}]] {
+    set means {}
+    foreach leaf $leaves {
+      set old [get_cells -quiet ${leaf}_tap*]
+      if {[llength $old] > 0} {
+        remove_buffers $old
+      }
+    }
+    estimate_parasitics $::clock_estimate
+    foreach leaf $leaves {
+      set driver [tap_driver $tree $leaf]
+      dict set means $leaf [mean_arrival [clock_load_pins [clock_output \
+        [[ord::get_db_block] findInst $driver]]] slow]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    foreach leaf $leaves {
+      repad [tap_driver $tree $leaf] {} $target ${leaf}_tap
+    }
+  }
+
+  # The top's clk_core and clk_half registers behind the top generator
+  foreach clock {clk_core clk_half} gate {u_gate_core u_gate_half} {
+    set driver [[lindex [instances_matching $centre_generator.$gate*] 0] getName]
+    set pins [register_clock_pins [clock_sinks [clock_output [[ord::get_db_block] findInst $driver]]]]
+    set target [expr {[channel_pin_arrival $clock slow] + [channel_insertion $clock slow]}]
+    repad $driver $pins $target ${clock}_top_balance
+  }
+
+  # Each channel generator's reset registers, against their own channel
+  foreach channel $channels {
+    set index [string index [$channel getName] end]
+    set branch ""
+    foreach inst [instances_matching reset_branch${index}_*] {
+      if {[regexp "^reset_branch${index}_\\d+$" [$inst getName]]} {
+        set branch $inst
+      }
+    }
+    if {$branch eq ""} {
+      continue
+    }
+    set pins [register_clock_pins [clock_sinks [clock_output $branch]]]
+    set target [expr {[mean_arrival [get_pins [$channel getName]/clk_core] slow] \
+                      + [channel_insertion clk_core slow]}]
+    repad [$branch getName] $pins $target reset_branch${index}_balance
+  }
+
+  # Host logic and SRAMs behind the centre tap
+  set driver [tap_driver htree_host host]
+  set pins [register_clock_pins [clock_sinks [clock_output [[ord::get_db_block] findInst $driver]]]]
+  set target [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}]
+  repad $driver $pins $target clk_host_top_balance
+
+  # Forwarded clock, to the mean arrival of the AXI4-Lite registers' clock,
+  # which its budgets count from, and the offset
+  set driver [[lindex [instances_matching $centre_generator.u_gate_half*] 0] getName]
+  set target [expr {[mean_arrival [register_clock_pins [clock_sinks [clock_output \
+    [[ord::get_db_block] findInst $driver]]]] slow] + $::forward_offset}]
+  set gate [[lindex [instances_matching $forward_gate_pattern] 0] getName]
+  repad $gate [get_ports clk_half_out] $target clk_half_out_balance
+}

@@ -17,6 +17,10 @@ if {[read_constraints $::env(FLOW_SDC)] > 0} {
 # Trees
 set start [clock seconds]
 source [file dirname [info script]]/clock_tree_$level.tcl
+build_clock_trees
+global_connect
+estimate_parasitics -placement
+balance_clock_trees
 puts "Clock trees took [expr {[clock seconds] - $start}] s"
 report_cts -out_file $build/4_cts_tree.txt
 
@@ -43,10 +47,28 @@ puts "Repair after the tree took [expr {[clock seconds] - $start}] s"
 # carry nothing while scan_en is low. In shift mode the tester's 0 ns minimum
 # meets the first flop of a chain over almost no wire, so every scan input
 # gets one delay cell.
+# The delay cell goes behind the port's own buffer, which sign-off wants
+# right at the port.
 foreach port [get_ports $scan_input_pattern] {
-  set name [get_name $port]
-  insert_buffer -net [get_nets -of_objects $port] -buffer_cell $scan_input_delay \
-    -buffer_name [string map {[ _ ] _} ${name}]_delay -net_name [string map {[ _ ] _} ${name}]_delay
+  set name [string map {[ _ ] _} [get_name $port]]
+  set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getMaster] getName]]} {
+    set delay [insert_buffer -net [get_nets -of_objects [get_pins [[lindex $loads 0] getName]/X]] \
+      -buffer_cell $scan_input_delay -buffer_name ${name}_delay -net_name ${name}_delay]
+  } else {
+    set delay [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $scan_input_delay \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $scan_input_buffer \
+      -buffer_name ${name}_buffer -net_name ${name}_buffer
+  }
+  # Later setup repairs would take the delay cell out again
+  set_dont_touch $delay
 }
 detailed_placement
 

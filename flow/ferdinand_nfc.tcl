@@ -73,10 +73,14 @@ set setup_margin 0.05
 set hold_margin 0.1
 set scan_input_pattern scan_in*
 set scan_input_delay sg13g2_dlygate4sd1_1
+set scan_input_buffer sg13g2_buf_2
 
 # Global route
 set clock_layers Metal3-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The crowded spot is the row under the three SRAMs' pin edges, where the
+# pins on Metal2 escape east and west on Metal3. Metal3 keeps more of its
+# tracks here than in the channel, whose logic is spread wider.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Detailed route
 set antenna_diode sg13g2_antennanp
@@ -100,6 +104,10 @@ set host_htree_height 45.0
 # to come nearly as early as the clk_half tree's far end
 set forward_hop 1800.0
 set forward_port_buffer sg13g2_buf_8
+# clk_half_out reaches its pin this much after the AXI4-Lite registers' mean
+# arrival. In shift mode the pin is an output held at 0 ns against the mean of
+# every register, and the AXI4-Lite inputs keep about 5.9 ns inside for it.
+set forward_offset 0.3
 # The host logic's own tree stands behind the clk_host centre tap, which
 # therefore takes two buffers where the channels' ways take eight.
 set host_centre_steps 2

@@ -73,6 +73,13 @@ foreach sram $srams {
   odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
+# The rows between the SRAMs and the north edge carry the host pins' wires
+# alone. The host port registers would otherwise be placed there, across the
+# SRAMs from their logic, and their nets detour round the SRAMs' ends.
+set west_box [[lindex $srams 0] getBBox]
+set east_box [[lindex $srams end] getBBox]
+odb::dbBlockage_create $block [expr {[$west_box xMin] - [dbu $sram_keepout]}] [$west_box yMax] \
+  [expr {[$east_box xMax] + [dbu $sram_keepout]}] [$core yMax]
 
 # PHY pins of channel n right under its own pins
 set pin_count 0

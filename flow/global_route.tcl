@@ -82,13 +82,13 @@ write_summary 5_1_grt_routed $clock_skip_patterns
 set start [clock seconds]
 global_route -start_incremental
 
-# The trees of one insertion target are evened out again on their routes,
-# which differ from the placement's estimates by tens of picoseconds.
-if {[llength $balanced_clocks] > 0} {
-  set clock_estimate -global_routing
-  balance_clock_roots $balanced_clocks $balance_buffers slow
-  detailed_placement
-}
+# The trees are balanced again on their routes. The placement's estimates of
+# long clock wires are off by tens of picoseconds in the channel and by
+# several hundred on the top's long lines.
+source [file dirname [info script]]/clock_tree_$level.tcl
+set clock_estimate -global_routing
+balance_clock_trees
+detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin

@@ -73,8 +73,11 @@ set setup_margin 0.05
 set hold_margin 0.1
 set scan_input_pattern scan_in*
 set scan_input_delay sg13g2_dlygate4sd1_1
-# clk_core, clk_half and clk_quarter share one insertion target
-set balanced_clocks {clk_core clk_half clk_quarter}
+set scan_input_buffer sg13g2_buf_2
+# clk_core, clk_half and clk_quarter share one insertion target. clk_host
+# joins it too: in shift mode one scan clock drives all four trees, and the
+# burst outputs' hold is then timed against the mean of every register.
+set balanced_clocks {clk_core clk_half clk_quarter clk_host}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
 
 # Global route
