@@ -3,7 +3,9 @@
 // One channel at a time is offered a registered ready, chosen round robin by
 // word from the channels that show valid, starting after the last one taken.
 // Words pass an output register and a spare register, so the host stream runs
-// at one word per cycle. While the NAND side is reset nothing new is taken.
+// at one word per cycle. While the NAND side is reset, every channel is
+// offered ready and the words that its flushing read buffer still shows are
+// dropped, so none of them reaches the host afterwards.
 module nfc_read_steer (
   input  logic             clk_host,
   input  logic             rst_host_n,
@@ -65,8 +67,8 @@ module nfc_read_steer (
       rbuf_ready <= 4'h0;
     end else begin
       select <= select_next;
-      if (discard) begin
-        rbuf_ready <= 4'h0;
+      if (nand_reset_next) begin
+        rbuf_ready <= 4'hF;
       end else begin
         rbuf_ready <= (4'b0001 << select_next) & {4{~spare_valid_next}};
       end
