@@ -1,6 +1,9 @@
 include = "signoff/nfc_channel.limits.toml"
 design = "designs/nfc_channel.json"
 
+# clk_half and clk_quarter are gated from clk_core at the top and rise with it
+related_clocks = [["clk_core", "clk_half", "clk_quarter"]]
+
 [files]
 synth = "build/nfc_channel/1_synth.v"
 def = "build/nfc_channel/final.def"
@@ -72,3 +75,25 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "op_data[29]", "op_data[30]", "op_data[31]"]
 reason = "the specification ignores the byte-offset bits of a register address and the reserved descriptor bits 31:29"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_rb_n"]
+to = ["u_engine.g_rb[*].u_rb_sync.stage"]
+reason = "R/B# of each die is asynchronous; two-stage synchronizer per chip enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_buffer.rd_gray", "u_read_buffer.wr_gray", "u_write_buffer.rd_gray", "u_write_buffer.wr_gray"]
+stages = 4
+reason = "Gray pointers of the burst buffers between clk_host and clk_quarter; four stages, two more than the flush flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_buffer.u_rd_flush.ack", "u_read_buffer.u_rd_flush.flush", "u_read_buffer.u_wr_flush.ack", "u_read_buffer.u_wr_flush.flush", "u_write_buffer.u_rd_flush.ack", "u_write_buffer.u_rd_flush.flush", "u_write_buffer.u_wr_flush.ack", "u_write_buffer.u_wr_flush.flush"]
+reason = "flush request and acknowledgement of each side of a burst buffer, two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_buffer.g_last.last_flags"]
+reason = "the read buffer's last flags, written beside the SRAM word on clk_quarter and read on clk_host only at addresses that the synchronized write pointer has passed"
