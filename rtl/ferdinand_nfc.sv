@@ -649,8 +649,9 @@ module ferdinand_nfc
   assign scan_out[SCAN_CHAINS-1:NUM_CHANNELS*CHANNEL_SCAN_CHAINS] = '0;
 
   // The five phase counters have no reset, so they are compared only once the
-  // restart has zeroed them together
-  assert property (@(posedge clk_core) disable iff (!nand_release)
+  // restart has zeroed them together. A reset that was already low at the
+  // start resets nand_release only at the first edge, so it disables too.
+  assert property (@(posedge clk_core) disable iff (!rst_nand_sync_n || !nand_release)
     channel_phase == {4{top_phase}});
 
 endmodule

@@ -209,6 +209,7 @@ module nfc_axil_slave
   end
 
   // A channel answers exactly one cycle after its request
-  assert property (@(posedge clk_half) channel_wait_2 |-> cfg_ack[read_index]);
+  assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    channel_wait_2 |-> cfg_ack[read_index]);
 
 endmodule

@@ -117,7 +117,7 @@ module nfc_gearbox (
 
   // A word takes four clk_half cycles, so the second word never ends while
   // the head is still waiting to leave
-  assert property (@(posedge clk_half) !(skip && word_done && !half_phase));
+  assert property (@(posedge clk_half) disable iff (!rst_half_n) !(skip && word_done && !half_phase));
 
   // ---------------------------------------------------------------------
   // Bytes to words
@@ -159,9 +159,9 @@ module nfc_gearbox (
   end
 
   // The engine asks for bytes only with room, and data is whole words
-  assert property (@(posedge clk_half)
+  assert property (@(posedge clk_half) disable iff (!rst_half_n)
     in_valid && pack_index == 2'd3 |-> !rbuf_wr_valid || word_taken);
-  assert property (@(posedge clk_half)
+  assert property (@(posedge clk_half) disable iff (!rst_half_n)
     in_valid && in_last |-> pack_index == 2'd3);
 
 endmodule

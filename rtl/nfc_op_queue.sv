@@ -188,6 +188,6 @@ module nfc_op_queue (
   assign cpl_data = cpl_entries[0];
 
   // The engine posts only with room
-  assert property (@(posedge clk_half) engine_cpl_valid |-> queue_cpl_room);
+  assert property (@(posedge clk_half) disable iff (!rst_half_n) engine_cpl_valid |-> queue_cpl_room);
 
 endmodule
