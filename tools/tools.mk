@@ -81,3 +81,27 @@ define run_flow_check_tests
 	$(call make_bad_floorplan,$(1),unconnected_supply)
 	$(call expect_flow_fault,$(1),unconnected_supply,unconnected,FLOW_FLOORPLAN=$(BUILD)/tests/unconnected_supply.odb)
 endef
+
+# ---------------------------------------------------------------------------
+# The project's own checks (scripts/own.mk): flat timing and clock tables in
+# the router's timer, the four-state simulation in the simulator
+
+FOUR_STATE_TOOL := poppy
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOUR_STATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call run_own_timing,script,log,environment); a shell condition
+define run_own_timing
+	$(3) $(PNR_TOOL) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1
+endef
+
+# Four-state run of the bench with the checker beside it as a second top;
+# a shell condition.
+# $(call run_four_state,file list,log,plusargs)
+define run_four_state
+	$(FOUR_STATE_TOOL) sim -f $(1) $(addprefix -v ,$(FOUR_STATE_MODELS)) \
+	  --top ferdinand_nfc_tb --top nfc_x_check --seed 1 --threads $(THREADS) $(3) > $(2) 2>&1
+endef
