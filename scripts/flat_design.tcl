@@ -1,0 +1,149 @@
+# Flat design of one corner: the top's and the channel's routed netlists
+# linked as one hierarchy, each level's extracted parasitics, the top's
+# functional constraints and the channel's crossing exceptions
+
+set corner $::env(OWN_CORNER)
+set out $::env(OWN_OUT)
+set top_name ferdinand_nfc
+set block_name nfc_channel
+file mkdir $out
+
+proc own_fail {message} {
+  puts "OWN FAIL: $message"
+  exit 1
+}
+
+array set stdcell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![info exists stdcell_corner($corner)]} {
+  own_fail "unknown corner $corner"
+}
+set parasitics_corner $stdcell_corner($corner)
+
+# Inputs
+# Each level's netlist and parasitics come from the sign-off run on its
+# routed layout, whose DEF must equal the flow's final DEF; parasitics of an
+# older layout would annotate the wrong wires without a warning. The files
+# are copied first because a new sign-off run empties its folder.
+proc level_inputs {level signoff_folder flow_def} {
+  global out parasitics_corner
+  set netlist $signoff_folder/layout/final.v
+  set def $signoff_folder/layout/final.def
+  set spef $signoff_folder/parasitics/$parasitics_corner.spef
+  foreach file [list $netlist $def $spef $flow_def] {
+    if {![file readable $file]} {
+      own_fail "$level: missing $file"
+    }
+  }
+  if {[catch {exec cmp -s $def $flow_def}]} {
+    own_fail "$level: the sign-off layout in $signoff_folder is not the flow's $flow_def; run sign-off on the final layout first"
+  }
+  file mkdir $out/inputs
+  file copy -force $netlist $out/inputs/$level.v
+  file copy -force $spef $out/inputs/$level.spef
+  puts "input $level netlist $netlist parasitics $spef"
+  return [list $out/inputs/$level.v $out/inputs/$level.spef]
+}
+
+lassign [level_inputs $top_name $::env(OWN_TOP_SIGNOFF) $::env(OWN_TOP_DEF)] top_netlist top_spef
+lassign [level_inputs $block_name $::env(OWN_BLOCK_SIGNOFF) $::env(OWN_BLOCK_DEF)] block_netlist block_spef
+
+# Libraries
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_folder/lef/$sram_master.lef
+read_liberty $platform/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+read_liberty $sram_folder/lib/${sram_master}_$sram_corner($corner).lib
+
+# Netlists
+# The channel's module comes from its netlist, never from its timing view,
+# and the hierarchy is kept so that its parasitics can be read under each
+# instance.
+read_verilog $block_netlist
+read_verilog $top_netlist
+link_design -hier $top_name
+
+# The linker names the second and later copies' modules after their
+# instances (nfc_channel_u_channel1).
+set block_instances {}
+foreach inst [get_cells -quiet -filter "ref_name =~ ${block_name}*" *] {
+  if {[get_property $inst is_hierarchical]} {
+    lappend block_instances [get_full_name $inst]
+  }
+}
+set block_instances [lsort $block_instances]
+if {[llength $block_instances] != 4} {
+  own_fail "[llength $block_instances] instances of $block_name linked, planned 4"
+}
+
+# Parasitics
+read_spef $top_spef
+foreach inst $block_instances {
+  read_spef -path $inst $block_spef
+}
+
+# Constraints
+# The top's functional SDC as sign-off reads it once the tree is built. The
+# channel's crossing exceptions are read as well, because the top's SDC does
+# not reach inside the channels; their patterns start with a wildcard and so
+# match in all four instances.
+set ::clock_tree_built 1
+source $::env(OWN_TOP_SDC)
+source $::env(OWN_BLOCK_CROSSINGS)
+set_propagated_clock [all_clocks]
+
+# Annotation
+# Nets that the parasitics leave out are counted only where they have loads;
+# unused SRAM outputs and unread input bits drive nothing.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set unannotated_unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $name]
+  }
+  if {[llength $pins] == 0} {
+    own_fail "unparsed line of the annotation report: $line"
+  }
+  set net [get_nets -quiet -of_objects $pins]
+  set loads 0
+  if {[llength $net]} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+        incr loads
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} {
+        incr loads
+      }
+    }
+  }
+  if {$loads > 0} {
+    lappend unannotated $name
+  } else {
+    incr unannotated_unloaded
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count]} {
+  own_fail "unparsed annotation report"
+}
+
+proc scope_of {name} {
+  if {[regexp {^(u_channel\d+)/} $name -> inst]} {
+    return $inst
+  }
+  return top
+}
+
+proc ns {seconds} {
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
