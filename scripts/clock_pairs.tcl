@@ -116,11 +116,11 @@ if {[info commands read_verilog] eq ""} {
 # Measurement at one corner
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Clock arrival at every flip-flop's clock pin. A register's clock is taken
-# from the pin, because all_registers -clock also returns the registers of
-# the clocks generated from the one named.
+# Clock arrival at every flip-flop's and SRAM's clock pin. A register's clock
+# is taken from the pin, because all_registers -clock also returns the
+# registers of the clocks generated from the one named.
 set arrivals [open $out/arrivals.tsv w]
-puts $arrivals "clock\tpin\tscope\tearly_ns\tlate_ns"
+puts $arrivals "clock\tpin\tscope\tkind\tearly_ns\tlate_ns"
 set mean_arrival [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
@@ -134,9 +134,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     own_fail "no clock arrival at $pin_name"
   }
   set inst [file dirname $pin_name]
+  set kind [expr {[string match RM_IHPSG13_* [get_property [get_cells $inst] ref_name]] ? "sram" : "flop"}]
   foreach name $clocks {
     dict set mean_arrival $name $inst [expr {($early + $late) / 2.0}]
-    puts $arrivals [format "%s\t%s\t%s\t%.4f\t%.4f" $name $pin_name [scope_of $pin_name] $early $late]
+    puts $arrivals [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $pin_name [scope_of $pin_name] $kind $early $late]
   }
 }
 
@@ -149,7 +150,7 @@ foreach inst $block_instances {
     if {$early eq "" || $late eq ""} {
       own_fail "no clock arrival at $inst/$name"
     }
-    puts $arrivals [format "%s\t%s\t%s\t%.4f\t%.4f" $name $inst/$name port $early $late]
+    puts $arrivals [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $inst/$name $inst port $early $late]
   }
 }
 close $arrivals
