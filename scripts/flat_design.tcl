@@ -115,6 +115,11 @@ foreach line [split $annotation "\n"] {
   }
   set net [get_nets -quiet -of_objects $pins]
   set loads 0
+  # A net that leaves a channel by one of its ports has its loads outside
+  if {[llength $net] && [regexp {^(u_channel\d+)/([^/]+)$} [get_full_name $net] -> inst local]
+      && [llength [get_pins -quiet $inst/$local]]} {
+    incr loads
+  }
   if {[llength $net]} {
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {

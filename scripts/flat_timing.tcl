@@ -26,6 +26,23 @@ if {[llength $unannotated] > $unannotated_limit} {
   lappend faults "[llength $unannotated] loaded nets without parasitics (limit $unannotated_limit)"
 }
 
+# Clocks at the registers
+# A flip-flop that no clock reaches is left untimed without a word, so a
+# broken clock net shows here.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+emit "unclocked_registers [llength $unclocked]"
+foreach name [lrange $unclocked 0 9] {
+  emit "unclocked $name"
+}
+if {[llength $unclocked]} {
+  lappend faults "[llength $unclocked] flip-flops without a clock"
+}
+
 # Worst and total negative slack of the paths captured by one clock, or of
 # all paths where no clock is given
 proc slack_figures {delay {clock {}}} {
