@@ -57,10 +57,17 @@ def read_arrivals(path, targets):
     return rows
 
 
-def check_clocks(own, limits, targets):
+def check_clocks(own, build, limits, targets):
     skew_limit = limits["skew_ns"]
+    layouts = [build / level / "final.def" for level in ("ferdinand_nfc", "nfc_channel")]
     for corner in CORNERS:
-        rows = read_arrivals(own / f"pairs_{corner}" / "arrivals.tsv", targets)
+        path = own / f"pairs_{corner}" / "arrivals.tsv"
+        stale = [layout for layout in layouts
+                 if path.is_file() and layout.is_file() and layout.stat().st_mtime > path.stat().st_mtime]
+        if stale:
+            targets.broken(f"{path} is older than {stale[0]}; run make clock-pair-tables again")
+            continue
+        rows = read_arrivals(path, targets)
         if not rows:
             targets.broken(f"no clock arrivals at {corner}")
             continue
@@ -301,7 +308,7 @@ def main():
         return 1
     limits = tomllib.loads(options.targets.read_text())
 
-    check_clocks(options.own, limits["clocks"], targets)
+    check_clocks(options.own, options.build, limits["clocks"], targets)
     check_utilization(options.build, options.flow_settings, limits["channel"], options.kit_lef, targets)
     check_layers(options.build, {"nfc_channel": options.channel_limits,
                                  "ferdinand_nfc": options.top_limits}, targets)

@@ -50,7 +50,7 @@ clock-pair-tables:
 	done; \
 	[ $$status -eq 0 ] || exit 1; \
 	tclsh scripts/clock_pairs.tcl $(OWN)/pairs_slow/clock_pairs.tsv $(OWN)/pairs_fast/clock_pairs.tsv \
-	  "$(OWN_TOP_SIGNOFF) and $(OWN_BLOCK_SIGNOFF) at commit $$(git rev-parse --short HEAD)" $(OWN_TABLES)
+	  "the final layouts of $(TOP) ($$(date -u -r $(OWN_TOP_DEF) '+%Y-%m-%d %H:%M')) and $(CHANNEL) ($$(date -u -r $(OWN_BLOCK_DEF) '+%Y-%m-%d %H:%M')) with the parasitics that sign-off extracted in $(OWN_TOP_SIGNOFF) and $(OWN_BLOCK_SIGNOFF), at commit $$(git rev-parse --short HEAD)" $(OWN_TABLES)
 
 # Targets that sign-off does not measure, from the clock-pair runs' arrivals
 # and the final databases
