@@ -67,8 +67,8 @@ module nfc_read_steer (
       rbuf_ready <= 4'h0;
     end else begin
       select <= select_next;
-      if (nand_reset_next) begin
-        rbuf_ready <= 4'hF;
+      if (discard) begin
+        rbuf_ready <= {4{nand_reset_next}};
       end else begin
         rbuf_ready <= (4'b0001 << select_next) & {4{~spare_valid_next}};
       end
