@@ -88,7 +88,7 @@ OWN_TESTS := $(OWN)/tests
 
 # $(call expect_own_failure,name,command,expected text,log)
 define expect_own_failure
-	@mkdir -p $(dir $(4)); if $(2) >> $(4) 2>&1; then \
+	@mkdir -p $(dir $(4)); rm -f $(4); if $(2) >> $(4) 2>&1; then \
 	  echo "$(1): the check passed a bad input"; exit 1; \
 	fi; \
 	grep -q -E '$(3)' $(4) || { echo "$(1): failed without '$(3)'"; tail -5 $(4); exit 1; }; \
