@@ -3,6 +3,10 @@
 # simulation, with the tests that each fails on its bad input. Included by
 # the Makefile.
 
+# Included ahead of the Makefile's own targets, this file keeps the default
+# goal as it was.
+OWN_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 OWN := $(BUILD)/own
 OWN_CORNERS := slow fast
 # Sign-off output folders whose layout and parasitics flat timing reads
@@ -141,3 +145,5 @@ test-own-four-state:
 	@printf '%s\n' $(patsubst rtl/nfc_axil_slave.sv,$(OWN_TESTS)/four_state/nfc_axil_slave.sv,$(OWN_SIM_FILES)) \
 	  > $(OWN_TESTS)/four_state/files.f
 	$(call expect_own_failure,resetless_bvalid,$(call four_state,$(OWN_TESTS)/four_state/files.f,$(OWN_TESTS)/four_state/smoke.log),FOUR-STATE FAIL.*unknown control output,$(OWN_TESTS)/resetless_bvalid.log)
+
+.DEFAULT_GOAL := $(OWN_DEFAULT_GOAL)
