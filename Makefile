@@ -19,6 +19,7 @@ TOP := ferdinand_nfc
 
 include tools/tools.mk
 include scripts/scan.mk
+include scripts/own.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
