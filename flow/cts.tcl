@@ -31,6 +31,11 @@ read_tree_constraints
 estimate_parasitics -placement
 write_summary 4_cts_tree $clock_skip_patterns
 
+# Long nets get repeaters before the timing repair, where a level asks for it
+if {$max_wire_length > 0} {
+  repair_design -max_wire_length $max_wire_length
+}
+
 # Setup, then hold at both corners. The SRAM inputs need close to a nanosecond
 # of hold at the slow corner, and their delay cells are sized with the margin.
 set start [clock seconds]

@@ -56,7 +56,7 @@ set supply_pin_layer TopMetal2
 
 # Placement
 set signal_layers Metal2-TopMetal1
-set place_density 0.6
+set place_density 0.7
 set timing_derate 0.05
 set cell_growth 0.18
 
@@ -69,8 +69,13 @@ set cts_cluster_diameter 60.0
 set clock_skip_patterns {}
 set balanced_clocks {}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
-set setup_margin 0.05
+# The top's nets run millimetres between the channels and the shared logic.
+# Sign-off read up to 1 ns more on them than the routes' estimates, where
+# single weak buffers drove 300 fF, so long nets get repeaters every 500 um
+# and setup repair keeps more in hand.
+set setup_margin 0.2
 set hold_margin 0.1
+set max_wire_length 500
 set scan_input_pattern scan_in*
 set scan_input_delay sg13g2_dlygate4sd1_1
 set scan_input_buffer sg13g2_buf_2

@@ -9,8 +9,9 @@ import sys
 import pya
 
 names = globals()
-lefs = names["lefs"].split()
-layouts = names["gds"].split()
+# The LEF/DEF reader looks for relative paths from the DEF's folder
+lefs = [os.path.abspath(path) for path in names["lefs"].split()]
+layouts = [os.path.abspath(path) for path in names["gds"].split()]
 
 technology = pya.Technology()
 technology.load(names["tech"])

@@ -71,6 +71,7 @@ set cts_cluster_diameter 60.0
 set clock_skip_patterns {}
 set setup_margin 0.05
 set hold_margin 0.1
+set max_wire_length 0
 set scan_input_pattern scan_in*
 set scan_input_delay sg13g2_dlygate4sd1_1
 set scan_input_buffer sg13g2_buf_2
