@@ -11,7 +11,7 @@ proc clock_buffer {name cell x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [dbu [snap $x 0.48]] [dbu [snap $y 3.78]]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
