@@ -68,3 +68,23 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - not routed
      - not routed
      -
+   * - `03 <03-first-gds.rst>`_
+     - 8e22ec2
+     - nfc_channel
+     - GDS, whole sign-off
+     - +0.830
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 373,081
+   * - `03 <03-first-gds.rst>`_
+     - 6a9b60b
+     - ferdinand_nfc
+     - GDS, whole sign-off
+     - -0.867
+     - -11.41
+     - -0.051 (shift)
+     - 5,978 over the adjusted capacity
+     - see record
+     - 214,116
