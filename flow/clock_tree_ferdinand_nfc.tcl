@@ -66,9 +66,9 @@ proc build_clock_trees {} {
     }
   }
   set box [[$block findBTerm clk_core] getBBox]
-  build_htree htree_core $core_source [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+  set core_taps [build_htree htree_core $core_source [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [um [$box yMin]] [concat [lsort -real -index 1 $leaves] [list $centre]] \
-    [expr {$row_top + $core_htree_height}] $htree_hop $htree_buffer
+    [expr {$row_top + $core_htree_height}] $htree_hop $htree_buffer]
 
   # clk_host H-tree: a tap at each channel's clk_host pin, and the centre
   # tap for the top's own host logic and SRAMs
@@ -89,6 +89,32 @@ proc build_clock_trees {} {
   set host_taps [build_htree htree_host $host_source $host_x $host_y \
     [concat [lsort -real -index 1 $leaves] [list [list host $host_x $sinks]]] \
     [expr {$row_top + $host_htree_height}] $htree_hop $htree_buffer $host_centre_steps]
+
+  # Lockup latches left on either source net go to the nearest tap, so that
+  # no clock pin hangs on a wire across the die
+  foreach {source taps} [list $core_source $core_taps $host_source $host_taps] {
+    foreach iterm [$source getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getMaster] eq [$host_mux getMaster]
+          || [string match htree_* [$inst getName]]} {
+        continue
+      }
+      lassign [instance_center $inst] x y
+      set nearest ""
+      set distance 0.0
+      dict for {leaf net} $taps {
+        set driver [[lindex [lmap tap_iterm [$net getITerms] {
+          if {[$tap_iterm isOutputSignal]} {set tap_iterm} else continue}] 0] getInst]
+        lassign [instance_center $driver] tap_x tap_y
+        set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest eq "" || $length < $distance} {
+          set nearest $net
+          set distance $length
+        }
+      }
+      move_sinks [list $iterm] $nearest
+    }
+  }
 
   # Each channel generator's reset registers get a branch of their own, so
   # that the gate drives the channel's clk_core pin alone
