@@ -733,7 +733,8 @@ CLK rises.
 Write data phase (PROGRAM)
 --------------------------
 
-The data phase starts tADL cycles after the last address cycle ends.
+The data phase starts tADL cycles after the last address cycle ends, or later
+if the first byte has not reached the engine by then: tADL is a minimum.
 
 * SDR: for each byte, phy_dq_out holds it with phy_dq_oe high for tWP + tWH
   cycles, phy_we_n low for the first tWP and high for the last tWH. The NAND
