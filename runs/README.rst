@@ -88,3 +88,23 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - 5,978 over the adjusted capacity
      - see record
      - 214,116
+   * - `04 <04-own-checks.rst>`_
+     - 5af2e96
+     - both, flat
+     - own checks on the routed levels
+     - -0.908
+     - -22.5
+     - -0.103 (fast)
+     -
+     -
+     -
+   * - `05 <05-bench-mutants-coverage.rst>`_
+     - 9bae533
+     - both
+     - bench, mutants, coverage, gate level
+     -
+     -
+     -
+     -
+     -
+     -

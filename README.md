@@ -9,54 +9,68 @@ posts a completion for every operation. One channel partition (nfc_channel)
 is hardened once and placed four times in the top (ferdinand_nfc), with 11
 two-port 256 x 32 SRAMs in all. Configuration comes over AXI4-Lite.
 
-![Placed channel: the two burst SRAMs on the north edge, PHY pins on the south edge](doc/images/nfc_channel_placed.png)
+![Routed channel: the two burst SRAMs on the north edge, the PHY pins on the south edge](doc/images/nfc_channel_final.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed at the real clocks; the clock trees, routing, GDS and the whole
-sign-off runs are the next work.
+The design is **not signed off**. Both levels are routed to GDS. The channel
+passes every layout, timing, power, IR, DRC and LVS check of its whole
+sign-off run; the top still misses setup on long nets from its shared logic
+to the west channel, and several other items are open (signoff/pending).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures come from the run records in runs/, each of which names its commits.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| throughput, four channels | 332 MB/s | 332 MB/s (workload_mb_s 319.5) | bench +test=workload, 21761fc |
-| channel cells | about 16,000 | 16,349 at NUM_CE = 8 (synthesized) | runs/02, 21761fc |
-| top's own cells | about 9,000 | 5,970 (synthesized) | runs/02, 1bd749d |
-| clk_core 166 MHz (6.024 ns), slow corner | WNS >= 0 | +0.506 ns channel, +0.795 ns top (placed, ideal clocks) | runs/02, 21761fc |
-| clk_half, clk_quarter, clk_host | WNS >= 0 | all positive at placement, both levels | runs/02, 21761fc |
-| hold at slow and fast | >= 0 | not measured (no clock tree yet) | |
-| channel utilization | 53% | 49.2% placed, sized for 55% with tree and repair | runs/02, 1bd749d |
-| skew 0.6 ns, insertion 2.7 / 5.1 ns | | not built yet | |
-| static IR drop 1.5% per level | | not run yet | |
-| bench, mutants | 85% / 70% caught | bench passes 11 runs; mutants below the bar | signoff/pending |
+| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, in the channel's whole sign-off run, runs/03 |
+| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 19,851 placed with scan, tree and repair | runs/01, runs/03 |
+| top's own cells | about 9,000 | 5,970 synthesized, 15,590 placed with trees, repeaters and repair | runs/02, runs/03 |
+| channel setup, slow / fast | >= 0 | +0.830 / +1.312 ns, every mode | channel whole sign-off run, runs/03 |
+| channel hold, slow / fast | >= 0 | +0.204 / +0.063 ns, every mode | channel whole sign-off run, runs/03 |
+| top setup, slow | >= 0 | **-0.867 ns**, 58 endpoints | top whole sign-off run, runs/03 |
+| top hold | >= 0 | functional met; **-0.051 ns** in shift mode at fast | top whole sign-off run, runs/03 |
+| flat timing across the hierarchy | >= 0 | **-0.908 ns** setup slow, **-0.103 ns** hold fast | runs/04 |
+| clock-pair tables (six pairs, both corners) | >= 0 | all met in every channel and at the top | runs/clock_pairs.rst |
+| skew within a domain and among the divided clocks | 0.6 ns | 0.431 / 0.448 ns (slow, flat) | runs/04 |
+| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.410 / 3.587 ns (slow, flat) | runs/04 |
+| channel utilization | 53% | 50.2% routed | runs/03 |
+| static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/03 |
+| DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/03 |
+| mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top **25 of 30** / 18 of 20 | runs/05 |
+| coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%, top 98.7 / 98.3% | runs/05 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the
-review table (doc/design_review.rst), the full RTL at NUM_CE = 8, the
-self-checking testbench with its reference model, constraints for both levels
-and both modes, synthesis, floorplan, power grid and placement of both levels
-with placed timing met at the slow corner, and equivalence of the placed
-channel netlist with the RTL.
+Closed: the specification (doc/interface.rst), the plan (doc/plan.rst) and
+the review table (doc/design_review.rst); the full RTL at NUM_CE = 8; the
+self-checking testbench with its reference model (eleven runs, all passing,
+also at gate level from random starts); constraints for both levels and both
+modes; the flow from synthesis through scan stitching, clock trees, routing,
+fill and GDS at both levels; the channel's layout and timing sign-off checks;
+the project's own checks (flat timing, clock-pair tables, targets, four-state
+simulation, scan shift simulation), each seen to fail on a bad input.
 
-Open: every item in signoff/pending and tb/pending, and the whole later flow
-(scan stitching, clock trees, routing, GDS, hand-off views, whole sign-off
-runs, the clock-pair tables and flat timing).
+Open, each with its figure in signoff/pending: the top's setup on long nets
+and its electrical and clock-slew items, flat timing, one mutant short at the
+top, and the locked planned cell counts, which are twice the specification's.
+RTL freeze is not declared yet.
 
 ## Building
 
 Everything is rebuilt from committed files by make; results go to build/
 (which may be a link to a cache folder, never committed).
 
-    make synth-channel place-channel views-channel   # the channel, through placement and its abstract
-    make synth-top place-top                          # the top on the channel's abstract
-    make ci-flow eqcheck-channel                      # what CI runs of the flow
-    make pictures                                     # doc/images from the placed layouts
+    make synth-channel place-channel        # the channel through placement
+    make gds-channel views-channel          # routed, GDS and the channel's views
+    make gds-top                            # the top on the channel's views
+    make ci-flow eqcheck-channel            # what CI runs of the flow
+    make own-checks scan-shift-sim          # the project's own sign-off scripts
 
 The test command is `bash .ci/run`: the sign-off command's lock, design,
-bench and mutant checks at both levels, the channel's flow through global
-placement with its floorplan and constraint checks, the equivalence check of
-that netlist, and the early constraint checks at both levels.
+bench, coverage and mutant checks at both levels, the channel's flow through
+global placement with its floorplan, scan and constraint checks, the scan
+shift simulation of the channel's chains, the equivalence check of that
+netlist, and the early constraint checks at both levels.
 
 ## Tools
 
@@ -64,7 +78,7 @@ The project needs the sign-off command `signoff` (the project's sign-off;
 its configuration is in signoff/), OpenROAD, KLayout and Verilator, the
 IHP SG13G2 kit and the OpenROAD flow's IHP platform, and the team's
 synthesis, place-and-route, simulation and equivalence tools, named with
-their versions in tools/README.rst.
+their versions and the steps they run in tools/README.rst.
 
 ## Layout of the repository
 
