@@ -359,8 +359,13 @@ axil_arvalid, axil_arready, axil_araddr[11:0], axil_rvalid, axil_rready,
 axil_rdata[31:0], axil_rresp[1:0], and the output clk_half_out.
 
 The master outside runs on clk_half_out, a forwarded copy of clk_half from the
-top's clock generator. Its inputs and outputs are timed against clk_half_out
-at the pins.
+top's clock generator. clk_half_out reaches its pin 0.3 ns after the mean
+clock arrival at the block's axil_* registers, within the 0.6 ns skew limit.
+The axil_* budgets (5.4 ns in and out) count from the clk_half_out pin and
+include the master's own clock insertion, so a master may launch as early as
+the pin's edge (minimum delay 0) and must have its data at the pins 5.4 ns
+after it. The block is timed against both clk_half at its registers and
+clk_half_out at the pin.
 
 * AW and W are taken independently, each into a holding register. The write
   is done once both are held, and then BVALID rises. AWREADY and WREADY are
