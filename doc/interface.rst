@@ -99,7 +99,9 @@ know whether its cycle starts on a clk_quarter edge keeps a bit that resets
 to 1 and toggles on every clk_half edge (0 in cycles that start on a
 clk_quarter edge).
 
-rst_host_n passes a three-stage synchronizer on clk_host.
+rst_host_n passes a three-stage synchronizer on clk_host. The host ports take
+or present no beat before the sixth clk_host edge after rst_host_n rises, and
+host_wr_room and host_nand_reset stay low until then.
 
 Minimum pulse width for either reset is four cycles of its slowest clock
 (four clk_quarter cycles for rst_nand_n, four clk_host cycles for rst_host_n).
