@@ -165,6 +165,12 @@ script:
      -
 
 The whole run (``signoff run signoff/ferdinand_nfc.toml -j 8 --record``)
+passed lock, size, design, equiv, antenna, placement, bench, grid, routing,
+parasitics, corners, constrained, exceptions, coverage, sdc, macros, power,
+ir (static drop within the limit) and lvs. Its DRC had found no marker in the
+main deck and in four of the six extra-rule parts after 40 minutes, with two
+parts still running when this record was written, so the top's DRC and its
+verdict are not recorded here. Mutants stood open at 83% (25 of 30). It
 reported, among others::
 
     FAIL  slack        39 of 42 items passed, 488 s

@@ -86,7 +86,7 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - -11.41
      - -0.051 (shift)
      - 5,978 over the adjusted capacity
-     - see record
+     - none found, run unfinished
      - 214,116
    * - `04 <04-own-checks.rst>`_
      - 5af2e96
