@@ -15,7 +15,7 @@ Mutants
 
    * - level
      - first run
-     - last run (9bae533)
+     - last run (9bae533; top 48c92b8)
      - bar
    * - nfc_channel, all modules
      - 18 of 30
@@ -27,7 +27,7 @@ Mutants
      - 14
    * - ferdinand_nfc, all modules
      - 21 of 30
-     - 25 of 30
+     - 26 of 30
      - 26
    * - ferdinand_nfc, control logic
      - 13 of 20
@@ -45,10 +45,13 @@ specification: when a flush ends by a few cycles (flush acknowledgement stuck
 high, the zero-cycle count, host_nand_reset falling before the completion
 crossing's flush ends), a rejected program's completion one clk_core cycle
 earlier, a read byte wrong only between clk_half edges, the shift-mode clock,
-and a counter bit that needs 65,000 operations. The top is one short of its
-bar. The nearest candidate is the host reset synchronizer's middle stage stuck
-high, which moves the host side's release two clk_host edges earlier; a check
-of that count needs the specification to fix it first.
+and a counter bit that needs 65,000 operations. The top was one short of its
+bar at 9bae533, with the host reset synchronizer's middle stage stuck high
+surviving: it moves the host side's release two clk_host edges earlier, and
+the specification fixed no such count. It now says that the host ports take
+or present no beat before the sixth clk_host edge after rst_host_n rises (the
+measured release), the bench checks that after every release, and the mutant
+is caught (48c92b8).
 
 Coverage
 --------

@@ -36,7 +36,7 @@ Figures come from the run records in runs/, each of which names its commits.
 | channel utilization | 53% | 50.2% routed | runs/03 |
 | static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/03 |
 | DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/03 |
-| mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top **25 of 30** / 18 of 20 | runs/05 |
+| mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top 26 of 30 / 18 of 20 | runs/05 |
 | coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%, top 98.7 / 98.3% | runs/05 |
 
 ## What is closed and what is open
@@ -50,9 +50,9 @@ fill and GDS at both levels; the channel's layout and timing sign-off checks;
 the project's own checks (flat timing, clock-pair tables, targets, four-state
 simulation, scan shift simulation), each seen to fail on a bad input.
 
-Open, each with its figure in signoff/pending: the top's setup on long nets
-and its electrical and clock-slew items, flat timing, one mutant short at the
-top, and the locked planned cell counts, which are twice the specification's.
+Open, each with its figure in signoff/pending or runs/03: the top's setup on
+long nets and its electrical, clock-slew and shift-hold items, flat timing,
+and the locked planned cell counts, which are twice the specification's.
 RTL freeze is not declared yet.
 
 ## Building
