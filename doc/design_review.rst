@@ -193,12 +193,14 @@ Reset and clocking review
        outputs' setup margin and the inputs' hold margin against the 5.4 ns
        budgets.
      - medium
-     - Open. The constraints time axil_* against clk_half_out at its pin as
-       well as against clk_half at the registers, and both must hold. The
-       branch that brings clk_half_out's pin arrival to the registers' mean
-       arrival comes with the clock tree.
-     - not built yet: flat timing at both corners from the forwarded clock
-       (later work, with the clock tree)
+     - Fixed in the specification and the layout. The specification puts
+       clk_half_out's pin 0.3 ns after the axil_* registers' mean arrival and
+       counts the master's insertion into its budget. The top's tree pads the
+       forwarded branch to that arrival, and the constraints time axil_*
+       against clk_half_out at its pin as well as against clk_half at the
+       registers. Stays open until the top signs off.
+     - the top's sign-off timing at slow and fast (axil_* paths met in the
+       first whole run) and flat timing (clk_half_out setup +3.078 ns)
    * - 4
      - After a NAND reset the host goes on sending the remaining words of
        programs that the reset dropped. They land in the flushed write buffer
