@@ -199,7 +199,7 @@ Reset and clocking review
        forwarded branch to that arrival, and the constraints time axil_*
        against clk_half_out at its pin as well as against clk_half at the
        registers. Stays open until the top signs off.
-     - the top's sign-off timing at slow and fast (axil_* paths met in the
+     - the top's sign-off timing at slow and fast (axil_* port paths met in the
        first whole run) and flat timing (clk_half_out setup +3.078 ns)
    * - 4
      - After a NAND reset the host goes on sending the remaining words of
