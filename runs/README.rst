@@ -108,3 +108,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      -
      -
+   * - `06 <06-channel-signoff.rst>`_
+     - 0e95849
+     - nfc_channel
+     - whole sign-off run: SIGNOFF PASS
+     - +0.830
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 373,081

@@ -10,7 +10,7 @@ nfc_channel,exceptions,16
 nfc_channel,hold_slack_ns,0.063432
 nfc_channel,max_delays_ns,25.018
 nfc_channel,period_ns,6.024
-nfc_channel,power_mw,21.7467
+nfc_channel,power_mw,21.7469
 nfc_channel,setup_slack_ns,0.830336
 nfc_channel,synth_cells,16348
 nfc_channel,timed_endpoints,18048

@@ -12,9 +12,9 @@ two-port 256 x 32 SRAMs in all. Configuration comes over AXI4-Lite.
 ![Routed channel: the two burst SRAMs on the north edge, the PHY pins on the south edge](doc/images/nfc_channel_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The channel
-passes every layout, timing, power, IR, DRC and LVS check of its whole
-sign-off run; the top still misses setup on long nets from its shared logic
-to the west channel, and several other items are open (signoff/pending).
+partition nfc_channel has a whole sign-off run with the verdict SIGNOFF PASS
+(runs/06); the top still misses setup on long nets from its shared logic to
+the west channel, and several other items are open (signoff/pending).
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ Figures come from the run records in runs/, each of which names its commits.
 | throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, in the channel's whole sign-off run, runs/03 |
 | channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 19,851 placed with scan, tree and repair | runs/01, runs/03 |
 | top's own cells | about 9,000 | 5,970 synthesized, 15,590 placed with trees, repeaters and repair | runs/02, runs/03 |
-| channel setup, slow / fast | >= 0 | +0.830 / +1.312 ns, every mode | channel whole sign-off run, runs/03 |
-| channel hold, slow / fast | >= 0 | +0.204 / +0.063 ns, every mode | channel whole sign-off run, runs/03 |
+| channel setup, slow / fast | >= 0 | +0.830 / +1.312 ns, every mode | channel whole sign-off run, runs/06 |
+| channel hold, slow / fast | >= 0 | +0.204 / +0.063 ns, every mode | channel whole sign-off run, runs/06 |
 | top setup, slow | >= 0 | **-0.867 ns**, 58 endpoints | top whole sign-off run, runs/03 |
 | top hold | >= 0 | functional met; **-0.051 ns** in shift mode at fast | top whole sign-off run, runs/03 |
 | flat timing across the hierarchy | >= 0 | **-0.908 ns** setup slow, **-0.103 ns** hold fast | runs/04 |
@@ -34,8 +34,8 @@ Figures come from the run records in runs/, each of which names its commits.
 | skew within a domain and among the divided clocks | 0.6 ns | 0.431 / 0.448 ns (slow, flat) | runs/04 |
 | insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.410 / 3.587 ns (slow, flat) | runs/04 |
 | channel utilization | 53% | 50.2% routed | runs/03 |
-| static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/03 |
-| DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/03 |
+| static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/03 and 06 |
+| DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/06 |
 | mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top 26 of 30 / 18 of 20 | runs/05 |
 | coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%, top 98.7 / 98.3% | runs/05 |
 
@@ -46,7 +46,7 @@ the review table (doc/design_review.rst); the full RTL at NUM_CE = 8; the
 self-checking testbench with its reference model (eleven runs, all passing,
 also at gate level from random starts); constraints for both levels and both
 modes; the flow from synthesis through scan stitching, clock trees, routing,
-fill and GDS at both levels; the channel's layout and timing sign-off checks;
+fill and GDS at both levels; the channel's whole sign-off (SIGNOFF PASS);
 the project's own checks (flat timing, clock-pair tables, targets, four-state
 simulation, scan shift simulation), each seen to fail on a bad input.
 
