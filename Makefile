@@ -62,7 +62,7 @@ endif
 	cts-channel grt-channel route-channel final-channel gds-channel \
 	cts-top grt-top route-top final-top gds-top \
 	check-floorplan-channel check-floorplan-top test-check-floorplan \
-	test-flow-checks ci-flow eqcheck-channel clean FORCE
+	test-flow-checks ci-flow equivalence-channel clean FORCE
 
 all: place-top
 
@@ -238,7 +238,7 @@ ci-flow: $(BUILD)/$(CHANNEL)/3_place.odb
 	$(MAKE) --no-print-directory test-flow-checks
 
 # Equivalence of the last netlist of the CI flow with the RTL
-eqcheck-channel: $(BUILD)/$(CHANNEL)/3_place.odb
+equivalence-channel: $(BUILD)/$(CHANNEL)/3_place.odb
 	$(call run_equivalence,$(CHANNEL))
 
 clean:

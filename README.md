@@ -63,7 +63,7 @@ Everything is rebuilt from committed files by make; results go to build/
     make synth-channel place-channel        # the channel through placement
     make gds-channel views-channel          # routed, GDS and the channel's views
     make gds-top                            # the top on the channel's views
-    make ci-flow eqcheck-channel            # what CI runs of the flow
+    make ci-flow equivalence-channel            # what CI runs of the flow
     make own-checks scan-shift-sim          # the project's own sign-off scripts
 
 The test command is `bash .ci/run`: the sign-off command's lock, design,
