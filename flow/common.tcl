@@ -272,3 +272,34 @@ proc row_orient_at {y x width} {
   }
   return ""
 }
+
+# Cells (fill and decap aside), buffers and delay cells, cell and macro area,
+# and utilization of the core
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^sg13g2_(fill|decap)} $name]} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+        incr buffers
+      }
+    }
+  }
+  return [list $cells $buffers $cell_area $macro_area \
+            [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}

@@ -62,24 +62,12 @@ set summary [open $build/3_place_summary.txt w]
 puts $summary "level $level"
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-  }
-}
+lassign [cell_figures] cells buffers cell_area macro_area utilization
 puts $summary [format "core_um %.2f x %.2f" [um [$core dx]] [um [$core dy]]]
 puts $summary "cells $cells"
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "macro_area_um2 %.0f" $macro_area]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "utilization_pct %.1f" $utilization]
 puts $summary [format "utilization_with_growth_pct %.1f" \
   [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_area}]]
 set periods {}
