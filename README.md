@@ -20,24 +20,24 @@ the west channel, and several other items are open (signoff/pending).
 
 Figures come from the run records in runs/, each of which names its commits.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, in the channel's whole sign-off run, runs/03 |
-| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 19,851 placed with scan, tree and repair | runs/01, runs/03 |
-| top's own cells | about 9,000 | 5,970 synthesized, 15,590 placed with trees, repeaters and repair | runs/02, runs/03 |
-| channel setup, slow / fast | >= 0 | +0.830 / +1.312 ns, every mode | channel whole sign-off run, runs/06 |
-| channel hold, slow / fast | >= 0 | +0.204 / +0.063 ns, every mode | channel whole sign-off run, runs/06 |
-| top setup, slow | >= 0 | **-0.867 ns**, 58 endpoints | top whole sign-off run, runs/03 |
-| top hold | >= 0 | functional met; **-0.051 ns** in shift mode at fast | top whole sign-off run, runs/03 |
-| flat timing across the hierarchy | >= 0 | **-0.908 ns** setup slow, **-0.103 ns** hold fast | runs/04 |
-| clock-pair tables (six pairs, both corners) | >= 0 | all met in every channel and at the top | runs/clock_pairs.rst |
-| skew within a domain and among the divided clocks | 0.6 ns | 0.431 / 0.448 ns (slow, flat) | runs/04 |
-| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.410 / 3.587 ns (slow, flat) | runs/04 |
-| channel utilization | 53% | 50.2% routed | runs/03 |
-| static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/03 and 06 |
-| DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/06 |
-| mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top 26 of 30 / 18 of 20 | runs/05 |
-| coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%, top 98.7 / 98.3% | runs/05 |
+| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload in the channel's whole sign-off run, runs/06, 0e95849 |
+| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 19,851 placed with scan, tree and repair | runs/06, 0e95849 (layout 8e22ec2) |
+| top's own cells | about 9,000 | 5,970 synthesized, 15,590 placed with trees, repeaters and repair | runs/02, 1bd749d; runs/03, 6a9b60b |
+| channel setup, slow / fast | >= 0 | +0.830 / +1.312 ns, every mode | channel whole sign-off run, runs/06, 0e95849 |
+| channel hold, slow / fast | >= 0 | +0.204 / +0.063 ns, every mode | channel whole sign-off run, runs/06, 0e95849 |
+| top setup, slow | >= 0 | **-0.867 ns**, 58 endpoints | top whole sign-off run, runs/03, 6a9b60b |
+| top hold | >= 0 | functional met; **-0.051 ns** in shift mode at fast | top whole sign-off run, runs/03, 6a9b60b |
+| flat timing across the hierarchy | >= 0 | **-0.908 ns** setup slow, **-0.103 ns** hold fast | runs/04, 5af2e96 |
+| clock-pair tables (six pairs, both corners) | >= 0 | all met in every channel and at the top | runs/clock_pairs.rst (runs/04), 5af2e96 |
+| skew within a domain and among the divided clocks | 0.6 ns | 0.431 / 0.448 ns (slow, flat) | runs/04, 5af2e96 |
+| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.410 / 3.587 ns (slow, flat) | runs/04, 5af2e96 |
+| channel utilization | 53% | 50.2% routed | runs/06, 0e95849 |
+| static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/06, 0e95849 |
+| DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/06, 0e95849 |
+| mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top 26 of 30 / 18 of 20 | runs/05, 9bae533 (channel), 48c92b8 (top) |
+| coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%, top 98.7 / 98.3% | runs/05, 9bae533 |
 
 ## What is closed and what is open
 
