@@ -60,7 +60,7 @@ endif
 .PHONY: all synth-channel floorplan-channel place-channel views-channel \
 	synth-top floorplan-top place-top synth-channel-trials \
 	cts-channel grt-channel route-channel final-channel gds-channel \
-	cts-top grt-top route-top final-top gds-top \
+	cts-top grt-top route-top eco-top final-top gds-top \
 	check-floorplan-channel check-floorplan-top test-check-floorplan \
 	test-flow-checks ci-flow equivalence-channel clean FORCE
 
@@ -181,9 +181,24 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 	$(call run_layout,$*,flow/detail_route.tcl,$(BUILD)/$*/5_2_route.log)
 	@grep -E '^Detailed route took|violations' $(BUILD)/$*/5_2_route.log | tail -4
 
-# Fill, final database, DEF, netlist and parasitics
+# The top's ECO: electrical repair on the extracted routes (flow/eco.tcl)
+eco-top: $(BUILD)/$(TOP)/5_3_eco.odb
+
+$(BUILD)/$(TOP)/5_3_eco.inputs: $(BUILD)/$(TOP)/5_2_route.odb flow/$(TOP).tcl flow/eco.tcl \
+		$(STAGE_COMMON) $(CONSTRAINTS_$(TOP)) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/$(TOP)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/$(TOP)/5_3_eco.odb: $(BUILD)/$(TOP)/5_3_eco.inputs
+	$(call run_layout,$(TOP),flow/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.log)
+	@grep -E '^(ECO|Before the ECO|After the ECO|Antenna violations after)' $(BUILD)/$(TOP)/5_3_eco.log
+
+# Fill, final database, DEF, netlist and parasitics. The top finishes from
+# its ECO, the channel from its routing.
 final-channel: $(BUILD)/$(CHANNEL)/final.odb
 final-top: $(BUILD)/$(TOP)/final.odb
+
+$(BUILD)/$(TOP)/6_finish.inputs: $(BUILD)/$(TOP)/5_3_eco.odb
 
 $(BUILD)/%/6_finish.inputs: $(BUILD)/%/5_2_route.odb flow/%.tcl flow/finish.tcl \
 		$(STAGE_COMMON) $$(CONSTRAINTS_$$*) FORCE
@@ -265,3 +280,23 @@ pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/$$level/picture.log; exit 1; }; \
 	done
+
+# Sign-off: both levels rebuilt to GDS with the channel's views, the sign-off
+# command's whole run on each level, then the project's own checks on what
+# those runs extracted. Every part runs even when an earlier one fails; the
+# target fails when any part does. SIGNOFF_RECORD=--record adds the runs to
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-channel views-channel gds-top
+	@status=0; \
+	for level in $(CHANNEL) $(TOP); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    > $(BUILD)/signoff_$$level.log 2>&1; \
+	  tail -n 30 $(BUILD)/signoff_$$level.log; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks scan-shift-sim SCAN_STAGE=final || status=1; \
+	exit $$status

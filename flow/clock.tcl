@@ -5,6 +5,18 @@
 # once they stand
 set clock_estimate -placement
 
+# Parasitics for the padding. On the global routes, a level that sets
+# reroute_clock_pads has the nets that a pad has changed routed again first,
+# since their old routes no longer reach their pins.
+proc estimate_clock {} {
+  if {$::clock_estimate eq "-global_routing" && [info exists ::reroute_clock_pads]
+      && $::reroute_clock_pads} {
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  estimate_parasitics $::clock_estimate
+}
+
 # A clock buffer at x y in microns, with a new net on its output
 proc clock_buffer {name cell x y} {
   set block [ord::get_db_block]
@@ -181,11 +193,25 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
     set core [[ord::get_db_block] getCoreArea]
     set y [expr {min(max($y, [um [$core yMin]] + 8.0), [um [$core yMax]] - 8.0)}]
   }
-  while {$mean < $target && [llength $added] < 16} {
+  # Where the level names a pad_load_buffer, that cell drives the loads and
+  # the padding goes ahead of it, so that no small buffer drives a tree's
+  # root. Gaps under 0.3 ns, as between the H-trees' taps, take none.
+  set load_buffers 0
+  if {[info exists ::pad_load_buffer] && $target - $mean > 0.3} {
+    set load_buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::pad_load_buffer \
+      -buffer_name $name -net_name $name -location [list $x $y]]
+    set net [[[ord::get_db_block] findInst [get_full_name $load_buffer]] findITerm A]
+    set net [$net getNet]
+    set load_buffers 1
+    estimate_clock
+    set before $mean
+    set mean [mean_arrival $pins $corner]
+  }
+  while {$mean < $target && [llength $added] + $load_buffers < 16} {
     set before $mean
     lappend added [insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $buffer_cells end] \
       -buffer_name $name -net_name $name -location [list $x $y]]
-    estimate_parasitics $::clock_estimate
+    estimate_clock
     set mean [mean_arrival $pins $corner]
   }
   # The last buffer takes the size that comes nearest, or goes if the gap
@@ -196,7 +222,7 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
     set best_gap [expr {abs($target - $before)}]
     foreach cell $buffer_cells {
       replace_cell $last $cell
-      estimate_parasitics $::clock_estimate
+      estimate_clock
       set gap [expr {abs([mean_arrival $pins $corner] - $target)}]
       if {$gap < $best_gap} {
         set best $cell
@@ -209,11 +235,11 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
     } else {
       replace_cell $last $best
     }
-    estimate_parasitics $::clock_estimate
+    estimate_clock
     set mean [mean_arrival $pins $corner]
   }
   puts [format "Clock padding %s: %d buffers, mean arrival %.3f ns against %.3f ns" \
-    $name [llength $added] $mean $target]
+    $name [expr {[llength $added] + $load_buffers}] $mean $target]
   return $added
 }
 

@@ -9,7 +9,7 @@ proc build_clock_trees {} {
   global cts_cluster_size cts_cluster_diameter
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
-  set channels [instances_matching $channel_pattern]
+  set channels [channel_instances]
   set core_source [[$block findBTerm clk_core] getNet]
   set host_mux [lindex [instances_matching $clock_mux_pattern] 0]
   set host_source [clock_output $host_mux]
@@ -90,8 +90,9 @@ proc build_clock_trees {} {
     [concat [lsort -real -index 1 $leaves] [list [list host $host_x $sinks]]] \
     [expr {$row_top + $host_htree_height}] $htree_hop $htree_buffer $host_centre_steps]
 
-  # Lockup latches left on either source net go to the nearest tap, so that
-  # no clock pin hangs on a wire across the die
+  # Lockup latches left on either source net go to the nearest tap that has
+  # room under the fanout limit of 8, so that no clock pin hangs on a wire
+  # across the die
   foreach {source taps} [list $core_source $core_taps $host_source $host_taps] {
     foreach iterm [$source getITerms] {
       set inst [$iterm getInst]
@@ -103,6 +104,11 @@ proc build_clock_trees {} {
       set nearest ""
       set distance 0.0
       dict for {leaf net} $taps {
+        set fanout [llength [lmap tap_iterm [$net getITerms] {
+          if {[$tap_iterm isInputSignal]} {set tap_iterm} else continue}]]
+        if {$fanout >= 8} {
+          continue
+        }
         set driver [[lindex [lmap tap_iterm [$net getITerms] {
           if {[$tap_iterm isOutputSignal]} {set tap_iterm} else continue}] 0] getInst]
         lassign [instance_center $driver] tap_x tap_y
@@ -111,6 +117,9 @@ proc build_clock_trees {} {
           set nearest $net
           set distance $length
         }
+      }
+      if {$nearest eq ""} {
+        flow_fail "no clock tap with room for [$inst getName]"
       }
       move_sinks [list $iterm] $nearest
     }
@@ -155,6 +164,17 @@ proc build_clock_trees {} {
     -clk_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
 }
 
+# The hardened channels; the pattern alone also matches their taps' pads
+proc channel_instances {} {
+  set found {}
+  foreach inst [instances_matching $::channel_pattern] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 proc channel_insertion {clock corner} {
   set summary [open $::env(FLOW_BUILD_ROOT)/nfc_channel/6_final_summary.txt]
   set text [read $summary]
@@ -179,7 +199,7 @@ proc repad {driver pins target name} {
   set old [get_cells -quiet ${name}*]
   if {[llength $old] > 0} {
     remove_buffers $old
-    estimate_parasitics $::clock_estimate
+    estimate_clock
   }
   set inst [[ord::get_db_block] findInst $driver]
   if {[llength $pins] == 0} {
@@ -213,7 +233,7 @@ proc tap_driver {tree leaf} {
 # targets, at the slow corner
 proc balance_clock_trees {} {
   global channel_pattern centre_generator forward_gate_pattern
-  set channels [instances_matching $channel_pattern]
+  set channels [channel_instances]
 
   # The channels' clk_core taps are evened out. The top generator's tap is
   # left early, because the forwarded clock has a long way behind it.
@@ -227,7 +247,7 @@ proc balance_clock_trees {} {
         remove_buffers $old
       }
     }
-    estimate_parasitics $::clock_estimate
+    estimate_clock
     foreach leaf $leaves {
       set driver [tap_driver $tree $leaf]
       dict set means $leaf [mean_arrival [clock_load_pins [clock_output \

@@ -33,7 +33,7 @@ write_summary 4_cts_tree $clock_skip_patterns
 
 # Long nets get repeaters before the timing repair, where a level asks for it
 if {$max_wire_length > 0} {
-  repair_design -max_wire_length $max_wire_length
+  repair_electrical
 }
 
 # Setup, then hold at both corners. The SRAM inputs need close to a nanosecond

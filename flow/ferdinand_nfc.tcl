@@ -40,6 +40,11 @@ set west_pin_layers {Metal3 Metal5}
 # Scan chains of the top's own registers
 set scan_chains 4
 set scan_chain_longest 1000
+# A lockup latch sits at the flop ahead of it, whose clock it takes. Chain 19
+# runs through the five clock generators, up to 1.7 mm apart: placed at the
+# flop after it, the latch hung on a clock net that long (clock-pin slew of
+# 535 ps at typical, against 150).
+set lockup_placement ahead
 
 # Power grid: the channel's straps in the top's own rows, and TopMetal2
 # straps over everything, joined to the channels' TopMetal1 pins
@@ -60,8 +65,13 @@ set place_density 0.7
 set timing_derate 0.05
 set cell_growth 0.18
 
-# Cells that no repair may add
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Cells that no repair may add. The top's repairs also leave out the two
+# smallest buffers and inverters: on the millimetre nets between the shared
+# logic and the channels they were chosen to drive 100 to 375 fF with 0.7 to
+# 2.3 ns slews, far outside their tables, where sign-off's delays came out up
+# to 1.8 ns longer than the flow's on the same wires.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 
 # Clock tree
 set cts_cluster_size 8
@@ -71,14 +81,31 @@ set balanced_clocks {}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
 # The top's nets run millimetres between the channels and the shared logic.
 # Sign-off read up to 1 ns more on them than the routes' estimates, where
-# single weak buffers drove 300 fF, so long nets get repeaters every 500 um
-# and setup repair keeps more in hand.
+# single weak buffers drove 300 fF, so long nets get repeaters and setup
+# repair keeps more in hand. With buf_4 as the smallest repeater, the resizer
+# puts the best spacing at about 1,350 um (RSZ-0065); repeaters every 500 um
+# took 3,622 buffers on the global routes and overflowed them.
 set setup_margin 0.2
 set hold_margin 0.1
-set max_wire_length 500
+set max_wire_length 800
+# Electrical repair keeps this share of each limit (percent) in hand: on the
+# global routes it left drivers at 300 fF that sign-off's extraction put at
+# up to 342 fF
+set electrical_margin 20
 set scan_input_pattern scan_in*
-set scan_input_delay sg13g2_dlygate4sd1_1
+# The top's first scan flops sit on the clk_host tree, about 0.35 ns after
+# the mean of all registers that the tester's 0 ns counts from: the shortest
+# delay cell left 28 ps of shift hold missing at slow
+set scan_input_delay sg13g2_dlygate4sd3_1
 set scan_input_buffer sg13g2_buf_2
+
+# Clock padding: a buf_16 drives each padded tree's root, where a buf_4 had
+# driven 250 to 370 fF at a 0.4 to 0.6 ns slew, and the pads are measured on
+# routed nets. With the pads' nets left on their old routes, the host
+# logic's registers were padded to 3.07 ns and came out at 2.43 ns once
+# extracted.
+set pad_load_buffer sg13g2_buf_16
+set reroute_clock_pads 1
 
 # Global route
 set clock_layers Metal3-TopMetal1
@@ -90,6 +117,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 
 # Detailed route
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+
+# ECO on the routed database (flow/eco.tcl): the share of each electrical
+# limit, in percent, kept in hand on the nominally extracted wires, for the
+# 12% more wire capacitance of sign-off's slow corner and some more
+set eco_margin 20
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

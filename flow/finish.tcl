@@ -4,7 +4,12 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage.tcl
 
-open_stage $build/5_2_route.odb
+# A level with an ECO stage finishes from it
+if {[info exists eco_margin]} {
+  open_stage $build/5_3_eco.odb
+} else {
+  open_stage $build/5_2_route.odb
+}
 
 # Plain fill cells alone, since the kit's decap cells break Metal1 spacing
 # beside the routed wires

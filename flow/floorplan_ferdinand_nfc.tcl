@@ -81,6 +81,21 @@ set east_box [[lindex $srams end] getBBox]
 odb::dbBlockage_create $block [expr {[$west_box xMin] - [dbu $sram_keepout]}] [$west_box yMax] \
   [expr {[$east_box xMax] + [dbu $sram_keepout]}] [$core yMax]
 
+# The south strip and the gaps between the channels hold the PHY port
+# buffers and what repair adds to their nets. Soft blockages keep the global
+# placer's spreading out of them: without, it pushed descriptor-crossing and
+# dispatch logic down the middle gap into the strip, and the repairs' buffers
+# and routes followed, up to four times the strip's tracks at the middle.
+set first_box [[lindex $channels 0] getBBox]
+set last_box [[lindex $channels end] getBBox]
+set soft_blockages [list [list [$first_box xMin] [$core yMin] [$last_box xMax] [$first_box yMin]]]
+foreach west [lrange $channels 0 end-1] east [lrange $channels 1 end] {
+  lappend soft_blockages [list [[$west getBBox] xMax] [$core yMin] [[$east getBBox] xMin] [[$west getBBox] yMax]]
+}
+foreach box $soft_blockages {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
+
 # PHY pins of channel n right under its own pins
 set pin_count 0
 set index 0

@@ -89,7 +89,7 @@ source [file dirname [info script]]/clock_tree_$level.tcl
 set clock_estimate -global_routing
 balance_clock_trees
 detailed_placement
-repair_design -max_wire_length $max_wire_length
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

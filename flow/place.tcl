@@ -12,6 +12,7 @@ if {[info exists ::env(FLOW_FLOORPLAN)]} {
 }
 read_wire_values
 set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
 
 # The flow's constraints leave the scan enables free, so that shift paths are
 # timed and repaired too.

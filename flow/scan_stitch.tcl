@@ -377,7 +377,13 @@ foreach chain $scan_cut_chains input $scan_inputs output $scan_outputs {
 # A lockup latch goes between two trees. It is open while the clock of the
 # flop ahead is low, so the next tree sees the bit half a cycle later. Its
 # reset is tied inactive. It is placed at the flop after it, because its
-# output is bounded like a crossing while its input has a whole cycle.
+# output is bounded like a crossing while its input has a whole cycle, unless
+# the level sets lockup_placement to "ahead": the latch then sits at the flop
+# ahead of it, whose clock net it shares, and the long way to the next tree is
+# a data wire.
+if {![info exists lockup_placement]} {
+  set lockup_placement after
+}
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set order [open $scan_order_file w]
@@ -406,9 +412,10 @@ foreach chain $scan_ordered input $scan_inputs output $scan_outputs {
       set name scan_lockup_${number}_$lockups
       set latch [odb::dbInst_create $scan_block $latch_master $name]
       set tie [odb::dbInst_create $scan_block $tie_master ${name}_tie]
-      lassign [$inst getLocation] x y
+      set neighbour [expr {$lockup_placement eq "ahead" ? $ahead : $inst}]
+      lassign [$neighbour getLocation] x y
       foreach cell [list $latch $tie] {
-        $cell setOrient [$inst getOrient]
+        $cell setOrient [$neighbour getOrient]
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
       }

@@ -6,6 +6,15 @@ set timing_corners {slow fast}
 # estimates that the repairs use follow the same spread.
 set corner_wire_capacitance {slow 1.12 fast 0.88 typ 1.0}
 
+# Electrical repair, with the level's max_wire_length and electrical_margin
+proc repair_electrical {} {
+  set arguments [list -max_wire_length $::max_wire_length]
+  if {[info exists ::electrical_margin] && $::electrical_margin > 0} {
+    lappend arguments -cap_margin $::electrical_margin -slew_margin $::electrical_margin
+  }
+  repair_design {*}$arguments
+}
+
 # Database of an earlier stage, with both corners, the wire values, the
 # routing layers and the constraints as they stand once the tree is built
 proc open_stage {database} {

@@ -1,0 +1,100 @@
+# ECO on the routed database: electrical repair on the extracted wires
+#
+# The global routes' estimates miss nets that the detailed router leads round
+# the SRAMs: a FIFO register's 530 um net came out at 300 fF where the
+# estimate had left it under 240. Here the routed nets are extracted, the
+# drivers over their limits with the level's eco_margin in hand get buffers
+# or larger cells, and only the nets whose pins changed or moved are routed
+# again. With nothing to mend, the routed database passes on as it is.
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/stage.tcl
+
+open_stage $build/5_2_route.odb
+set block [ord::get_db_block]
+
+# The nominal rules; sign-off's slow corner has about 12% more wire
+# capacitance, which eco_margin covers
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+read_extracted 5_3_eco_before
+
+# Cells and places before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "Before the ECO, at nominal extraction: $violations slew and $cap_violations capacitance violations"
+
+global_route -start_incremental
+repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $max_wire_length
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  flow_fail "placement is not legal after the ECO: $message"
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
+
+if {$changed_cells > 0} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set start [clock seconds]
+  detailed_route -output_drc $build/5_3_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+  puts "ECO detailed route took [expr {[clock seconds] - $start}] s"
+  set antenna_violations [check_antennas -report_file $build/5_3_eco_antennas.rpt]
+  set round 0
+  while {$antenna_violations > 0 && $round < 3} {
+    incr round
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_route -output_drc $build/5_3_eco_drc.rpt \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] \
+      -verbose 1
+    set antenna_violations [check_antennas -report_file $build/5_3_eco_antennas.rpt]
+  }
+  puts "Antenna violations after the ECO: $antenna_violations"
+  if {$antenna_violations > 0} {
+    flow_fail "$antenna_violations antenna violations after the ECO"
+  }
+} else {
+  global_route -end_incremental
+}
+
+# The result, extracted again
+read_extracted 5_3_eco_after
+puts "After the ECO, at nominal extraction: [sta::max_slew_violation_count] slew and\
+  [sta::max_capacitance_violation_count] capacitance violations"
+
+write_db $build/5_3_eco.odb
