@@ -20,8 +20,3 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # clk_host tree as data. It only picks the clock between tests, so that arc is
 # cut too.
 set_disable_timing -from S -to X [get_cells -filter "ref_name == sg13g2_mux2_2" *u_clock_mux*]
-
-# The layout's own hold margins, once the tree is built (the file says why)
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  source [file join [file dirname [info script]] ferdinand_nfc.margins.sdc]
-}
