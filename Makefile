@@ -179,7 +179,7 @@ $(BUILD)/%/5_2_route.inputs: $(BUILD)/%/5_1_grt.odb flow/%.tcl flow/detail_route
 $(BUILD)/%/5_2_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 	$(call run_layout,$*,flow/detail_route.tcl,$(BUILD)/$*/5_2_route.log)
-	@grep -E '^Detailed route took|violations' $(BUILD)/$*/5_2_route.log | tail -4
+	@grep -E '^Detailed route took|violations|^Router markers' $(BUILD)/$*/5_2_route.log | tail -5
 
 # The top's ECO: electrical repair on the extracted routes (flow/eco.tcl)
 eco-top: $(BUILD)/$(TOP)/5_3_eco.odb
@@ -191,7 +191,7 @@ $(BUILD)/$(TOP)/5_3_eco.inputs: $(BUILD)/$(TOP)/5_2_route.odb flow/$(TOP).tcl fl
 $(BUILD)/$(TOP)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/$(TOP)/5_3_eco.odb: $(BUILD)/$(TOP)/5_3_eco.inputs
 	$(call run_layout,$(TOP),flow/eco.tcl,$(BUILD)/$(TOP)/5_3_eco.log)
-	@grep -E '^(ECO|Before the ECO|After the ECO|Antenna violations after)' $(BUILD)/$(TOP)/5_3_eco.log
+	@grep -E '^(ECO|Before the ECO|After the ECO|Antenna violations after|Router markers)' $(BUILD)/$(TOP)/5_3_eco.log
 
 # Fill, final database, DEF, netlist and parasitics. The top finishes from
 # its ECO, the channel from its routing.
@@ -298,5 +298,5 @@ signoff:
 	  tail -n 30 $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks scan-shift-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k own-checks scan-shift-sim SCAN_STAGE=final || status=1; \
 	exit $$status

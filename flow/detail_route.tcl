@@ -38,4 +38,13 @@ while {$antenna_violations > 0 && $round < 3} {
   puts "Antenna violations after repair round $round: $antenna_violations"
 }
 
+# The router's own markers: a layout with any goes no further
+set report [open $build/5_2_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "Router markers: $markers"
+if {$markers > 0} {
+  flow_fail "$markers router markers after detailed routing (5_2_route_drc.rpt)"
+}
+
 write_db $build/5_2_route.odb

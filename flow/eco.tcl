@@ -88,6 +88,14 @@ if {$changed_cells > 0} {
   if {$antenna_violations > 0} {
     flow_fail "$antenna_violations antenna violations after the ECO"
   }
+  # The router's own markers on the rerouted nets
+  set report [open $build/5_3_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "Router markers after the ECO: $markers"
+  if {$markers > 0} {
+    flow_fail "$markers router markers after the ECO (5_3_eco_drc.rpt)"
+  }
 } else {
   global_route -end_incremental
 }
