@@ -118,3 +118,43 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - 0
      - 0
      - 373,081
+   * - `07 <07-top-closure.rst>`_ r1
+     - 2154781
+     - ferdinand_nfc
+     - GDS, sign-off's timing checks
+     - -1.798
+     - -19.34
+     - +0.004
+     - not recorded
+     - 424 antenna nets
+     - 220,197
+   * - `07 <07-top-closure.rst>`_ r2
+     - fbf7778 (in progress)
+     - ferdinand_nfc
+     - global route stopped (GRT-0232)
+     -
+     -
+     -
+     - up to 385% in the south strip
+     -
+     -
+   * - `07 <07-top-closure.rst>`_ r3
+     - fbf7778 (in progress)
+     - ferdinand_nfc
+     - GDS, sign-off's timing checks
+     - +0.523
+     - 0
+     - -0.028 (shift)
+     - none over the real capacity
+     - 0
+     - 234,598
+   * - `07 <07-top-closure.rst>`_ r7
+     - fbf7778
+     - ferdinand_nfc
+     - GDS, sign-off's timing checks
+     - +0.359
+     - 0
+     - +0.006 (shift)
+     - none over the real capacity
+     - 0
+     -
