@@ -158,3 +158,43 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - none over the real capacity
      - 0
      -
+   * - `07 <07-top-closure.rst>`_ r8
+     - 1a0a1ed (reverted in 0f5510d)
+     - ferdinand_nfc
+     - GDS, sign-off's timing checks
+     - -0.014
+     - -0.014
+     - -0.056 (output, fast)
+     - none over the real capacity
+     - 3 TopMetal1 spacing markers
+     - 237,594
+   * - `08 <08-whole-runs-and-freeze.rst>`_
+     - 81595c0
+     - nfc_channel
+     - whole sign-off run: SIGNOFF PASS
+     - +0.830
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 373,081
+   * - `08 <08-whole-runs-and-freeze.rst>`_
+     - 3cbd02f
+     - ferdinand_nfc
+     - whole sign-off run: SIGNOFF PASS
+     - +0.359
+     - 0
+     - +0.006 (shift)
+     - none over the real capacity
+     - 0
+     - 239,147
+   * - `08 <08-whole-runs-and-freeze.rst>`_
+     - 0f5510d
+     - both, flat
+     - own checks on r7
+     - +0.357
+     - 0
+     - -0.021 (fast)
+     -
+     -
+     -

@@ -1,4 +1,20 @@
 name,figure,value
+ferdinand_nfc,bench_cycles,34056
+ferdinand_nfc,bench_throughput_mb_s,332
+ferdinand_nfc,bench_workload_mb_s,319.5
+ferdinand_nfc,cell_area_um2,239147
+ferdinand_nfc,core_area_um2,6.83776e+06
+ferdinand_nfc,die_area_um2,6.89762e+06
+ferdinand_nfc,excepted_endpoints,2414
+ferdinand_nfc,exceptions,21
+ferdinand_nfc,hold_slack_ns,0.005918
+ferdinand_nfc,max_delays_ns,32.566
+ferdinand_nfc,period_ns,6.024
+ferdinand_nfc,power_mw,103.017
+ferdinand_nfc,setup_slack_ns,0.358627
+ferdinand_nfc,synth_cells,5949
+ferdinand_nfc,timed_endpoints,9916
+ferdinand_nfc,wire_length_um,2.9369e+06
 nfc_channel,bench_cycles,34056
 nfc_channel,bench_throughput_mb_s,332
 nfc_channel,bench_workload_mb_s,319.5

@@ -11,49 +11,71 @@ two-port 256 x 32 SRAMs in all. Configuration comes over AXI4-Lite.
 
 ![Routed channel: the two burst SRAMs on the north edge, the PHY pins on the south edge](doc/images/nfc_channel_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The channel
-partition nfc_channel has a whole sign-off run with the verdict SIGNOFF PASS
-(runs/06); the top still misses setup on long nets from its shared logic to
-the west channel, and several other items are open (signoff/pending).
+![Routed top: the four channels in a row above the PHY strip, the shared logic and three SRAMs in the band above](doc/images/ferdinand_nfc_final.png)
+
+Both levels are **signed off** by the sign-off command at their targets:
+the channel partition nfc_channel and the top ferdinand_nfc each have a whole
+sign-off run with the verdict SIGNOFF PASS (runs/08), in both modes at the
+slow, typical and fast corners with extracted parasitics, DRC and LVS
+included. Two items stay open, listed with their figures in signoff/pending:
+the project's own flat timing across the hierarchy misses hold by 0.021 ns
+at the fast corner on four host outputs, and the locked limits plan twice
+the specification's cell counts.
+
+RTL freeze: the RTL is frozen as of commit dd6ddba (runs/08). A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
 Figures come from the run records in runs/, each of which names its commits.
+The channel's figures come from its whole sign-off run of runs/08 (layout
+byte-identical to that of runs/06), the top's from its whole run of runs/08
+on layout r7 (runs/07), and the flat figures from the project's own checks on
+those two layouts with the parasitics that those runs extracted.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload in the channel's whole sign-off run, runs/06, 0e95849 |
-| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 19,851 placed with scan, tree and repair | runs/06, 0e95849 (layout 8e22ec2) |
-| top's own cells | about 9,000 | 5,970 synthesized, 15,590 placed with trees, repeaters and repair | runs/02, 1bd749d; runs/03, 6a9b60b |
-| channel setup, slow / fast | >= 0 | +0.830 / +1.312 ns, every mode | channel whole sign-off run, runs/06, 0e95849 |
-| channel hold, slow / fast | >= 0 | +0.204 / +0.063 ns, every mode | channel whole sign-off run, runs/06, 0e95849 |
-| top setup, slow | >= 0 | **-0.867 ns**, 58 endpoints | top whole sign-off run, runs/03, 6a9b60b |
-| top hold | >= 0 | functional met; **-0.051 ns** in shift mode at fast | top whole sign-off run, runs/03, 6a9b60b |
-| flat timing across the hierarchy | >= 0 | **-0.908 ns** setup slow, **-0.103 ns** hold fast | runs/04, 5af2e96 |
-| clock-pair tables (six pairs, both corners) | >= 0 | all met in every channel and at the top | runs/clock_pairs.rst (runs/04), 5af2e96 |
-| skew within a domain and among the divided clocks | 0.6 ns | 0.431 / 0.448 ns (slow, flat) | runs/04, 5af2e96 |
-| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.410 / 3.587 ns (slow, flat) | runs/04, 5af2e96 |
-| channel utilization | 53% | 50.2% routed | runs/06, 0e95849 |
-| static IR drop, channel | 1.5% | 0.09% | channel whole sign-off run, runs/06, 0e95849 |
-| DRC and LVS, channel | clean | clean | channel whole sign-off run, runs/06, 0e95849 |
-| mutants caught, all / control | 85% / 70% | channel 26 of 30 / 18 of 20; top 26 of 30 / 18 of 20 | runs/05, 9bae533 (channel), 48c92b8 (top) |
-| coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%, top 98.7 / 98.3% | runs/05, 9bae533 |
+| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, channel whole run, runs/08, 81595c0 |
+| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 19,851 placed with scan, tree and repair | channel whole run, runs/08, 81595c0 |
+| top's own cells | about 9,000 | 5,949 synthesized, 13,794 placed with trees, repeaters and repair | top whole run, runs/08, 3cbd02f |
+| channel setup, slow / typical / fast | >= 0 | +0.830 / +1.133 / +1.312 ns (shift: +1.777 ns at worst) | channel whole run, runs/08, 81595c0 |
+| channel hold, slow / typical / fast | >= 0 | +0.204 / +0.149 / +0.063 ns (shift: +0.064 ns at worst) | channel whole run, runs/08, 81595c0 |
+| top setup | >= 0 | +0.359 / +1.157 / +1.422 ns (slow / typical / fast, functional); shift +0.840 ns at worst | top whole run, runs/08, 3cbd02f |
+| top hold | >= 0 | +0.176 / +0.116 / +0.059 ns (functional); shift +0.006 ns at worst (fast, AXI4-Lite inputs) | top whole run, runs/08, 3cbd02f |
+| flat timing across the hierarchy | >= 0 | slow: setup +0.357, hold +0.204 ns; fast: setup +1.363 ns, **hold -0.021 ns** (4 host_wr_room outputs) | own checks on r7, runs/07 and runs/08, 0f5510d |
+| clock-pair tables (six pairs, both corners) | >= 0 | all met in every channel and at the top | runs/clock_pairs.rst, 0f5510d |
+| skew within a domain and among the divided clocks | 0.6 ns | at most 0.291 ns within a domain, 0.312 ns among the divided clocks (slow, flat) | own checks, runs/08, 0f5510d |
+| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.407 / 3.397 ns (slow, flat) | own checks, runs/08, 0f5510d |
+| channel utilization | 53% | 50.2% routed | channel whole run, runs/08, 81595c0 |
+| static IR drop | 1.5% | channel 0.09%, top 0.16% | whole runs, runs/08 |
+| DRC and LVS | clean | channel clean; top clean (DRC 4,177 s) | whole runs, runs/08 |
+| mutants caught, all / control | 85% / 70% | channel 86.7 / 90.0%; top 86.7 / 90.0% | whole runs, runs/08 |
+| coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%; top 98.7 / 98.3% | whole runs, runs/08 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/interface.rst), the plan (doc/plan.rst) and
-the review table (doc/design_review.rst); the full RTL at NUM_CE = 8; the
-self-checking testbench with its reference model (eleven runs, all passing,
-also at gate level from random starts); constraints for both levels and both
-modes; the flow from synthesis through scan stitching, clock trees, routing,
-fill and GDS at both levels; the channel's whole sign-off (SIGNOFF PASS);
-the project's own checks (flat timing, clock-pair tables, targets, four-state
-simulation, scan shift simulation), each seen to fail on a bad input.
+the review table (doc/design_review.rst); the full RTL at NUM_CE = 8, frozen;
+the self-checking testbench with its reference model (eleven runs, all
+passing, also at gate level from random starts); constraints for both levels
+and both modes; the flow from synthesis through scan stitching, clock trees,
+routing, an ECO on the extracted routes (top), fill and GDS at both levels;
+both levels' whole sign-off runs (SIGNOFF PASS, runs/08); the project's own checks (clock-pair tables, targets,
+four-state simulation, scan shift simulation of every chain of both routed
+netlists: 4 in the channel, 20 at the top), each seen to fail on a bad input.
 
-Open, each with its figure in signoff/pending or runs/03: the top's setup on
-long nets and its electrical, clock-slew and shift-hold items, flat timing,
-and the locked planned cell counts, which are twice the specification's.
-RTL freeze is not declared yet.
+Open, each with its figure in signoff/pending: flat timing at the fast corner
+(host_wr_room[3:0], -0.021 ns hold: flat, the host budgets count from the
+mean over every clk_host register, the channels' too, 0.23 ns after the
+top's own; one attempt with a layout-only hold margin broke other paths and
+was reverted, runs/07), and the locked planned cell counts, which are twice
+the specification's.
+
+The top's own logic stays below its estimate: 5,949 cells synthesized
+against about 9,000, a third less; NUM_CE sizes the channels only, and
+nothing was padded or cut. The route and ECO stages' router-marker checks
+have no test input of their own; they were seen to fail on the databases of
+run r8 (tests/cases/flow_checks/README.rst).
 
 ## Building
 
@@ -62,9 +84,14 @@ Everything is rebuilt from committed files by make; results go to build/
 
     make synth-channel place-channel        # the channel through placement
     make gds-channel views-channel          # routed, GDS and the channel's views
-    make gds-top                            # the top on the channel's views
-    make ci-flow equivalence-channel            # what CI runs of the flow
+    make gds-top                            # the top on the channel's views, with its ECO stage
+    make signoff                            # both levels to GDS, both whole sign-off runs, own checks
+    make ci-flow equivalence-channel        # what CI runs of the flow
     make own-checks scan-shift-sim          # the project's own sign-off scripts
+
+`make signoff` takes about two hours on 15 cores, most of it in the top's
+DRC; it fails when either level's run does not end in SIGNOFF PASS or any own
+check fails.
 
 The test command is `bash .ci/run`: the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the channel's flow through
