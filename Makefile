@@ -60,7 +60,7 @@ endif
 .PHONY: all synth-channel floorplan-channel place-channel views-channel \
 	synth-top floorplan-top place-top synth-channel-trials \
 	cts-channel grt-channel route-channel final-channel gds-channel \
-	cts-top grt-top route-top eco-top final-top gds-top \
+	cts-top grt-top route-top eco-top final-top gds-top views-top \
 	check-floorplan-channel check-floorplan-top test-check-floorplan \
 	test-flow-checks ci-flow equivalence-channel clean FORCE
 
@@ -140,9 +140,25 @@ $(BUILD)/$(CHANNEL)/views/$(CHANNEL).lef $(BUILD)/$(CHANNEL)/views/$(CHANNEL)_sl
 	  $(MAKE) --no-print-directory view-corner CORNER=$$corner || exit 1; \
 	done
 
-.PHONY: view-corner
+VIEW_LEVEL ?= $(CHANNEL)
+.PHONY: view-corner views-top
 view-corner:
-	$(call run_layout,$(CHANNEL),flow/views.tcl,$(BUILD)/$(CHANNEL)/views_$(CORNER).log)
+	$(call run_layout,$(VIEW_LEVEL),flow/views.tcl,$(BUILD)/$(VIEW_LEVEL)/views_$(CORNER).log)
+
+# The top's hand-off views, the same way: abstract and one timing view a
+# corner, from the routed top and its extracted parasitics
+views-top: $(BUILD)/$(TOP)/views/$(TOP).lef
+
+$(BUILD)/$(TOP)/views.inputs: $(BUILD)/$(TOP)/final.odb flow/views.tcl \
+		flow/common.tcl flow/$(TOP).tcl $(CONSTRAINTS_$(TOP)) FORCE
+	$(call update_stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/$(TOP)/views/$(TOP).lef $(BUILD)/$(TOP)/views/$(TOP)_slow.lib &: \
+		$(BUILD)/$(TOP)/views.inputs
+	mkdir -p $(BUILD)/$(TOP)/views
+	for corner in slow typ fast; do \
+	  $(MAKE) --no-print-directory view-corner VIEW_LEVEL=$(TOP) CORNER=$$corner || exit 1; \
+	done
 
 # Clock tree: trees, the common insertion target, repair at both corners
 cts-channel: $(BUILD)/$(CHANNEL)/4_cts.odb

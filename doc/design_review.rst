@@ -198,9 +198,11 @@ Reset and clocking review
        counts the master's insertion into its budget. The top's tree pads the
        forwarded branch to that arrival, and the constraints time axil_*
        against clk_half_out at its pin as well as against clk_half at the
-       registers. Stays open until the top signs off.
-     - the top's sign-off timing at slow and fast (axil_* port paths met in the
-       first whole run) and flat timing (clk_half_out setup +3.078 ns)
+       registers. Closed with the top's whole sign-off run, which passes
+       in both modes at every corner (runs/08).
+     - the top's whole sign-off run (runs/08, SIGNOFF PASS; axil_* port paths
+       met at every corner) and flat timing (clk_half_out setup +3.736 ns at
+       slow, hold +0.085 ns at fast)
    * - 4
      - After a NAND reset the host goes on sending the remaining words of
        programs that the reset dropped. They land in the flushed write buffer

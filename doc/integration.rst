@@ -10,7 +10,8 @@ host on its north edge and an AXI4-Lite master on its west edge. The ports
 and their behaviour are in the specification (doc/interface.rst), and the
 floorplan and clocking in the plan (doc/plan.rst).
 
-The design is not signed off. The last section lists what is still open.
+Both levels pass the project's sign-off (runs/08). The last section lists
+what is still open.
 
 Hand-off views
 ==============
@@ -29,29 +30,32 @@ the state of each view at the time of writing.
    * - GDS
      - ferdinand_nfc, nfc_channel
      - the top's GDS has the channel and the SRAMs merged in
-     - not built yet (routing is later work)
+     - both built (make gds-channel, make gds-top) and signed off
    * - LEF abstract
      - ferdinand_nfc, nfc_channel
      - pins, obstructions and supply pins (TopMetal2 for the top, TopMetal1
        for the channel)
-     - channel from its placed database (make views-channel), top not built
-       yet
+     - both from their routed databases (make views-channel, make
+       views-top)
    * - Liberty
      - ferdinand_nfc, nfc_channel
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
        -40 C)
-     - channel from its placed database (make views-channel), top not built
-       yet
+     - both from their routed databases and the flow's extracted
+       parasitics, one corner a session (make views-channel, make
+       views-top); the timing model leaves out path exceptions given with
+       -through or -to, so it may be tighter than the block
    * - Verilog netlist
      - ferdinand_nfc, nfc_channel
      - the top instantiates nfc_channel and RM_IHPSG13_2P_256x32_c2_bm_bist
        as cells
-     - synthesized netlists (make synth-channel, make synth-top), routed
-       netlists not built yet
+     - routed netlists (build/LEVEL/final.v; final_power.v with supply
+       pins)
    * - SPEF
      - ferdinand_nfc, nfc_channel
-     - from the routed database, one per corner
-     - not built yet
+     - from the routed database
+     - the flow's own extraction at nominal rules (build/LEVEL/final.spef);
+       sign-off extracts its own, one per corner
    * - SDC
      - ferdinand_nfc, nfc_channel
      - one file per mode, func and shift, in constraints/
@@ -187,21 +191,26 @@ Scan
      - 20, 20
      - chains 4n to 4n + 3 in channel n, chains 16 to 19 in the top
 
-Shift runs at 25 MHz on clk_core, with clk_host unused. Chains hold at most
-about 1,000 registers each, and the exact lengths come from stitching, which
-is later work. Until then the scan outputs are tied low.
+Shift runs at 25 MHz on clk_core, with clk_host unused. Each channel's four
+chains hold 886 or 887 registers, with three lockup latches; the top's own
+four chains hold 386 or 387, with seven. Chain n of the top is chain
+n mod 4 of channel n / 4 for n < 16. The scan shift simulation of the routed
+netlists (make scan-shift-sim) passes every chain of both levels.
 
-Not signed off yet
-==================
+What is open
+============
 
-No level has passed sign-off. The README's results table and runs/ give the
-current state of each level. In particular, these parts are not built or not
-checked yet:
+Both levels pass the project's sign-off: each has a whole run with the verdict
+SIGNOFF PASS, in both modes at the slow, typical and fast corners, DRC and
+LVS included (runs/08). Open, with their figures in signoff/pending:
 
-* the flat timing across the hierarchy, at both corners, and the per-channel
-  and top tables of clock-pair slack and crossing skew,
-* the timing of axil_* against clk_half_out, which needs the forwarded
-  clock's branch from the clock tree,
-* the PHY timing view,
-* scan stitching and the scan shift simulation,
-* the routed views (GDS, SPEF and Liberty of the routed design).
+* flat timing across the hierarchy misses hold by 0.021 ns at the fast corner
+  on host_wr_room[3:0]: counted from the mean over every clk_host register of
+  the block, the channels' included, the host outputs leave 0.021 ns less
+  than the specification's budget. Against the mean of the top's own port
+  registers, which is what the block's Liberty model and the specification
+  count from, they meet it. A chip that times the block flat should know
+  this;
+* the locked limits plan twice the specification's cell counts.
+
+Not built: a PHY timing view beyond the block's Liberty model.

@@ -85,6 +85,7 @@ Everything is rebuilt from committed files by make; results go to build/
     make synth-channel place-channel        # the channel through placement
     make gds-channel views-channel          # routed, GDS and the channel's views
     make gds-top                            # the top on the channel's views, with its ECO stage
+    make views-top                          # the top's hand-off abstract and timing views
     make signoff                            # both levels to GDS, both whole sign-off runs, own checks
     make ci-flow equivalence-channel        # what CI runs of the flow
     make own-checks scan-shift-sim          # the project's own sign-off scripts
