@@ -200,8 +200,7 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
   if {[info exists ::pad_load_buffer] && $target - $mean > 0.3} {
     set load_buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::pad_load_buffer \
       -buffer_name $name -net_name $name -location [list $x $y]]
-    set net [[[ord::get_db_block] findInst [get_full_name $load_buffer]] findITerm A]
-    set net [$net getNet]
+    set net [[[[ord::get_db_block] findInst [get_full_name $load_buffer]] findITerm A] getNet]
     set load_buffers 1
     estimate_clock
     set before $mean

@@ -67,35 +67,13 @@ if {$changed_cells > 0} {
     }
   }
   global_route -end_incremental
-  set start [clock seconds]
-  detailed_route -output_drc $build/5_3_eco_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -verbose 1
-  puts "ECO detailed route took [expr {[clock seconds] - $start}] s"
-  set antenna_violations [check_antennas -report_file $build/5_3_eco_antennas.rpt]
-  set round 0
-  while {$antenna_violations > 0 && $round < 3} {
-    incr round
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_route -output_drc $build/5_3_eco_drc.rpt \
-      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-      -top_routing_layer [lindex [split $signal_layers -] 1] \
-      -verbose 1
-    set antenna_violations [check_antennas -report_file $build/5_3_eco_antennas.rpt]
-  }
+  route_detailed $build/5_3_eco_drc.rpt "ECO detailed route"
+  set antenna_violations [repair_routed_antennas $build/5_3_eco_drc.rpt $build/5_3_eco_antennas.rpt]
   puts "Antenna violations after the ECO: $antenna_violations"
   if {$antenna_violations > 0} {
     flow_fail "$antenna_violations antenna violations after the ECO"
   }
-  # The router's own markers on the rerouted nets
-  set report [open $build/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  puts "Router markers after the ECO: $markers"
-  if {$markers > 0} {
-    flow_fail "$markers router markers after the ECO (5_3_eco_drc.rpt)"
-  }
+  stop_on_router_markers $build/5_3_eco_drc.rpt "after the ECO"
 } else {
   global_route -end_incremental
 }

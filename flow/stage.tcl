@@ -15,6 +15,45 @@ proc repair_electrical {} {
   repair_design {*}$arguments
 }
 
+# Detailed routing of what is not yet routed, its markers in drc_report
+proc route_detailed {drc_report {label "Detailed route"}} {
+  global signal_layers
+  set start [clock seconds]
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+  puts "$label took [expr {[clock seconds] - $start}] s"
+}
+
+# The routed wires can break the antenna rules where the global routes did
+# not: diodes on the routed nets, and the router again, up to three rounds.
+# Returns the violations left.
+proc repair_routed_antennas {drc_report antenna_report} {
+  set violations [check_antennas -report_file $antenna_report]
+  puts "Antenna violations after routing: $violations"
+  set round 0
+  while {$violations > 0 && $round < 3} {
+    incr round
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+    route_detailed $drc_report
+    set violations [check_antennas -report_file $antenna_report]
+    puts "Antenna violations after repair round $round: $violations"
+  }
+  return $violations
+}
+
+# The router's own markers in drc_report: a layout with any goes no further
+proc stop_on_router_markers {drc_report where} {
+  set report [open $drc_report]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "Router markers $where: $markers"
+  if {$markers > 0} {
+    flow_fail "$markers router markers $where ([file tail $drc_report])"
+  }
+}
+
 # Database of an earlier stage, with both corners, the wire values, the
 # routing layers and the constraints as they stand once the tree is built
 proc open_stage {database} {
