@@ -43,7 +43,7 @@ a few minutes each. All runs on this machine, four or eight threads.
      - pass
    * - r4
      - 20% electrical margin, longer scan-input delay cell
-     - +0.359 ns
+     - +0.450 ns
      - -0.282 ns (output hold), -0.203 ns (shift), 100 endpoints
      - 1 slew, 2 capacitance
      - pass

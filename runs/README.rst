@@ -148,6 +148,36 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - none over the real capacity
      - 0
      - 234,598
+   * - `07 <07-top-closure.rst>`_ r4
+     - fbf7778 (in progress)
+     - ferdinand_nfc
+     - GDS, sign-off's timing checks
+     - +0.450
+     - 0
+     - -0.281 (output, fast); -0.203 (shift), 100 endpoints
+     - routed; overflow not read
+     - 0
+     - 236,883
+   * - `07 <07-top-closure.rst>`_ r5
+     - fbf7778 (in progress)
+     - ferdinand_nfc
+     - clock balancing on the global routes stopped (pattern matched the pads)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `07 <07-top-closure.rst>`_ r6
+     - fbf7778 (in progress)
+     - ferdinand_nfc
+     - GDS, sign-off's timing checks
+     - +0.359
+     - 0
+     - +0.013
+     - none over the real capacity
+     - 0
+     -
    * - `07 <07-top-closure.rst>`_ r7
      - fbf7778
      - ferdinand_nfc
