@@ -107,7 +107,10 @@ Both levels were rebuilt from scratch at commit 3cbd02f in another build
 folder (``make gds-channel views-channel gds-top BUILD=...``, eight
 threads): both final DEFs came out byte-identical to the ones signed off
 above, and both GDS files equal in every cell and shape (KLayout's
-LayoutDiff; their headers carry the time of writing).
+LayoutDiff; their headers carry the time of writing). After the route and ECO
+stages were merged onto shared procedures (commit c0d44d0), both levels were
+rebuilt from the tree stage on in the main build folder and again gave the
+same DEFs byte for byte, and the same GDS content.
 
 Own checks
 ----------
