@@ -42,8 +42,9 @@ set core_height [expr {ceil(max($core_area / $core_width, $least_core_height) / 
 puts "Outline:"
 puts [format "  synthesized cells            %10.0f um2" $cell_area]
 puts [format "  scan flops add               %10.0f um2" $scan_area]
-puts [format "  tree and repair add %3.0f%%     %10.0f um2" [expr {100 * $cell_growth}] \
-  [expr {$final_cell_area - $cell_area - $scan_area}]]
+puts [format "  tree and repair add %4.1f%%    %10.0f um2 (measured: %.0f routed / %.0f)" \
+  [expr {100 * $cell_growth}] [expr {$final_cell_area - $cell_area - $scan_area}] \
+  $routed_cell_area $scan_netlist_area]
 puts [format "  %d SRAMs                      %10.0f um2" [llength $srams] $sram_area]
 puts [format "  core at %2.0f%%                 %10.0f um2" [expr {100 * $target_utilization}] $core_area]
 puts [format "  width: 2 x %.2f + %.0f gap  %10.2f um" $sram_width $north_pin_gap $core_width]

@@ -70,7 +70,7 @@ puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "macro_area_um2 %.0f" $macro_area]
 puts $summary [format "utilization_pct %.1f" $utilization]
 puts $summary [format "utilization_with_growth_pct %.1f" \
-  [expr {100.0 * ($cell_area * (1.0 + $cell_growth) + $macro_area) / $core_area}]]
+  [expr {100.0 * ($cell_area * (1.0 + $placed_cell_growth) + $macro_area) / $core_area}]]
 set periods {}
 foreach clock [all_clocks] {
   dict set periods [get_name $clock] [get_property $clock period]

@@ -407,13 +407,16 @@ proc utilization {growth} {
 }
 
 if {$level eq "nfc_channel"} {
-  # Utilization, a few points under the target until the tree and repair
-  lassign [utilization $cell_growth] placed final
-  lassign $placed_utilization low high
-  set message [format "utilization %.1f%% placed (%.0f%% to %.0f%% allowed, target %.0f%%), %.1f%% with %.0f%% more cell area" \
-    [expr {100 * $placed}] [expr {100 * $low}] [expr {100 * $high}] \
-    [expr {100 * $target_utilization}] [expr {100 * $final}] [expr {100 * $cell_growth}]]
-  if {$placed < $low || $placed > $high} {
+  # Utilization with the area that the trees and repairs will add. One row
+  # of the outline moves it by target / rows, so it can be held no closer.
+  lassign [utilization $placed_cell_growth] placed final
+  set core [[ord::get_db_block] getCoreArea]
+  set rows [expr {round([um [$core dy]] / $row_height)}]
+  set tolerance [expr {$target_utilization / $rows}]
+  set message [format "utilization %.1f%% placed, %.2f%% with %.1f%% more cell area (target %.0f%% within %.2f points, what one of %d rows moves it)" \
+    [expr {100 * $placed}] [expr {100 * $final}] [expr {100 * $placed_cell_growth}] \
+    [expr {100 * $target_utilization}] [expr {100 * $tolerance}] $rows]
+  if {abs($final - $target_utilization) > $tolerance} {
     fault $message
   } else {
     pass $message

@@ -194,13 +194,7 @@ def read_def(path, targets):
     return design
 
 
-def check_utilization(build, settings_path, limits, kit_lefs, targets):
-    settings = settings_path.read_text() if settings_path.is_file() else ""
-    match = re.search(r"^set placed_utilization \{([\d.]+) ([\d.]+)\}", settings, re.M)
-    if not match:
-        targets.broken(f"no placed_utilization in {settings_path}")
-        return
-    low, high = float(match.group(1)), float(match.group(2))
+def check_utilization(build, limits, kit_lefs, targets):
     design = read_def(build / "nfc_channel" / "final.def", targets)
     sizes = lef_sizes(kit_lefs, targets)
     if design is None or not sizes:
@@ -210,6 +204,7 @@ def check_utilization(build, settings_path, limits, kit_lefs, targets):
     # Core area: the rows' outline
     left = bottom = float("inf")
     right = top = 0.0
+    row_heights = set()
     for words in design["rows"]:
         # ROW name site x y orient DO columns BY 1 STEP step 0 ;
         site, x, y, columns, step = words[2], float(words[3]), float(words[4]), int(words[7]), float(words[11])
@@ -220,7 +215,12 @@ def check_utilization(build, settings_path, limits, kit_lefs, targets):
         bottom = min(bottom, y / units)
         right = max(right, (x + columns * step) / units)
         top = max(top, y / units + sizes[site][1])
+        row_heights.add(sizes[site][1])
     core = (right - left) * (top - bottom)
+    if len(row_heights) != 1:
+        targets.broken(f"rows of {len(row_heights)} heights")
+        return
+    rows = round((top - bottom) / row_heights.pop())
 
     cells = macros = 0.0
     for master in design["components"]:
@@ -234,11 +234,15 @@ def check_utilization(build, settings_path, limits, kit_lefs, targets):
             cells += width * height
         else:
             macros += width * height
+    # One row of the outline moves the figure by target / rows, so it can be
+    # held no closer to the target than that.
     utilization = (cells + macros) / core
     target = limits["utilization"]
-    targets.judge(f"channel utilization (final, target {100 * target:.0f}%)",
-                  f"{100 * utilization:.1f}", f"{100 * low:.0f} to {100 * high:.0f}",
-                  low <= utilization <= high, "%")
+    tolerance = target / rows
+    targets.judge(f"channel utilization (final, target {100 * target:.0f}% within {100 * tolerance:.2f} points, "
+                  f"what one of {rows} rows moves it)",
+                  f"{100 * utilization:.2f}", f"{100 * (target - tolerance):.2f} to {100 * (target + tolerance):.2f}",
+                  abs(utilization - target) <= tolerance, "%")
 
 
 def check_layers(build, limit_files, targets):
@@ -297,7 +301,6 @@ def main():
     parser.add_argument("--targets", type=Path, default=Path("scripts/own_targets.toml"))
     parser.add_argument("--channel-limits", type=Path, default=Path("signoff/nfc_channel.limits.toml"))
     parser.add_argument("--top-limits", type=Path, default=Path("signoff/ferdinand_nfc.limits.toml"))
-    parser.add_argument("--flow-settings", type=Path, default=Path("flow/nfc_channel.tcl"))
     parser.add_argument("--bench", type=Path, default=Path("tb/nfc_phy_model.sv"))
     parser.add_argument("--kit-lef", type=Path, action="append", default=[])
     options = parser.parse_args()
@@ -309,7 +312,7 @@ def main():
     limits = tomllib.loads(options.targets.read_text())
 
     check_clocks(options.own, options.build, limits["clocks"], targets)
-    check_utilization(options.build, options.flow_settings, limits["channel"], options.kit_lef, targets)
+    check_utilization(options.build, limits["channel"], options.kit_lef, targets)
     check_layers(options.build, {"nfc_channel": options.channel_limits,
                                  "ferdinand_nfc": options.top_limits}, targets)
     check_training(options.build, options.bench, limits["training"]["loop_cycles"], targets)

@@ -35,7 +35,7 @@ flat-timing:
 	@status=0; for corner in $(OWN_CORNERS); do \
 	  mkdir -p $(OWN)/flat_$$corner; \
 	  if $(call run_own_timing,scripts/flat_timing.tcl,$(OWN)/flat_$$corner/flat_timing.log,$(call own_environment,$$corner,$(OWN)/flat_$$corner)); then :; else status=1; fi; \
-	  grep -E '^(OWN FAIL|FLAT TIMING|clock|boundary (setup|hold) failing|annotation|unclocked_registers)' $(OWN)/flat_$$corner/flat_timing.log \
+	  grep -E '^(OWN FAIL|FLAT TIMING|clock|reference|boundary (setup|hold) failing|annotation|unclocked_registers)' $(OWN)/flat_$$corner/flat_timing.log \
 	    || { echo "flat timing ($$corner) ended without a verdict"; tail -5 $(OWN)/flat_$$corner/flat_timing.log; status=1; }; \
 	  grep -q "^FLAT TIMING PASS ($$corner)" $(OWN)/flat_$$corner/flat_timing.log || status=1; \
 	done; exit $$status
@@ -61,7 +61,7 @@ clock-pair-tables:
 OWN_TARGETS ?= scripts/own_targets.toml
 OWN_TARGET_CHECK = $(PYTHON) scripts/check_targets.py --build $(BUILD) --own $(OWN) \
   --channel-limits signoff/$(CHANNEL).limits.toml --top-limits signoff/$(TOP).limits.toml \
-  --flow-settings flow/$(CHANNEL).tcl $(addprefix --kit-lef ,$(KIT_LEFS))
+  $(addprefix --kit-lef ,$(KIT_LEFS))
 
 check-targets:
 	$(OWN_TARGET_CHECK) --targets $(OWN_TARGETS)
@@ -134,6 +134,7 @@ test-own-clock-pairs:
 test-own-targets:
 	mkdir -p $(OWN_TESTS)/empty
 	$(call expect_own_failure,tight_targets,$(OWN_TARGET_CHECK) --targets $(OWN_CASES)/tight_targets.toml,TARGETS FAIL.*skew clk_core,$(OWN_TESTS)/tight_targets.log)
+	$(call expect_own_failure,off_target_utilization,$(OWN_TARGET_CHECK) --targets $(OWN_CASES)/off_target_utilization.toml,target channel utilization.*MISS,$(OWN_TESTS)/off_target_utilization.log)
 	$(call expect_own_failure,missing_arrivals,$(OWN_TARGET_CHECK) --own $(OWN_TESTS)/empty --targets $(OWN_TARGETS),TARGETS FAIL.*missing,$(OWN_TESTS)/missing_arrivals.log)
 
 # The bench on a copy of the RTL whose AXI4-Lite write response register has
