@@ -5,10 +5,20 @@
 
 source /opt/signoff/sdc.tcl
 
+# The budgets count from the mean clock arrival at this level's own
+# registers, with the channels hardened. Flat timing across both levels
+# defines port_clock_reference first, so that the channels' registers stay
+# out of that mean there too.
+if {[info commands port_clock_reference] eq ""} {
+  proc port_clock_reference {clock} {
+    return [at_mean_arrival $clock]
+  }
+}
+
 set_load 0.020 [all_outputs]
 
 # PHY of each channel, south edge, clk_core
-set outside [at_mean_arrival clk_core]
+set outside [port_clock_reference clk_core]
 set phy_inputs [get_ports {phy*_dq_in*}]
 set phy_outputs [get_ports -filter "direction == output" phy*]
 set_input_delay {*}$outside -max 3.9 $phy_inputs
@@ -23,7 +33,7 @@ set_max_delay 3.0 -ignore_clock_latency -from [get_ports phy*_rb_n*]
 set_false_path -hold -from [get_ports phy*_rb_n*]
 
 # Host streams, north edge, clk_host
-set outside [at_mean_arrival clk_host]
+set outside [port_clock_reference clk_host]
 set host_inputs [get_ports -filter "direction == input" host_*]
 set host_outputs [get_ports -filter "direction == output" host_*]
 set_input_delay {*}$outside -max 3.4 $host_inputs
@@ -32,7 +42,7 @@ set_output_delay {*}$outside -max 3.4 $host_outputs
 set_output_delay {*}$outside -min 0.0 $host_outputs
 
 # AXI4-Lite, west edge, clk_half
-set outside [at_mean_arrival clk_half]
+set outside [port_clock_reference clk_half]
 set axil_inputs [get_ports -filter "direction == input" axil_*]
 set axil_outputs [get_ports -filter "direction == output" axil_*]
 set_input_delay {*}$outside -max 5.4 $axil_inputs

@@ -90,6 +90,38 @@ foreach inst $block_instances {
 # channel's crossing exceptions are read as well, because the top's SDC does
 # not reach inside the channels; their patterns start with a wildcard and so
 # match in all four instances.
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as the top's sign-off measures it with the channels hardened.
+# Flat, the channels' registers would join that mean, so the reference is
+# picked among the top's registers alone: the one nearest their mean.
+set port_references {}
+proc port_clock_reference {clock} {
+  global port_references
+  # {corner {clock pin, ns}} of the rising-edge registers, as the sign-off
+  # helper measures them in this tool
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] != 1} {
+    own_fail "arrivals of $clock at [dict size $found] corners, expected one"
+  }
+  set pins [lindex $found 1]
+  set own {}
+  dict for {pin time} $pins {
+    if {![string match u_channel* [get_full_name $pin]]} {
+      dict set own $pin $time
+    }
+  }
+  if {![dict size $own]} {
+    own_fail "$clock reaches none of the top's own registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set all_mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked [lmap {pin time} $own {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label reference
+  dict set port_references $clock [list $label [dict size $own] $mean [dict size $pins] $all_mean \
+    [dict get $own $reference]]
+  return [list -clock $clock -reference_pin $reference]
+}
+
 set ::clock_tree_built 1
 source $::env(OWN_TOP_SDC)
 source $::env(OWN_BLOCK_CROSSINGS)

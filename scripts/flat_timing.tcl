@@ -16,6 +16,16 @@ emit "flat_timing corner $corner"
 emit "input top $top_netlist $top_spef"
 emit "input block $block_netlist $block_spef instances $block_instances"
 
+# Clock arrivals that the port budgets count from
+dict for {clock figures} $port_references {
+  lassign $figures pin own own_mean all all_mean arrival
+  emit [format "reference %s mean %.3f ns over %d own registers, %.3f ns over all %d; pin %s at %.3f ns" \
+    $clock $own_mean $own $all_mean $all $pin $arrival]
+}
+if {![dict size $port_references]} {
+  lappend faults "no port budget reference measured"
+}
+
 # Annotation
 emit [format "annotation unannotated_drivers %d without_loads %d with_loads %d limit %d" \
   $unannotated_count $unannotated_unloaded [llength $unannotated] $unannotated_limit]
