@@ -20,6 +20,7 @@ TOP := ferdinand_nfc
 include tools/tools.mk
 include scripts/scan.mk
 include scripts/own.mk
+include scripts/handoff.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -64,6 +65,7 @@ endif
 	check-floorplan-channel check-floorplan-top test-check-floorplan \
 	test-flow-checks ci-flow equivalence-channel clean FORCE
 
+.DEFAULT_GOAL := all
 all: place-top
 
 # Input stamps: the hash of every input and setting of a stage, rewritten

@@ -84,7 +84,7 @@ four-state-sim:
 	@$(call four_state,$(OWN)/four_state/files.f,$(OWN)/four_state/smoke.log)
 
 # Each check must fail on its bad inputs in tests/cases/own
-test-own-checks: test-own-flat-timing test-own-clock-pairs test-own-targets test-own-four-state
+test-own-checks: test-own-flat-timing test-own-clock-pairs test-own-targets test-own-four-state test-phy-timing-view
 
 .PHONY: test-own-flat-timing test-own-clock-pairs test-own-targets test-own-four-state
 
