@@ -28,9 +28,10 @@ FILES_$(CHANNEL) := $(call design_files,designs/$(CHANNEL).json)
 FILES_$(TOP) := $(call design_files,design.json)
 SDC_$(CHANNEL) := constraints/$(CHANNEL).sdc
 SDC_$(TOP) := constraints/$(TOP).sdc
-# Constraint files of a level: all but those named after the other level
-CONSTRAINTS_$(CHANNEL) := $(filter-out constraints/$(TOP)%,$(wildcard constraints/*))
-CONSTRAINTS_$(TOP) := $(filter-out constraints/$(CHANNEL)%,$(wildcard constraints/*))
+# Constraint files of a level: all but those named after the other level and
+# the notes
+CONSTRAINTS_$(CHANNEL) := $(filter-out constraints/$(TOP)% constraints/README.rst,$(wildcard constraints/*))
+CONSTRAINTS_$(TOP) := $(filter-out constraints/$(CHANNEL)% constraints/README.rst,$(wildcard constraints/*))
 CLOCKS_$(CHANNEL) := clk_core clk_half clk_quarter clk_host
 BLACKBOXES_$(TOP) := $(CHANNEL)
 
