@@ -5,7 +5,14 @@ set scan_enable_port scan_en
 set scan_output_pattern scan_out*
 
 # Floorplan
-set die_height 1000.0
+# The band between the channels and the SRAMs carries the wires from the
+# channels' north pins to the shared logic: 421 horizontal wires cross it at
+# its busiest point on the global routes of layout r7. Its height holds them
+# on Metal3 and Metal5 at 90% of what global routing may use there, leaving
+# room for local peaks.
+set band_wires 421
+set band_layers {Metal3 Metal5}
+set band_routing_share 0.9
 set core_margin_x 3.84
 set core_margin_y 3.78
 # Four channels in a row, the plain channels between them on the site grid
@@ -63,7 +70,9 @@ set supply_pin_layer TopMetal2
 set signal_layers Metal2-TopMetal1
 set place_density 0.7
 set timing_derate 0.05
-set cell_growth 0.18
+# Cell area that the trees and repairs add after placement: 225,813 um2
+# placed and 239,147 um2 routed in layout r7
+set placed_cell_growth 0.06
 
 # Cells that no repair may add. The top's repairs also leave out the two
 # smallest buffers and inverters: on the millimetre nets between the shared

@@ -21,11 +21,27 @@ set channels [instances_matching $channel_pattern]
 set count [llength $channels]
 set core_width [expr {ceil(($count * $channel_width + ($count - 1) * $channel_spacing
                             + 2 * $channel_end_margin) / $site_width) * $site_width}]
-set core_height [expr {floor(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
+
+# Height: south strip, channels, the wiring band, SRAMs and the host pins' gap
+set sram_width [um [[$db findMaster $sram_master] getWidth]]
+set sram_height [um [[$db findMaster $sram_master] getHeight]]
+set strip [expr {ceil($south_strip / $row_height) * $row_height}]
+set tracks_per_um 0.0
+foreach layer $band_layers {
+  set pitch [um [[[$db getTech] findLayer $layer] getPitch]]
+  set tracks_per_um [expr {$tracks_per_um + (1.0 - [dict get $layer_adjustments $layer]) / $pitch}]
+}
+set band [expr {ceil($band_wires / ($tracks_per_um * $band_routing_share) / $row_height) * $row_height}]
+set core_height [expr {ceil(($strip + $channel_height + $band + $sram_height + $sram_north_gap)
+                             / $row_height) * $row_height}]
 puts "Outline:"
 puts [format "  width: %d x %.2f + %d x %.2f + 2 x %.0f = %.2f um" $count $channel_width \
   [expr {$count - 1}] $channel_spacing $channel_end_margin $core_width]
-puts [format "  height: %.2f um (%d rows)" $core_height [expr {round($core_height / $row_height)}]]
+puts [format "  band: %d wires / (%.2f tracks/um x %.0f%%) = %.2f um" $band_wires $tracks_per_um \
+  [expr {100 * $band_routing_share}] $band]
+puts [format "  height: %.2f strip + %.2f channels + %.2f band + %.2f SRAMs + %.2f gap = %.2f um (%d rows)" \
+  $strip $channel_height $band $sram_height $sram_north_gap $core_height \
+  [expr {round($core_height / $row_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]] \
@@ -54,11 +70,9 @@ set channel_top [expr {$channel_y + $channel_height}]
 
 # Top SRAMs side by side under the host pins, pins facing the logic below
 set srams [instances_of $sram_master]
-set sram_width [um [[$db findMaster $sram_master] getWidth]]
-set sram_height [um [[$db findMaster $sram_master] getHeight]]
 set row_width [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_spacing}]
 set x [expr {$core_left + [snap [expr {$die_middle - $row_width / 2.0 - $core_left}] $site_width]}]
-set sram_y [expr {$core_bottom + [snap [expr {$core_height - $sram_north_gap - $sram_height}] $row_height]}]
+set sram_y [expr {$channel_top + $band}]
 foreach sram $srams {
   place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0 -exact
   $sram setPlacementStatus FIRM
