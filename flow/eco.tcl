@@ -34,7 +34,63 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts "Before the ECO, at nominal extraction: $violations slew and $cap_violations capacitance violations"
 
 global_route -start_incremental
+
+# Clock balance on the extracted wires
+# The trees were balanced on the global routes' estimates. Those put the top's
+# clk_half tree, which spreads over the whole band on long CTS wires, 0.3 ns
+# later at slow than its extracted wires do, so its registers came out that
+# far ahead of the channels' and of the top's other trees. A group that is
+# early by more than clock_tolerance gets buffers after its gate, measured on
+# the extracted wires, and the forwarded clock follows its registers. Nothing
+# is taken out, and a group that is late stays as it is.
+set clock_tolerance 0.05
+if {[llength $hardened_blocks] > 0} {
+  source [file dirname [info script]]/clock.tcl
+  source [file dirname [info script]]/clock_tree_$level.tcl
+  # New short nets stay unannotated until they are routed, and the rest keep
+  # their extracted values
+  proc estimate_clock {} {}
+
+  proc gate_group {gate} {
+    set driver [lindex [instances_matching $::centre_generator.$gate*] 0]
+    set net [clock_output $driver]
+    return [list $net [register_clock_pins [clock_sinks $net]]]
+  }
+  set groups {}
+  foreach clock {clk_core clk_half} gate {u_gate_core u_gate_half} {
+    lassign [gate_group $gate] net pins
+    lappend groups ${clock}_eco_balance $net $pins \
+      [expr {[channel_pin_arrival $clock slow] + [channel_insertion $clock slow]}]
+  }
+  set host_net [clock_output [[ord::get_db_block] findInst [tap_driver htree_host host]]]
+  lappend groups clk_host_eco_balance $host_net [register_clock_pins [clock_sinks $host_net]] \
+    [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}]
+
+  foreach {name net pins target} $groups {
+    set mean [mean_arrival $pins slow]
+    puts [format "ECO clock %s: mean arrival %.3f ns against %.3f ns" $name $mean $target]
+    if {$target - $mean > $clock_tolerance} {
+      pad_clock_net $net $pins $target slow $balance_buffers $name
+    }
+  }
+
+  lassign [gate_group u_gate_half] net pins
+  set target [expr {[mean_arrival $pins slow] + $forward_offset}]
+  set forward_net [clock_output [lindex [instances_matching $forward_gate_pattern] 0]]
+  set port [get_ports clk_half_out]
+  set arrival [mean_arrival $port slow]
+  puts [format "ECO clock clk_half_out: pin arrival %.3f ns against %.3f ns" $arrival $target]
+  if {$target - $arrival > $clock_tolerance} {
+    pad_clock_net $forward_net $port $target slow $balance_buffers clk_half_out_eco_balance
+  }
+}
+
 repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $max_wire_length
+
+# Hold on the extracted wires, with margin for sign-off's minimum extraction
+# at the fast corner, which read 16 ps less than the nominal one here
+set hold_margin_extracted 0.05
+repair_timing -hold -hold_margin $hold_margin_extracted
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal after the ECO: $message"
