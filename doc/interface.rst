@@ -213,6 +213,48 @@ is offering to a channel when its crossing starts a flush is dropped.
 Top-level ports (ferdinand_nfc)
 ===============================
 
+Port timing
+-----------
+
+Each synchronous port has a budget outside the block, in ns from the edge of
+its clock at a reference point inside the block. That reference is the mean
+clock arrival over the level's own registers of that clock, as the level is
+signed off. At ferdinand_nfc that is the mean over the top's own registers.
+The channels are hardened partitions, so their registers stay out of the
+mean, and their paths count from their pins. The same reference holds in
+flat timing across both levels, which picks it among the top's registers
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock at the reference
+     - input (ns)
+     - output (ns)
+   * - phy<n>_* (but phy<n>_rb_n)
+     - clk_core
+     - 3.9
+     - 3.9
+   * - host_*
+     - clk_host
+     - 3.4
+     - 3.4
+   * - axil_*
+     - clk_half, and clk_half_out at its pin
+     - 5.4
+     - 5.4
+
+Every minimum delay is 0, so a port's hold is met when the data does not
+change before the reference edge. The PHY port registers sit in the
+channels, and the top's clock tree brings the channels' clk_core pins to
+the arrival that makes their registers coincide with the top's own mean.
+For example, at the fast corner of the signed-off layout the top's own
+clk_host registers have a mean arrival of 1.246 ns, while the mean over
+every clk_host register of the flat design, the channels' included, is
+1.315 ns. The host budgets count from 1.246 ns. phy<n>_rb_n and both
+resets are asynchronous and have no budget.
+
 Clocks, resets and test (north edge)
 ------------------------------------
 

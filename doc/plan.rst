@@ -35,7 +35,7 @@ Levels
    * - top
      - ferdinand_nfc
      - the block
-     - 9,000 of its own
+     - 6,000 of its own
      - 3
 
 The channel is hardened once and placed four times in the same orientation.
@@ -48,6 +48,13 @@ channel's size most. It is set in nfc_pkg, and the top uses that value with no
 override. The cell counts above are estimates. The first synthesis gives the
 real counts for NUM_CE from 2 to 8, which are recorded in runs/, and NUM_CE is
 then set within that range to come nearest 16,000 cells per channel.
+
+The top was first planned at about 9,000 cells of its own. That estimate was
+off, since synthesis gives 5,949, and NUM_CE sizes the channels only, so the
+top's planned size is what synthesis gives, about 6,000. Nothing was padded
+or cut to reach either figure. The sign-off limits hold each netlist under a
+ceiling of twice its level's first estimate (32,000 and 18,000 cells),
+because synthesis settings alone move the count by about half.
 
 Units
 =====
@@ -437,11 +444,39 @@ Channel
 -------
 
 The channel's core area follows from its cells, its SRAMs and the target
-utilization of 53%. After scan, repair and the clock tree we count about
-18 um2 per cell (a scan flop with reset, sg13g2_sdfrbpq_1, is 63.5 um2 on its
-own). For 16,000 cells that is 0.288 mm2. The two SRAMs add
-2 x 702.83 x 136.97 um2 = 0.193 mm2, so the core holds 0.481 mm2 and needs
-0.481 / 0.53 = 0.907 mm2, about 0.9 mm2.
+utilization of 53%. Before the first synthesis we counted about 18 um2 per
+cell after scan, repair and the clock tree, which gave a core of about
+0.9 mm2. The outline is now sized from measured figures, and the floorplan
+script prints the derivation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - source
+   * - synthesized cells
+     - 288,626
+     - synthesis at NUM_CE = 8
+   * - scan flops add
+     - 51,471
+     - scan flop swap in the floorplan
+   * - trees and repairs add 9.7%
+     - 32,984
+     - measured on the routed channel at RTL freeze
+   * - two SRAMs, 2 x 702.83 x 136.97
+     - 192,533
+     - SRAM layout
+   * - core at 53%
+     - 1,067,196
+     - (373,081 + 192,533) / 0.53
+
+The growth is measured, not guessed. The routed channel of the whole sign-off
+run at RTL freeze held 373,081 um2 of cells against 288,626 + 51,471 =
+340,097 um2 synthesized and scan-swapped, which is 9.7% more. The first
+outline had assumed 18%, and the routed channel then stood at 50.2%. From
+placement, where the scan flops and the placement repairs are already in,
+only the trees and the repairs after them remain, 3.9% (359,199 um2 placed).
 
 The width is set by the SRAMs and the pins between them. The two SRAMs sit
 against the north edge at the west and east corners, and the channel's north
@@ -449,10 +484,20 @@ pins sit in the gap between them. The specification's channel ports give 267
 north pins: op (66), cpl (34), cfg (79), wbuf (35), rbuf (35), clocks (4),
 resets (4) and test and scan (10). With the gap at 240 um, each vertical layer
 (Metal2 and Metal4, pitch 0.48 um) has 500 tracks there, about four tracks per
-pin across the two layers. The width is then 2 x 702.83 + 240 = 1,646 um,
-rounded to 1,650 um, and the height is 0.907 mm2 / 1,650 um = 550 um. The
-first synthesis gives the real cell count, and the floorplan script sizes the
-outline from it in the same way and prints the derivation.
+pin across the two layers. The core is 2 x 702.83 + 240 = 1,645.92 um wide,
+and 1,067,196 / 1,645.92 = 648.4 um tall, rounded up to 172 rows of 3.78 um
+(650.16 um). With 3.84 um and 3.78 um of margin on each side the die is
+1,653.6 x 657.72 um, 1,087,606 um2.
+
+One row of 3.78 um changes the utilization by 53% / 172 = 0.31 points, so
+the outline can hold the target no closer than that. The project's own
+checks therefore accept 53% within 0.31 points, on the placed channel with
+its remaining 3.9% of growth and on the routed one.
+
+The logic gathers under the pin gap and along the PHY pins. In the taller
+outline of the first layouts, the rows in the south-west and south-east
+corners stayed empty. The shorter outline takes nine rows out of the height
+and leaves the logic where it was.
 
 ::
 
@@ -466,7 +511,7 @@ outline from it in the same way and prints the derivation.
    |  timing engine                                      |
    |  PHY port registers, training compare, R/B# syncs   |
    +-----------------------------------------------------+
-     south: phy_* pins                 1,650 um x 550 um
+     south: phy_* pins                 1,654 um x 658 um
 
 From south to north the channel holds:
 
@@ -485,23 +530,57 @@ are at most 50 um wide.
 Top
 ---
 
-The four channels stand in a row along the south edge, 50 um apart, so the
-row is 4 x 1,650 + 3 x 50 = 6,750 um long. About 75 um on each side for the
-core margin and the end rows gives the top's width of about 6.9 mm. Under the
-channels, a strip of rows about 20 um high holds the top's PHY buffers right
-under the channels' phy_* pins, so the PHY paths stay short. The height is
-that strip, the 550 um channels and a band of about 400 um above them, about
-1.0 mm in all.
+The four channels stand in a row along the south edge, 49.92 um apart (on
+the site grid), so the row is 4 x 1,653.6 + 3 x 49.92 = 6,764 um long. With
+70 um of end rows on each side the core is 6,904.32 um wide. Under the
+channels, a strip of five rows (18.9 um) holds the top's PHY buffers right
+under the channels' phy_* pins, so the PHY paths stay short.
 
-The band holds the AXI4-Lite slave at the west end beside the axil_* pins, a
-clock generator over each channel's clock pins, the top's own generator and
-the reset control over the middle of the row, and the dispatch,
-completion and register-bus logic along the channels' north pins. The host
-logic and the three top SRAMs sit under the host pins at the middle of the
-north edge, with their pin edges toward that logic. The band's cells and
-SRAMs (about 0.16 mm2 and 0.29 mm2) fill only a small part of it. Its height
-is set by the SRAMs and by the wiring from about 1,000 channel pins to the
-shared logic, so the top's utilization is low.
+The band above the channels holds the AXI4-Lite slave at the west end beside
+the axil_* pins, a clock generator over each channel's clock pins, the top's
+own generator and the reset control over the middle of the row, and the
+dispatch, completion and register-bus logic along the channels' north pins.
+The host logic and the three top SRAMs sit under the host pins at the middle
+of the north edge, with their pin edges toward that logic.
+
+The band's height is set by its wiring, not by its cells. Each channel has
+267 north pins in its 240 um pin gap, about 1,000 in all, and their wires
+run east and west under the SRAMs to the shared logic. On the global routes
+of layout r7 we counted the horizontal wires that cross each vertical cut
+through the band. The busiest cut under the SRAMs (x = 3,850 um) had 421, on
+Metal3 and Metal5. Global routing may use 70% of Metal3's tracks and 85% of
+Metal5's there (pitch 0.42 um), which is 3.69 tracks per um of height. At
+90% of that, for local peaks, the band under the SRAMs must be
+421 / (3.69 x 0.9) = 126.8 um tall, 34 rows (128.52 um). Metal5 over the
+SRAMs carried few of these wires (40 to 100 at any cut), and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - height (um)
+   * - south strip, 5 rows
+     - 18.90
+   * - channels
+     - 657.72
+   * - band under the SRAMs, 34 rows
+     - 128.52
+   * - SRAMs
+     - 136.97
+   * - host pins' gap, at least
+     - 22.68
+   * - core, rounded up to 256 rows
+     - 967.68
+
+With the margins the die is 6,912 x 975.24 um. In r7, at 1,000 um with the
+taller channel, the band under the SRAMs was 117.18 um, and its global route
+overflowed what global routing may use by 5,986 tracks. At the derived height
+the first global route overflows it by 2,501 tracks, none of them short of
+real tracks, and detailed routing ends with no marker.
+
+The band (2.01 mm2 above the channels) holds 223,191 um2 of the top's cells
+and 288,800 um2 of SRAM, 25% of its area, and the cells alone fill 13% of
+what the SRAMs leave. The strip holds another 8,038 um2 of PHY buffers.
 
 The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
 
