@@ -21,6 +21,7 @@ include tools/tools.mk
 include scripts/scan.mk
 include scripts/own.mk
 include scripts/handoff.mk
+include scripts/views_compare.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -300,22 +301,25 @@ pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
 	    || { tail -20 $(BUILD)/$$level/picture.log; exit 1; }; \
 	done
 
-# Sign-off: both levels rebuilt to GDS with the channel's views, the sign-off
-# command's whole run on each level, then the project's own checks on what
-# those runs extracted. Every part runs even when an earlier one fails; the
-# target fails when any part does. SIGNOFF_RECORD=--record adds the runs to
-# runs/signoff.csv.
+# Sign-off: both levels rebuilt to GDS with their views, the sign-off
+# command's whole run on each level, then the project's own checks and the
+# PHY-port timing view on what those runs extracted, and the hand-off
+# folders. Every part runs even when an earlier one fails; the target fails
+# when any part does. SIGNOFF_RECORD=--record adds the runs to
+# runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory gds-channel views-channel gds-top
+	$(MAKE) --no-print-directory gds-channel views-channel gds-top views-top
 	@status=0; \
 	for level in $(CHANNEL) $(TOP); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-	    > $(BUILD)/signoff_$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(BUILD)/signoff_$$level.log 2>&1; \
 	  tail -n 30 $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks scan-shift-sim SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k own-checks scan-shift-sim phy-timing-view SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory handoff-files || status=1; \
 	exit $$status
