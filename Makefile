@@ -302,9 +302,9 @@ pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
 	done
 
 # Sign-off: both levels rebuilt to GDS with their views, the sign-off
-# command's whole run on each level, then the project's own checks and the
-# PHY-port timing view on what those runs extracted, and the hand-off
-# folders. Every part runs even when an earlier one fails; the target fails
+# command's whole run on each level, then the project's own checks, the
+# PHY-port timing view and the views' comparison on what those runs
+# extracted, and the hand-off folders. Every part runs even when an earlier one fails; the target fails
 # when any part does. SIGNOFF_RECORD=--record adds the runs to
 # runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
@@ -320,6 +320,6 @@ signoff:
 	  tail -n 30 $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks scan-shift-sim phy-timing-view SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -k own-checks scan-shift-sim phy-timing-view compare-views SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory handoff-files || status=1; \
 	exit $$status
