@@ -84,7 +84,8 @@
       "+test=axil",
       "+test=reject",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=handshake"
     ]
   },
   "spec": "doc/interface.rst",

@@ -104,7 +104,8 @@
       "+test=axil",
       "+test=reject",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=handshake"
     ],
     "instance": "dut.u_channel0"
   },

@@ -15,5 +15,7 @@ controller, built in IHP SG13G2 at a 166 MHz core clock. Its documents are:
   fixes and the runs that cover them.
 * `Integration notes <integration.rst>`_: what chip integration receives and
   must provide.
+* `Mutants and coverage <mutants.rst>`_: every mutant that the bench did not
+  catch and every branch it did not reach, with the test or the reason.
 
 The records of the runs that decided something are in runs/.

@@ -1,0 +1,375 @@
+====================================
+ferdinand-nfc: mutants and coverage
+====================================
+
+ferdinand-nfc has one self-checking bench, ferdinand_nfc_tb. It drives the top
+from its ports and compares the NAND bus records, the host read data and the
+completions with the reference model. The channel partition nfc_channel is
+judged through the same bench, as the first of the four channels inside the
+top, so a fault in the channel counts as caught only when it shows at the
+top's ports.
+
+The sign-off's mutants check plants one fault at a time in the RTL of the
+level under test, such as an operator, condition, constant or register bit
+that is inverted or stuck, or a lost reset. It runs every bench run on each
+mutant, and a mutant is caught when some run fails or hangs. The bars are 26
+of 30 mutants drawn over all modules and 14 of 20 drawn from control logic. A mutant that a proof shows
+to change no output is replaced by another draw. The coverage check asks for
+90% of the RTL's lines and branches over all runs together.
+
+This note answers every mutant of the present draw that the bench did not
+catch before, and every branch that the runs did not reach, with the test that
+now catches or reaches it or the reason why none can.
+
+Runs
+====
+
+The counts before are those of the last whole sign-off runs of each level,
+which we read from their reports and did not repeat. The counts after come
+from our own runs, on the RTL only, with the testbench, model and bench lists
+as they are now. We ran the two levels side by side, two cores each, with
+OUT a folder of our own under build/ so that the sign-off's own folders stayed
+untouched::
+
+   signoff run signoff/nfc_channel.toml --only bench,coverage,mutants -j 2 --out OUT
+   signoff run signoff/ferdinand_nfc.toml --only bench,coverage,mutants -j 2 --out OUT
+
+While we wrote the tests we ran single mutants on a copy of the drawn mutant
+netlists, built with the bench as it then was. We also stopped three earlier
+runs of the commands above when the bench changed under them. Only the two
+runs above give the counts after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all mutants caught
+     - control mutants caught
+     - lines
+     - branches
+   * - nfc_channel
+     - before (whole run)
+     - 26 of 30
+     - 18 of 20
+     - 1127 of 1145
+     - 522 of 533
+   * - nfc_channel
+     - after
+     - 28 of 30
+     - 18 of 20
+     - 1133 of 1145
+     - 526 of 533
+   * - ferdinand_nfc
+     - before (whole run)
+     - 26 of 30
+     - 18 of 20
+     - 1479 of 1499
+     - 679 of 691
+   * - ferdinand_nfc
+     - after
+     - 27 of 30
+     - 18 of 20
+     - 1487 of 1499
+     - 684 of 691
+
+The draw depends only on the RTL, which we did not change, and both runs drew
+the same mutants as before. The bench check passed at both levels with all
+twelve runs, and so did the coverage check.
+
+Changes to the bench
+====================
+
+We added one run, ``+test=handshake``, to the bench lists of both levels, which
+now hold twelve runs, the most that the bench may have. It simulates 62 us in
+about half a second.
+
+* It holds host_cpl_ready low while 300 rejected descriptors for channel 0
+  complete, more than the top's 256-entry completion queue holds. The
+  channel's own completion queue then fills, and it drains alone while its
+  engine posts more.
+* It applies rst_host_n for five clk_host cycles and for 100, and rst_nand_n
+  with nothing presented to the host, each time with one rejected descriptor
+  per channel waiting. The first completion must come within a bound, which
+  is the latency that we saw at two phases of clk_host to clk_quarter plus
+  one cycle of each clock for other phases. After rst_host_n no channel may
+  show host_wr_room before the 14th clk_host edge, because the host side of a
+  write buffer leaves its flush only after the NAND side's flush has come
+  through two stages and the NAND side's pointer has read zero for six
+  cycles.
+* It applies rst_host_n while a channel discards the words of a program that
+  its disabled timing set rejects.
+* It raises test_mode with both resets low for 300 clk_core cycles. Shift
+  mode runs every register from clk_core, so a host or AXI4-Lite output that
+  changes while clk_core is low fails the run.
+
+The reset checks of every run (quiet host ports, AXI4-Lite held off) now pause
+while test_mode is high, since shift mode holds every internal reset inactive.
+
+The ``train`` run has a third sweep in which every DQ bit has two windows,
+the second shorter than, as long as or longer than the first. The PHY model
+takes a second window per bit for it, and the reference model now finds the
+longest run of passing steps, the first of equally long ones, over both.
+The sweep adds about 0.2 s to the run.
+
+The reference model gave BAD_CE for a descriptor with opcode 7 whose timing
+set is disabled. The specification (Descriptor format) gives BAD_OP for
+opcode 7 whatever its ce, and so does the RTL. No earlier run issued opcode 7
+to a disabled set, so the fault never showed. We corrected the model.
+
+Mutants not caught before
+=========================
+
+The change column quotes the mutants check. "Equivalent" in the last column
+is our own argument that the mutant cannot change what the ports show. Where
+the check itself proved a mutant equivalent, we say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 37 10 10 30
+
+   * - level
+     - no.
+     - change
+     - before
+     - now
+     - test or reason
+   * - nfc_channel
+     - 4
+     - ``rtl/nfc_randomizer.sv:116: u_engine.rd_byte_valid stuck at 1 as the condition of 'if (rd_byte_valid) begin', in the logic of u_randomizer.out_byte``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. out_byte is read downstream only while out_valid is high, and out_valid is set only after a cycle with rd_byte_valid high, in which the original loads out_byte too.
+   * - nfc_channel
+     - 5
+     - ``rtl/nfc_flush_ctrl.sv:35: u_read_buffer.u_rd_flush.other_ack_last stuck at 1 in 'other_ack_last & ~other_ack', in the logic of u_read_buffer.u_rd_flush.start``
+     - survived
+     - caught
+     - ``handshake``. The host side of the read buffer restarts its flush in every cycle while the NAND side's ack is low, so its own ack and the end of host_abort come later. After the short rst_host_n the first completion came after 469.9 ns, against a limit of 428.5 ns.
+   * - nfc_channel
+     - 8
+     - ``rtl/nfc_sync.sv:14: u_read_buffer.g_wr_sync_pointer[8].u_sync.stage is never reset``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. The stages load the read side's pointer bit on every clk_quarter edge, reset or not, and the read side clears that pointer as soon as it sees the write side's flush, so they hold zero when the reset ends, as reset stages would.
+   * - nfc_channel
+     - 14
+     - ``rtl/nfc_timing_engine.sv:685: u_engine.fbuf_avail inverted in '!fbuf_avail', in the logic of u_engine.state``
+     - survived
+     - survived, equivalent
+     - Equivalent. A byte enters the fetch buffer only at the end of a cycle with phase[0] low, and in ST_DISCARD every cycle with a byte in the buffer pops one, so the buffer holds at most one byte there. The first cycle in which fetch_left reads zero therefore has phase[0] high and one byte in the buffer. The mutant enters ST_CPL at the end of that cycle, one clk_core cycle early, in a cycle with phase[0] low where cpl_post cannot fire. The original enters ST_CPL a cycle later, and both post the completion in the same cycle. The buffer is empty in both, and nothing else tells an empty ST_DISCARD from ST_CPL.
+   * - nfc_channel
+     - 18
+     - ``rtl/nfc_timing_engine.sv:826: u_engine.ops_low_full is never reset``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. ops_low_full is loaded on every edge from ops_done, which the reset holds at zero, and it is read only together with count_op, which the reset clears.
+   * - nfc_channel
+     - 21
+     - ``rtl/nfc_chan_regs.sv:145: 'tset_index == 3'(k)' stuck at 1, in the logic of u_regs.read_value``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. The forced compare is the loop's first (k = 0). For any other index the matching k comes later in the loop and overrides it.
+   * - nfc_channel
+     - 24
+     - ``rtl/nfc_timing_engine.sv:975: u_engine.bad_op stuck at 0 in '!bad_op', in the logic of u_engine.train_start``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. train_start also needs opcode TRAIN, and bad_op is opcode 7, so !bad_op is 1 wherever it matters.
+   * - nfc_channel
+     - 29
+     - ``rtl/nfc_timing_engine.sv:128: '~|value[7:1]' stuck at 1, in the logic of u_engine.t_post``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. In the mutated netlist bit 0 of t_post becomes value[0], so a timing value of 0 gives t_post = 0 instead of 1. t_post_one is 1 for both, and a count whose last flag is set is never read.
+   * - nfc_channel
+     - 34
+     - ``rtl/nfc_flush_ctrl.sv:49: u_write_buffer.u_wr_flush.ack stuck at 1``
+     - survived
+     - caught
+     - ``handshake``. The host side of the write buffer leaves its flush as soon as it sees the NAND side's ack, without its own six cycles of zero pointer. After the 100-cycle rst_host_n host_wr_room rose on the 10th clk_host edge, before the 14th that the handshake allows.
+   * - nfc_channel
+     - 35
+     - ``rtl/nfc_timing_engine.sv:1110: bit 6 of the value after 'if (phase[0]) begin' inverted, in the logic of u_engine.rd_byte (Yosys's $mux, pin Y, bit 6 of 8)``
+     - survived
+     - survived, equivalent
+     - Equivalent under the channel's clocking. rd_byte is read only by the randomizer's clk_half register, in a cycle after rd_byte_valid. The mutant inverts bit 6 of rd_byte on every clk_core edge, so the bit is wrong after the edges where phase[0] was 1 and right after the others. The phase copy resets to 3 and the three NAND-side domains leave reset together one edge before the first clk_half edge (interfaces document, Reset inputs), so clk_half rises only on edges where phase[0] is 1 and always samples the value that the edge before left right. With clk_half at another phase to clk_core the mutant would show.
+   * - nfc_channel
+     - 93
+     - ``rtl/nfc_flush_ctrl.sv:49: u_read_buffer.u_wr_flush.zero_cycles is never reset``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. While the reset holds flush high and ack and flush_seen low, every edge takes the start arm or the !flush_seen arm, and both clear zero_cycles.
+   * - nfc_channel
+     - 100
+     - ``rtl/nfc_training.sv:169: u_engine.train_start stuck at 0 as the condition of 'if (train_start) begin', in the logic of u_training.best_start``
+     - survived
+     - survived, equivalent
+     - Equivalent. best_start reaches an output only through centre, and only for a bit whose best_length is not zero. train_start clears best_length in the unmutated logic, and every later write that makes best_length non-zero writes best_start in the same cycle, so a best_start written in a train_start cycle is overwritten before it is read.
+   * - nfc_channel
+     - 106
+     - ``rtl/nfc_training.sv:63: '(state == T_COLLECT) && train_burst' stuck at 1, in the logic of u_training.beat_take``
+     - survived
+     - survived, equivalent
+     - Equivalent under the PHY's contract. beat_take becomes port_dq_valid alone. The PHY returns a byte only for a read strobe that asked for it (interfaces document, PHY ports), and in a training step the only read is the eight-byte burst, whose beats all come in T_COLLECT with train_burst high. Outside T_COLLECT beat is 0 after every whole burst, so the window update, which needs beat == 7, does not fire. After an aborted training beat may stay at 7 and later reads may change the windows, but train_start clears run_length and best_length before they are read again, and run_start and best_start are rewritten with them. A PHY that raised phy_dq_in_valid without a strobe would show the mutant.
+   * - ferdinand_nfc
+     - 0
+     - ``rtl/nfc_sram_2p256x32.sv:18: u_channel0.u_read_buffer.g_write_b.u_sram.a_read stuck at 1 at pin A_REN of u_channel0.u_read_buffer.g_write_b.u_sram.u_sram``
+     - set aside
+     - set aside
+     - Set aside by the check's rule for RAMs, as reads that no output uses. The read side captures the SRAM's output only on the edge after a read that it issued, before an extra read can change it.
+   * - ferdinand_nfc
+     - 6
+     - ``rtl/ferdinand_nfc.sv:242: '~cpl_host_flushing' stuck at 1 in '~desc_host_flushing & ~cpl_host_flushing', in the logic of u_host_nand_reset.flush_idle``
+     - survived
+     - survived, equivalent
+     - Equivalent. flush_idle matters only while host_nand_reset is high, that is after a NAND-side reset. That reset starts both crossings' flushes at once. Their NAND sides share clk_half and the reset and clear their pointers together, and their host sides share clk_host and see both flushes through two stages and both pointers through four, so the two host sides count their six cycles on the same edges. After the release both NAND sides do the same with host pointers that are already zero, since rst_nand_n lasts at least four clk_quarter cycles (interfaces document, Reset inputs). cpl_host_flushing therefore falls on the edge where desc_host_flushing falls. In our runs of the ``handshake`` test its latencies were the same as without it.
+   * - ferdinand_nfc
+     - 18
+     - ``rtl/nfc_flush_ctrl.sv:58: u_channel0.u_read_buffer.u_wr_flush.ack stuck at 1 in 'end else if (flush && !ack) begin', in the logic of u_channel0.u_read_buffer.u_wr_flush.ack``
+     - survived
+     - survived, equivalent
+     - Equivalent. The mutated arm is taken when flush is low or ack is high, and there the mutant loads ack with 1 where the original holds it. Reset and start set flush and clear ack together, flush falls only while ack is set, and ack is cleared only by reset and start, so flush low with ack low never occurs after a reset and ack is 1 wherever the arm is taken.
+   * - ferdinand_nfc
+     - 24
+     - ``rtl/nfc_clock_mux.sv:9: u_clock_gen_top.g_forward.u_gate_forward.clk inverted at pin A1 of u_clock_mux.u_mux``
+     - survived
+     - caught
+     - ``handshake``. In shift mode the clk_host tree runs from the inverted clk_core, and a host output changed while clk_core was low.
+   * - ferdinand_nfc
+     - 30
+     - ``rtl/nfc_timing_engine.sv:838: u_channel1.u_engine.ops_done[6] stuck at 1 in '&ops_done[15:0]', in the logic of u_channel1.u_engine.ops_low_full (Yosys's $reduce_and, pin A, bit 6 of 16)``
+     - survived
+     - survived
+     - Not caught. OPS_DONE of channel 1 shows the mutant only after 65,471 completions on that channel, when the upper half counts early. Even rejected descriptors, the fastest operations, would need several milliseconds of simulated time, and at the bench's speed of about 140 us of simulated time a second that is about a minute or more, beyond the bench's budget of 40 seconds for all runs. The same counter holds the uncovered carry branches below.
+   * - ferdinand_nfc
+     - 91
+     - ``rtl/nfc_read_steer.sv:79: u_read_steer.spare_valid is never reset``
+     - survived
+     - survived, equivalent
+     - Equivalent. Without its reset spare_valid still takes its next value on every clk_host edge, and under reset that value is 0, because rbuf_ready is held at 0 (so take is 0) and host_rd_valid is held at 0 (so out_free is 1). The top's host reset lasts at least four clk_host edges after rst_host_n rises (three synchronizer stages and one register), so spare_valid is 0 when the reset ends, and it drives no output combinationally in the meantime.
+   * - ferdinand_nfc
+     - 95
+     - ``rtl/nfc_timing_engine.sv:577: 'next_kind == K_READ_STATUS' stuck at 1, in the logic of u_channel0.u_engine.slots_load``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. The slot counter is read only in data phases, and each data phase starts with the step that loads it in the original too, so loads at other steps are overwritten before use.
+   * - ferdinand_nfc
+     - 96
+     - ``rtl/nfc_flush_ctrl.sv:65: bit 1 of 'zero_cycles + 3'd1' inverted in 'ack <= 1'b1;', in the logic of u_channel3.u_read_buffer.u_wr_flush.zero_cycles (Yosys's $mux, pin A, bit 1 of 3)``
+     - survived
+     - survived, equivalent
+     - Equivalent. zero_cycles counts 0, 3, 6, 5, so the NAND side of channel 3's read buffer sets ack after four cycles of zero pointer instead of six, and still ends at 5. Both burst buffers of a channel see every reset together on the same clocks, and their NAND sides see the host side's flush and zero pointer on the same edges, so in the original their acks come on the same clk_quarter edge. host_abort is the OR of both NAND-side flushes, and the write buffer's, which is unchanged, ends no earlier than the read buffer's did, so host_abort falls on the same edge. Nothing is written into the read buffer before that, so its host side, which may leave its flush up to two clk_quarter cycles early, shows an empty FIFO either way. In our runs of the ``handshake`` test its latencies were the same as without it.
+   * - ferdinand_nfc
+     - 99
+     - ``rtl/nfc_op_queue.sv:179: u_channel1.u_op_queue.cpl_push stuck at 0 in 'cpl_push && 3'(i + 1) == cpl_count', in the logic of u_channel1.u_op_queue.cpl_entries``
+     - equivalent (proved)
+     - equivalent (proved)
+     - Proved by the check. The mutated compare is entry 3's (cpl_count == 4). With four completions queued queue_cpl_room is low, and the engine posts only with room, so no push meets a pop at that count.
+
+Coverage holes
+==============
+
+The coverage check passed at both levels before and after, but the runs
+left the branches below unreached. The same holes showed at both levels,
+except the one in nfc_read_steer, which is part of the top alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - place
+     - arm
+     - now
+     - test or reason
+   * - rtl/nfc_op_queue.sv:177
+     - elsif
+     - reached
+     - ``handshake``. Channel 0's completion queue holds four entries and
+       drains while its engine posts.
+   * - rtl/nfc_op_queue.sv:179
+     - if
+     - reached
+     - ``handshake``. With channel 0 alone draining, the collector pops it in
+       every second clk_half cycle, and the engine's next completion arrives
+       in the cycle of a pop.
+   * - rtl/nfc_read_steer.sv:84 (top only)
+     - if
+     - reached
+     - ``handshake``. rst_nand_n comes while no host_rd beat is presented.
+   * - rtl/nfc_timing_engine.sv:669
+     - elsif
+     - not reached
+     - An abort that arrives in the one clk_core cycle that the engine spends
+       in ST_CHECK. It is reachable, but no run lands a reset's host_abort
+       in that cycle.
+   * - rtl/nfc_timing_engine.sv:683
+     - elsif
+     - reached
+     - ``handshake``. rst_host_n while channel 0 discards a rejected
+       program's words.
+   * - rtl/nfc_timing_engine.sv:716
+     - else
+     - unreachable
+     - The arm needs count_last set in a bus state other than ST_HOLD with
+       sub outside SUB_GAP, SUB_POST and SUB_A. Each such case is taken
+       first by step_done, write_decide, read_decide or leave_to_hold, and
+       ST_CYCLE uses no other sub values.
+   * - rtl/nfc_timing_engine.sv:757
+     - elsif
+     - not reached
+     - An abort while the engine waits in ST_DRAIN for a read's last beats.
+       It is reachable, but the resets of the bench cut reads in their data
+       phase, before the drain.
+   * - rtl/nfc_timing_engine.sv:770
+     - case default
+     - unreachable
+     - The state register holds only the named states after reset, and
+       every transition goes to a named state.
+   * - rtl/nfc_timing_engine.sv:841
+     - if
+     - not reached
+     - The carry into the upper half of TIMEOUTS needs 65,536 timeouts.
+   * - rtl/nfc_timing_engine.sv:847
+     - if
+     - not reached
+     - The carry into the upper half of OPS_DONE needs 65,536 completions on
+       one channel.
+   * - rtl/nfc_timing_engine.sv:1023
+     - else
+     - unreachable
+     - The arm needs a push and a pop with two bytes in the fetch buffer. A
+       byte is requested on a phase[0] edge only if the buffer then holds
+       fewer than two or pops one, and it is pushed in the following cycle,
+       with no push in between, so the buffer never holds two at a push.
+   * - rtl/nfc_training.sv:181
+     - else
+     - reached
+     - ``train``. In the third sweep a bit's second window is no longer
+       than its first.
+
+
+Weaknesses
+==========
+
+* Mutant 30 of the top survives. No short run reaches the carry of the
+  operation counter, and the branches at rtl/nfc_timing_engine.sv:841 and
+  847 stay unreached for the same reason.
+* The branches at rtl/nfc_timing_engine.sv:669 and 757 are reachable but no
+  run reaches them. A run that sweeps the time of rst_host_n across a stream
+  of operations could, but we did not write one.
+* The completion bounds of the ``handshake`` run are measured latencies with
+  a margin, not figures from the specification, which gives no upper
+  bound for the flush handshake. A deliberate change to the handshake, or to
+  the clock phases at the resets, may need new bounds.
+* Our reasons for mutants 35 and 106 of the channel hold only under the
+  clocking and the PHY behaviour that the specification states. A
+  channel clocked or driven otherwise would show them.
+* The check describes mutant 29 of the channel as the term stuck at 1, while
+  its netlist forces the result of ``~|value[7:1]`` to 0. Our reason follows
+  the netlist.
+* The reference model had the wrong result for opcode 7 on a disabled timing
+  set, which no earlier run exercised.
+* We ran the new run on the RTL only. The gate-level check will also run it on
+  both netlists, shift mode included, and we have not seen that result.
+
