@@ -193,7 +193,7 @@ the check itself proved a mutant equivalent, we say so.
      - ``rtl/nfc_timing_engine.sv:1110: bit 6 of the value after 'if (phase[0]) begin' inverted, in the logic of u_engine.rd_byte (Yosys's $mux, pin Y, bit 6 of 8)``
      - survived
      - survived, equivalent
-     - Equivalent under the channel's clocking. rd_byte is read only by the randomizer's clk_half register, in a cycle after rd_byte_valid. The mutant inverts bit 6 of rd_byte on every clk_core edge, so the bit is wrong after the edges where phase[0] was 1 and right after the others. The phase copy resets to 3 and the three NAND-side domains leave reset together one edge before the first clk_half edge (interfaces document, Reset inputs), so clk_half rises only on edges where phase[0] is 1 and always samples the value that the edge before left right. With clk_half at another phase to clk_core the mutant would show.
+     - Equivalent under the channel's clocking. rd_byte is read only by the randomizer's clk_half register, in a cycle after rd_byte_valid. The mutant inverts bit 6 of rd_byte on every clk_core edge, so the bit is wrong after the edges where phase[0] was 1 and right after the others. The phase copy resets to 3 and the three NAND-side domains leave reset together one edge before the first clk_half edge (specification, Reset inputs), so clk_half rises only on edges where phase[0] is 1 and always samples the value that the edge before left right. With clk_half at another phase to clk_core the mutant would show.
    * - nfc_channel
      - 93
      - ``rtl/nfc_flush_ctrl.sv:49: u_read_buffer.u_wr_flush.zero_cycles is never reset``
@@ -211,7 +211,7 @@ the check itself proved a mutant equivalent, we say so.
      - ``rtl/nfc_training.sv:63: '(state == T_COLLECT) && train_burst' stuck at 1, in the logic of u_training.beat_take``
      - survived
      - survived, equivalent
-     - Equivalent under the PHY's contract. beat_take becomes port_dq_valid alone. The PHY returns a byte only for a read strobe that asked for it (interfaces document, PHY ports), and in a training step the only read is the eight-byte burst, whose beats all come in T_COLLECT with train_burst high. Outside T_COLLECT beat is 0 after every whole burst, so the window update, which needs beat == 7, does not fire. After an aborted training beat may stay at 7 and later reads may change the windows, but train_start clears run_length and best_length before they are read again, and run_start and best_start are rewritten with them. A PHY that raised phy_dq_in_valid without a strobe would show the mutant.
+     - Equivalent under the PHY's contract. beat_take becomes port_dq_valid alone. The PHY returns a byte only for a read strobe that asked for it (specification, PHY ports), and in a training step the only read is the eight-byte burst, whose beats all come in T_COLLECT with train_burst high. Outside T_COLLECT beat is 0 after every whole burst, so the window update, which needs beat == 7, does not fire. After an aborted training beat may stay at 7 and later reads may change the windows, but train_start clears run_length and best_length before they are read again, and run_start and best_start are rewritten with them. A PHY that raised phy_dq_in_valid without a strobe would show the mutant.
    * - ferdinand_nfc
      - 0
      - ``rtl/nfc_sram_2p256x32.sv:18: u_channel0.u_read_buffer.g_write_b.u_sram.a_read stuck at 1 at pin A_REN of u_channel0.u_read_buffer.g_write_b.u_sram.u_sram``
@@ -223,7 +223,7 @@ the check itself proved a mutant equivalent, we say so.
      - ``rtl/ferdinand_nfc.sv:242: '~cpl_host_flushing' stuck at 1 in '~desc_host_flushing & ~cpl_host_flushing', in the logic of u_host_nand_reset.flush_idle``
      - survived
      - survived, equivalent
-     - Equivalent. flush_idle matters only while host_nand_reset is high, that is after a NAND-side reset. That reset starts both crossings' flushes at once. Their NAND sides share clk_half and the reset and clear their pointers together, and their host sides share clk_host and see both flushes through two stages and both pointers through four, so the two host sides count their six cycles on the same edges. After the release both NAND sides do the same with host pointers that are already zero, since rst_nand_n lasts at least four clk_quarter cycles (interfaces document, Reset inputs). cpl_host_flushing therefore falls on the edge where desc_host_flushing falls. In our runs of the ``handshake`` test its latencies were the same as without it.
+     - Equivalent. flush_idle matters only while host_nand_reset is high, that is after a NAND-side reset. That reset starts both crossings' flushes at once. Their NAND sides share clk_half and the reset and clear their pointers together, and their host sides share clk_host and see both flushes through two stages and both pointers through four, so the two host sides count their six cycles on the same edges. After the release both NAND sides do the same with host pointers that are already zero, since rst_nand_n lasts at least four clk_quarter cycles (specification, Reset inputs). cpl_host_flushing therefore falls on the edge where desc_host_flushing falls. In our runs of the ``handshake`` test its latencies were the same as without it.
    * - ferdinand_nfc
      - 18
      - ``rtl/nfc_flush_ctrl.sv:58: u_channel0.u_read_buffer.u_wr_flush.ack stuck at 1 in 'end else if (flush && !ack) begin', in the logic of u_channel0.u_read_buffer.u_wr_flush.ack``
