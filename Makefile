@@ -305,8 +305,9 @@ pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
 # command's whole run on each level, then the project's own checks, the
 # PHY-port timing view and the views' comparison on what those runs
 # extracted, and the hand-off folders. Every part runs even when an earlier one fails; the target fails
-# when any part does. SIGNOFF_RECORD=--record adds the runs to
-# runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars.
+# when any part does. SIGNOFF_RECORD=--record writes the runs' figures to
+# runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars,
+# which compare the figures with that record; the two don't go together.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
