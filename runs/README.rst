@@ -228,3 +228,53 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      -
      -
+   * - `09 <09-outlines-and-closure.rst>`_
+     - 4415a8d
+     - both, flat
+     - own checks on r7, budgets from the top's own registers
+     - +0.357
+     - 0
+     - +0.038 (fast)
+     -
+     -
+     -
+   * - `09 <09-outlines-and-closure.rst>`_
+     - 06bf484
+     - nfc_channel
+     - 172 rows; whole sign-off run: SIGNOFF PASS
+     - +0.803
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 376,717
+   * - `09 <09-outlines-and-closure.rst>`_ r9
+     - ec9b70a
+     - ferdinand_nfc
+     - derived outline; GDS, sign-off's quick checks
+     - +0.168
+     - 0
+     - +0.014 (fast)
+     - 2,501 over the held-back capacity, none over the real
+     - 0
+     - 232,699
+   * - `09 <09-outlines-and-closure.rst>`_ r10
+     - 9f2cb48
+     - ferdinand_nfc
+     - ECO clock balance and hold; whole sign-off run: SIGNOFF PASS
+     - +0.168
+     - 0
+     - +0.064 (fast)
+     - 2,501 over the held-back capacity, none over the real
+     - 0
+     - 233,207
+   * - `09 <09-outlines-and-closure.rst>`_
+     - 9f2cb48
+     - both, flat
+     - own checks on r10
+     - +0.166
+     - 0
+     - +0.064 (fast)
+     -
+     -
+     -
