@@ -10,9 +10,7 @@ more cases. The plan and the specification carry every fix except where a row
 says otherwise.
 
 Each row names the testbench run (``+test=NAME``, listed in tb/README.rst) or
-the physical run that covers it. A run marked "not built yet" is later work,
-and a row that rests on it stays open for sign-off until that run exists and
-passes.
+the physical run that covers it.
 
 Plan review
 ===========
@@ -67,8 +65,9 @@ Plan review
      - medium
      - A clock generator north of each channel's clock pins, and hold
        uncertainty among the channel's three NAND-side port clocks.
-     - not built yet: flat timing at both corners and the per-channel
-       clock-pair tables (later work)
+     - flat timing at both corners and the per-channel clock-pair tables
+       on the signed-off layouts (runs/09, runs/clock_pairs.rst; every pair
+       met)
    * - 5
      - The SRAM inputs need about 0.9 ns of hold at the slow corner and
        0.35 ns at fast. A register next to the pin gives about 0.33 ns, so
@@ -76,8 +75,9 @@ Plan review
      - low
      - Bit masks tied high in the wrapper, and room for a delay cell on every
        input in the rows under each pin edge.
-     - not built yet: hold at the SRAM pins at both corners, in the first
-       routed run of each level (the flow stops at placement)
+     - hold at the SRAM pins in both levels' whole sign-off runs at every
+       corner (runs/09; the channel's worst hold, +0.077 ns at fast, is a
+       read pointer into a burst SRAM's address)
    * - 6
      - rst_nand_n asserts while the host streams into a write buffer. A
        synchronized reset keeps host_wr_ready high for two or three clk_host
@@ -110,8 +110,9 @@ Plan review
      - medium
      - Each synchronizer is stitched as one unit, and lockup latches follow
        only last stages or ordinary registers.
-     - not built yet: sign-off's crossing check after stitching at both
-       levels, and the scan shift simulation (scan stitching is later work)
+     - sign-off's crossing check after stitching at both levels and the
+       scan shift simulation of every chain of both routed netlists
+       (runs/09)
    * - 9
      - At 1,500 um wide, the gap between the two 703 um SRAMs is 94 um, or
        196 tracks on each vertical layer (about 235 usable after the usual
@@ -119,8 +120,8 @@ Plan review
      - high
      - The channel is about 1,650 um wide and 550 um tall, leaving a 240 um gap
        with 500 tracks on each vertical layer. The top grows to about 6.9 mm.
-     - not built yet: channel global route with no overflow, with its
-       congestion map in runs/ (the flow stops at placement)
+     - the channel's global route at its final 172-row outline, with no
+       overflow and the tightest spot at 89% (runs/09)
    * - 10
      - Metal5 is horizontal in the kit. Metal5 straps running north to south
        lie parallel to the SRAMs' vertical Metal4 supply bars and miss most of
@@ -129,8 +130,8 @@ Plan review
      - high
      - Metal5 straps run east to west across the SRAMs, TopMetal1 straps and
        pins north to south, TopMetal2 east to west.
-     - not run yet: sign-off grid and macros checks at both levels, which
-       need a routed database
+     - sign-off's grid, macros and IR checks in both levels' whole runs
+       (runs/09)
    * - 11
      - A phase counter on the balanced clk_core branch is clocked up to 5.1 ns
        late while the gates it enables are clocked near the root. Its enable
@@ -141,16 +142,18 @@ Plan review
        placed beside them and left out of balancing, with the reason in the
        constraints.
      - the assertion in the top's RTL that all five counters agree from the
-       restart on, active in every testbench run. Not run yet: the gates'
-       enable setup check at the slow corner, in the top's placed timing.
+       restart on, active in every testbench run, and the gates' enable
+       checks at every corner in the top's whole sign-off run (runs/09)
    * - 12
      - 16,000 cells at 15 um2 plus the SRAMs come to 0.43 mm2, which needs
        0.82 mm2 at 53%, not the 0.90 mm2 outline.
      - low
      - About 18 um2 per cell, and the outline sized at 53% from the first
        synthesis with the SRAMs counted.
-     - first synthesis cell counts for NUM_CE from 2 to 8 in runs/, and
-       the floorplan check's utilization (make check-floorplan-channel)
+     - first synthesis cell counts for NUM_CE from 2 to 8 in runs/, the
+       outline sized from the growth measured on the routed channel, and the
+       utilization checks at 53% within one row, placed (make
+       check-floorplan-channel) and routed (53.20%, runs/09)
 
 Reset and clocking review
 =========================
@@ -199,10 +202,10 @@ Reset and clocking review
        forwarded branch to that arrival, and the constraints time axil_*
        against clk_half_out at its pin as well as against clk_half at the
        registers. Closed with the top's whole sign-off run, which passes
-       in both modes at every corner (runs/08).
-     - the top's whole sign-off run (runs/08, SIGNOFF PASS; axil_* port paths
-       met at every corner) and flat timing (clk_half_out setup +3.736 ns at
-       slow, hold +0.085 ns at fast)
+       in both modes at every corner (runs/09).
+     - the top's whole sign-off run (runs/09, SIGNOFF PASS; axil_* port paths
+       met at every corner) and flat timing (the worst hold at fast,
+       +0.064 ns, is axil_rresp[0] against clk_half_out)
    * - 4
      - After a NAND reset the host goes on sending the remaining words of
        programs that the reset dropped. They land in the flushed write buffer

@@ -9,7 +9,7 @@ read steering between the host streams and the channels, the AXI4-Lite slave
 and the clock generators. A channel turns operations into ONFI NV-DDR, Toggle
 DDR or SDR bus cycles and moves one byte per clk_half cycle at its PHY. The
 block is built in IHP SG13G2 with the kit's own cells and SRAMs, at a 166 MHz
-core clock, with about 73,000 cells and 11 SRAMs as placed.
+core clock, with about 96,000 cells and 11 SRAMs as placed.
 
 What is seen at the ports and registers is stated in the specification
 (doc/interface.rst). This plan is its design part. It says how the block is cut
