@@ -602,7 +602,11 @@ top, clk_core drives an H-tree whose leaves are the five clock generators, at
 equal wire length. clk_host drives an H-tree to the four channels' clk_host
 pins and the top's host logic. The top's own registers of each domain are
 balanced to the channel pins plus the channel's insertion, because they talk
-to the channels' registers directly.
+to the channels' registers directly. That balance is struck first on the
+global routes and then again on the extracted wires after routing, where
+only buffers are added. The top's clk_half tree behind its gate runs over the
+whole band on long wires, and the global routes' estimates put it 0.3 ns
+later at slow than its extracted wires did (runs/09).
 
 With the generator next to the channel, the part of a divided-clock crossing's
 clock path that is not shared is at most the channel's own tree. With one
