@@ -246,14 +246,13 @@ alone.
      - 5.4
 
 Every minimum delay is 0, so a port's hold is met when the data does not
-change before the reference edge. The PHY port registers sit in the
-channels, and the top's clock tree brings the channels' clk_core pins to
-the arrival that makes their registers coincide with the top's own mean.
-For example, at the fast corner of the signed-off layout the top's own
-clk_host registers have a mean arrival of 1.246 ns, while the mean over
-every clk_host register of the flat design, the channels' included, is
-1.315 ns. The host budgets count from 1.246 ns. phy<n>_rb_n and both
-resets are asynchronous and have no budget.
+change before the reference edge. For example, at the fast corner of the
+released layout the top's own clk_core registers have a mean arrival of
+1.265 ns, while the mean over every clk_core register of the flat design,
+the channels' included, is 1.330 ns. The PHY budgets count from 1.265 ns.
+The PHY port registers themselves sit in the channels, about 0.1 ns after
+that reference at fast and 0.2 ns at slow, and the PHY paths' slack counts
+that. phy<n>_rb_n and both resets are asynchronous and have no budget.
 
 Clocks, resets and test (north edge)
 ------------------------------------

@@ -278,3 +278,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      -
      -
+   * - `10 <10-release.rst>`_
+     - b1a1f70
+     - both
+     - release run from a clean checkout: SIGNOFF PASS at both levels, every own check passes
+     - +0.803 (channel), +0.168 (top)
+     - 0
+     - +0.077 (channel), +0.064 (top), fast
+     - 0 (channel); 2,501 over the top's held-back capacity, none over the real
+     - 0
+     - 376,717 (channel), 233,207 (top)

@@ -11,42 +11,44 @@ two-port 256 x 32 SRAMs in all. Configuration comes over AXI4-Lite.
 
 ![Routed top, 6.9 x 0.98 mm: the four channels in a row above the PHY strip, the shared logic and three SRAMs in the band above](doc/images/ferdinand_nfc_final.png)
 
-Both levels are **signed off** at their targets in the whole sign-off runs
-of runs/09: nfc_channel and ferdinand_nfc each end in SIGNOFF PASS in both
-modes at the slow, typical and fast corners with extracted parasitics, DRC
-and LVS included, and the channel meets its outline goal. Every one of the
-project's own checks passes on those layouts, and nothing is pending. The
-release run of runs/10 repeats both from a clean checkout under the release
-bars. The RTL is frozen as of commit dd6ddba (runs/08).
+**Release 1.0 is commit b1a1f70.** Both levels are signed off at their
+targets: the release run from a clean checkout of that commit (runs/10)
+rebuilt nfc_channel and ferdinand_nfc to GDS and ended in SIGNOFF PASS at
+each level under the release bars, in both modes at the slow, typical and
+fast corners with extracted parasitics, DRC and LVS included, with the
+channel inside its outline goal. Every one of the project's own checks
+passed in the same run, and nothing is pending. The RTL is frozen as of
+commit dd6ddba (runs/08).
 
 ## Targets and results
 
-Each figure names the run that made it: the whole sign-off runs of runs/09
-(channel started at 06bf484 with the flow of that commit, top on layout r10,
-flow of 9f2cb48) and the project's own checks on those layouts.
+Every figure comes from the release run of runs/10 at commit b1a1f70 (the
+sign-off command's whole runs and the project's own checks on the layouts
+that it built), whose layouts and timing equal those of the whole runs of
+runs/09.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run (all at b1a1f70) |
 |---|---|---|---|
-| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, whole runs, runs/09 |
-| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 20,573 placed with scan, trees and repair | channel whole run, runs/09 |
-| top's own cells | about 6,000 (first planned 9,000, plan, Levels) | 5,949 synthesized, 13,436 placed with trees, repeaters and repair | top whole run, runs/09 |
-| channel die area | at most 1,088,000 um2 | 1,653.6 x 657.72 um, 1,087,606 um2 | channel whole run, runs/09 |
-| channel utilization | 53% | 53.20% routed (53% within 0.31 points, one row) | channel whole run and own checks, runs/09 |
-| top die | derived (plan, Floorplan) | 6,912 x 975.24 um | top whole run, runs/09 |
-| channel setup, slow / typical / fast | >= 0 | +0.803 / +1.138 / +1.314 ns (shift: +1.515 ns at worst) | channel whole run, runs/09 |
-| channel hold, slow / typical / fast | >= 0 | +0.157 / +0.144 / +0.077 ns (shift: +0.077 ns at worst) | channel whole run, runs/09 |
-| top setup, slow / typical / fast | >= 0 | +0.168 / +0.976 / +1.326 ns (shift: +1.310 ns at worst) | top whole run, runs/09 |
-| top hold, slow / typical / fast | >= 0 | +0.265 / +0.200 / +0.064 ns (shift: +0.083 ns at worst) | top whole run, runs/09 |
-| flat timing across the hierarchy | >= 0 | slow: setup +0.166, hold +0.158 ns; fast: setup +1.236, hold +0.064 ns | own checks, runs/09 |
-| PHY budgets, 3.9 ns in and out | >= 0 | setup +0.166 ns (slow), hold +0.097 ns (fast), R/B# bound +2.044 ns | runs/phy_timing_view.rst |
-| clock-pair tables (both corners) | >= 0 | all met, +0.17 ns at worst | runs/clock_pairs.rst |
-| skew within a domain and among the divided clocks | 0.6 ns | at most 0.245 ns within a domain, 0.265 ns among the divided clocks (slow, flat) | own checks, runs/09 |
-| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.317 / 3.289 ns (slow, flat) | own checks, runs/09 |
-| static IR drop | 1.5% each level | channel 0.095%, top 0.10% | whole runs, runs/09 |
-| power on the workload | none | channel 21.6 mW, top with its channels 101.9 mW | whole runs, runs/09 |
-| DRC and LVS | clean | channel clean; top clean (DRC 4,534 s) | whole runs, runs/09 |
-| mutants caught, all / control | 85% / 70% | channel 86.7 / 90.0%; top 90.0 / 90.0% | whole runs, runs/09 |
-| coverage, lines / branches | 90% / 90% | channel 98.4 / 97.9%; top 99.1 / 98.8% | whole runs, runs/09 |
+| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, release run |
+| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8, 20,573 placed with scan, trees and repair | release run, channel |
+| top's own cells | about 6,000 (first planned 9,000, plan, Levels) | 5,949 synthesized, 13,436 placed with trees, repeaters and repair | release run, top |
+| channel die area | at most 1,088,000 um2 | 1,653.6 x 657.72 um, 1,087,606 um2 | release run, channel |
+| channel utilization | 53% | 53.20% routed (53% within 0.31 points, one row) | release run, channel and own checks |
+| top die | derived (plan, Floorplan) | 6,912 x 975.24 um | release run, top |
+| channel setup, slow / typical / fast | >= 0 | +0.803 / +1.138 / +1.314 ns (shift: +1.515 ns at worst) | release run, channel |
+| channel hold, slow / typical / fast | >= 0 | +0.157 / +0.144 / +0.077 ns (shift: +0.077 ns at worst) | release run, channel |
+| top setup, slow / typical / fast | >= 0 | +0.168 / +0.976 / +1.326 ns (shift: +1.310 ns at worst) | release run, top |
+| top hold, slow / typical / fast | >= 0 | +0.265 / +0.200 / +0.064 ns (shift: +0.083 ns at worst) | release run, top |
+| flat timing across the hierarchy | >= 0 | slow: setup +0.166, hold +0.158 ns; fast: setup +1.236, hold +0.064 ns | release run, own checks |
+| PHY budgets, 3.9 ns in and out | >= 0 | setup +0.166 ns (slow), hold +0.097 ns (fast), R/B# bound +2.044 ns | release run, runs/phy_timing_view.rst |
+| clock-pair tables (both corners) | >= 0 | all met, +0.17 ns at worst | release run, runs/clock_pairs.rst |
+| skew within a domain and among the divided clocks | 0.6 ns | at most 0.245 ns within a domain, 0.265 ns among the divided clocks (slow, flat) | release run, own checks |
+| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.317 / 3.289 ns (slow, flat) | release run, own checks |
+| static IR drop | 1.5% each level | channel 0.095%, top 0.10% | release run, both levels |
+| power on the workload | none | channel 21.6 mW, top with its channels 101.9 mW | release run, both levels |
+| DRC and LVS | clean | clean at both levels | release run, both levels |
+| mutants caught, all / control | 85% / 70% | channel 93.3 / 90.0%; top 90.0 / 90.0% | release run, both levels |
+| coverage, lines / branches | 90% / 90% | channel 99.0 / 98.7%; top 99.2 / 99.0% | release run, both levels |
 
 ## What is closed and what is open
 
@@ -59,7 +61,7 @@ its reference model (twelve runs, also at gate level); constraints for both
 levels and both modes; the flow from synthesis through scan stitching, clock
 trees, routing, an ECO stage on the extracted routes (clock balance, hold and
 electrical repair at the top), fill and GDS at both levels; both levels'
-whole sign-off runs; the project's own checks (flat timing, clock-pair
+whole sign-off runs and the release run; the project's own checks (flat timing, clock-pair
 tables, targets, four-state simulation, scan shift simulation of all 24
 chains), each seen to fail on a bad input; the PHY-port timing view, the
 views' comparison with the timing they stand for, and `make handoff`.
