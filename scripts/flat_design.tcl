@@ -85,18 +85,14 @@ foreach inst $block_instances {
   read_spef -path $inst $block_spef
 }
 
-# Constraints
-# The top's functional SDC as sign-off reads it once the tree is built. The
-# channel's crossing exceptions are read as well, because the top's SDC does
-# not reach inside the channels; their patterns start with a wildcard and so
-# match in all four instances.
+# Port budget reference
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, as the top's sign-off measures it with the channels hardened.
 # Flat, the channels' registers would join that mean, so the reference is
 # picked among the top's registers alone: the one nearest their mean.
 set port_references {}
 proc port_clock_reference {clock} {
-  global port_references
+  global port_references block_instances
   # {corner {clock pin, ns}} of the rising-edge registers, as the sign-off
   # helper measures them in this tool
   set found [::clock_arrival::sinks $clock]
@@ -106,7 +102,13 @@ proc port_clock_reference {clock} {
   set pins [lindex $found 1]
   set own {}
   dict for {pin time} $pins {
-    if {![string match u_channel* [get_full_name $pin]]} {
+    set inside 0
+    foreach inst $block_instances {
+      if {[string first $inst/ [get_full_name $pin]] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
       dict set own $pin $time
     }
   }
@@ -122,6 +124,11 @@ proc port_clock_reference {clock} {
   return [list -clock $clock -reference_pin $reference]
 }
 
+# Constraints
+# The top's functional SDC as sign-off reads it once the tree is built. The
+# channel's crossing exceptions are read as well, because the top's SDC does
+# not reach inside the channels; their patterns start with a wildcard and so
+# match in all four instances.
 set ::clock_tree_built 1
 source $::env(OWN_TOP_SDC)
 source $::env(OWN_BLOCK_CROSSINGS)

@@ -141,24 +141,7 @@ if {[info commands read_verilog] eq ""} {
   }
 
 
-  # reStructuredText simple table
-  proc simple_table {headings rows} {
-    set widths [lmap heading $headings {string length $heading}]
-    foreach row $rows {
-      set widths [lmap width $widths value $row {expr {max($width, [string length $value])}}]
-    }
-    set border [join [lmap width $widths {string repeat = $width}] "  "]
-    set lines [list $border]
-    foreach row [concat [list $headings] [list {}] $rows] {
-      if {$row eq ""} {
-        lappend lines $border
-        continue
-      }
-      lappend lines [string trimright [join [lmap width $widths value $row {format %-*s $width $value}] "  "]]
-    }
-    lappend lines $border
-    return [join $lines "\n"]
-  }
+  source [file join [file dirname [info script]] rst_table.tcl]
 
   set top_layout [dict get $figures slow layout ferdinand_nfc]
   set block_layout [dict get $figures slow layout nfc_channel]
