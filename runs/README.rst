@@ -278,6 +278,16 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      -
      -
+   * - `09 <09-outlines-and-closure.rst>`_ failed
+     - 45bf42b
+     - both
+     - release run with --record: SIGNOFF ERROR at both levels, a release compares with the record and may not write it
+     -
+     -
+     -
+     -
+     -
+     -
    * - `10 <10-release.rst>`_
      - b1a1f70
      - both
