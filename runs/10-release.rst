@@ -71,3 +71,8 @@ Left out or unmet:
   came out byte for byte as before and as signed off, and the hand-off found
   every file that sign-off had read unchanged. We did not find why make
   judged the stage out of date.
+
+Commits after b1a1f70 change documents and the own scripts' structure only.
+The table writer of the PHY-port timing view and the views' comparison was
+made one file, and both tables regenerate byte for byte from this run's
+measurements; flat timing gives the same references and slacks.

@@ -17,7 +17,8 @@ rebuilt nfc_channel and ferdinand_nfc to GDS and ended in SIGNOFF PASS at
 each level under the release bars, in both modes at the slow, typical and
 fast corners with extracted parasitics, DRC and LVS included, with the
 channel inside its outline goal. Every one of the project's own checks
-passed in the same run, and nothing is pending. The RTL is frozen as of
+passed in the same run, and nothing is pending. Later commits change
+documents and the own scripts' structure only (runs/10). The RTL is frozen as of
 commit dd6ddba (runs/08).
 
 ## Targets and results
