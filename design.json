@@ -84,7 +84,7 @@
       "+test=axil",
       "+test=reject",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=write_protect",
       "+test=handshake"
     ]
   },

@@ -104,7 +104,7 @@
       "+test=axil",
       "+test=reject",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=write_protect",
       "+test=handshake"
     ],
     "instance": "dut.u_channel0"

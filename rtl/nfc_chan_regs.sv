@@ -103,7 +103,7 @@ module nfc_chan_regs #(
   // Settings
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      ctrl_wp <= 1'b0;
+      ctrl_wp <= 1'b1;
       rand_seed <= 16'd0;
       train_pattern <= 32'hA55A_C33C;
     end else if (write) begin

@@ -31,6 +31,6 @@ package nfc_pkg;
   localparam logic [1:0] MODE_NVDDR = 2'd1;
   localparam logic [1:0] MODE_TOGGLE = 2'd2;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4E46_4301;
+  localparam logic [31:0] BLOCK_ID = 32'h4E46_4302;
 
 endpackage

@@ -233,7 +233,7 @@ module nfc_timing_engine #(
       room <= 1'b0;
       port_dq <= '0;
       port_dq_valid <= 1'b0;
-      phy_wp_n <= 1'b1;
+      phy_wp_n <= 1'b0;
     end else begin
       abort_seen <= host_abort;
       room <= rd_room;

@@ -18,16 +18,22 @@ define bench_verdict
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2) )
 endef
 
-# OPS_DONE across the carry of its low half (about two minutes)
+# OPS_DONE across the carry of its low half (about two minutes), and the
+# second random seed, whose place in the sign-off's twelve runs went to
+# write_protect with revision 02
+BENCH_EXTRA_RUNS = counter_carry random,+seed=2
+
 bench-long:
 	@mkdir -p $(BENCH)/long
 	@printf '%s\n' $(FILES_$(TOP)) $(BENCH_SOURCES) > $(BENCH)/long/files.f
-	@start=$$SECONDS; \
-	if $(call bench_verdict,$(BENCH)/long/files.f,$(BENCH)/long/counter_carry.log,+test=counter_carry); then \
-	  echo "counter_carry: pass in $$((SECONDS - start)) s"; \
-	else \
-	  echo "counter_carry: FAIL after $$((SECONDS - start)) s, see $(BENCH)/long/counter_carry.log"; exit 1; \
-	fi
+	@status=0; for run in $(BENCH_EXTRA_RUNS); do \
+	  name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); start=$$SECONDS; \
+	  if $(call bench_verdict,$(BENCH)/long/files.f,$(BENCH)/long/$$name.log,$$(echo +test=$$run | sed 's/$(comma)/ /g')); then \
+	    echo "$$run: pass in $$((SECONDS - start)) s"; \
+	  else \
+	    echo "$$run: FAIL after $$((SECONDS - start)) s, see $(BENCH)/long/$$name.log"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # The same run on a copy of the RTL whose OPS_DONE carries early
 test-bench-long:
