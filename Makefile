@@ -25,6 +25,7 @@ include scripts/views_compare.mk
 include scripts/bench.mk
 include scripts/spares.mk
 include scripts/eco.mk
+include scripts/power.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
