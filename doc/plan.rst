@@ -854,6 +854,118 @@ The scan chains keep their order. The two flipped registers shift their
 complement, which the scan shift simulation does not see, since it shifts
 patterns through and compares them at the outputs.
 
+Power
+=====
+
+On the workload, release 1.2 spends 21.6 mW in a channel and 103.0 mW in the
+block, of which 86.6 mW are the four channels (runs/16). Seventy percent of a
+channel's power is in its registers, and nearly all of that is their clock
+pins. About 3,100 flip-flops see every edge of their clock, but most of them
+hold a value that changes only on a register write, a queued operation or a
+training step: the 792 flip-flops of the timing-parameter sets alone take
+2.8 mW while the workload never writes them. The clock tree takes another
+26%, and logic and SRAMs together less than 4%. The top's own 16.5 mW are
+43% clock tree and 40% registers, with the same pattern in its queues and
+crossings.
+
+We therefore stop the clock of every register bank that has a load enable,
+with a clock gate in place of its recirculating multiplexer. Each gate is an
+nfc_clock_gate (the kit's scan clock gate, sg13g2_slgcp_1) whose enable is
+the bank's load condition, computed from registers of the same clock, and
+whose test enable is scan_en. Shift mode therefore opens every gate, and
+capture mode exercises the enables. A bank's value at every port and
+register stays exactly what it was, cycle for cycle: only the clock edges
+that would have reloaded the old value are removed. A bank gets a gate when
+it has at least eight registers, which keeps the gates' own area and clock
+load below that of the multiplexers they replace.
+
+.. list-table:: Channel, release 1.2 against the plan
+   :header-rows: 1
+
+   * - bank
+     - registers
+     - power 1.2 (mW)
+     - gating
+     - estimate (mW)
+   * - timing-parameter sets
+     - 792
+     - 2.83
+     - one gate a word of a set (32), on its register write
+     - 0.1
+   * - operation and completion entries
+     - 555
+     - 1.98
+     - one gate an entry, on its write
+     - 0.3
+   * - training windows and taps
+     - 256
+     - 1.84
+     - by step, while training runs or writes back
+     - 0.1
+   * - read buffer last flags
+     - 256
+     - 0.46
+     - one gate for each 32 flags, on a write among them
+     - 0.05
+   * - burst buffer output and stage registers
+     - 288
+     - 1.12
+     - on their load enable
+     - 0.5
+   * - timing engine registers with a load enable
+     - about 250
+     - 1.3
+     - one gate a bank
+     - 0.4
+   * - settings, taps and training pattern
+     - 112
+     - 0.3
+     - on their register write
+     - 0.02
+   * - clock tree
+     - 762 cells
+     - 5.68
+     - leaves behind closed gates stop
+     - 3.0
+
+The registers that stay free (state machines, counters, pointers,
+synchronizers and the PHY port registers) are about 1,000 flip-flops and
+4 mW. With the tree's leaves behind closed gates idle for most of the
+workload, we estimate the channel at 10 to 11 mW, against the target of
+17.3 mW. The SRAMs' macro power is 0.22 mW in all, so enabling their ports
+only on an access gains at most a tenth of a milliwatt. Combinational logic
+is 0.55 mW, so sizing cells down off the critical paths is not worth a
+change in the flow.
+
+At the top the same rule gates the descriptor crossing's entries (256
+registers, 1.46 mW), the descriptor and completion queues' read pipelines
+(384 registers, 2.15 mW), dispatch's operation registers (192 registers,
+0.69 mW), the completion crossing's entries (128 registers, 0.43 mW), the
+steering data registers (128 registers, 0.78 mW) and the AXI4-Lite slave's
+data registers (96 registers, 0.34 mW). We estimate the top's own power at
+11 to 12 mW and the block at about 55 mW, against the target of 82.4 mW. The
+top's H-trees to the channels' clock pins carry no registers of their own and
+stay as they are.
+
+Gates in the clock trees
+------------------------
+
+A gate sits at the root of its bank's subtree, and the tree builder balances
+the gated subtrees against the free registers of the same clock, gate delay
+included. Skew and insertion are measured over every sink, registers behind
+gates and SRAM clock pins included, against the same limits of 0.6 ns and
+2.7 ns. Inside a channel, clk_half and clk_quarter are already the outputs of
+the top's generator gates, so a bank on clk_half has two gates in series. The
+second gate's enable is timed to its own clock pin, which the tree reaches
+earlier than the registers behind it, and the sign-off's clock-gating checks
+cover both edges at slow and fast.
+
+A gated register keeps its asynchronous reset, which needs no clock edge. A
+bank that is also cleared synchronously (a flush, or a write of its reset
+value) has that condition in its enable. The removed multiplexers are area
+recovered: the channel's outline shrinks with its placed area to stay at
+53%, and the README gives both areas.
+
 Risks
 =====
 
