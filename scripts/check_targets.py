@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Targets of the specification that sign-off does not measure: clock skew
-and insertion flat across the hierarchy, channel utilization, routing and
-grid layers, and the training loop as the testbench measures it."""
+over every sink and insertion, flat across the hierarchy, channel
+utilization, routing and grid layers, and the training loop as the sign-off's
+bench run measures it."""
 
 import argparse
 import re
@@ -13,31 +14,31 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 CORNERS = ["slow", "fast"]
 DOMAINS = ["clk_core", "clk_half", "clk_quarter", "clk_host"]
 DIVIDED = ["clk_core", "clk_half", "clk_quarter"]
+SINK_KINDS = {"flop": ("flip-flop", "flip-flops"), "gated": ("gated flip-flop", "gated flip-flops"),
+              "latch": ("lockup latch", "lockup latches"), "sram": ("SRAM clock pin", "SRAM clock pins")}
+WRITER = Path(__file__).with_name("clock_pairs.tcl")
 
 
 class Targets:
     def __init__(self):
         self.faults = []
-        self.unmeasured = []
 
-    def judge(self, name, measured, limit, passed, unit=""):
+    def judge(self, name, measured, limit, passed, unit="", detail=""):
         verdict = "pass" if passed else "MISS"
         print(f"target {name}: {measured}{unit} against {limit}{unit} {verdict}")
+        if detail:
+            print(f"  {detail}")
         if not passed:
-            self.faults.append(f"{name} {measured}{unit} against {limit}{unit}")
+            self.faults.append(f"{name} {measured}{unit} against {limit}{unit}" + (f", {detail}" if detail else ""))
 
     def broken(self, message):
         print(f"error: {message}")
         self.faults.append(message)
 
-    def not_measured(self, message):
-        print(f"not measured: {message}")
-        self.unmeasured.append(message)
-
 
 def read_arrivals(path, targets):
-    """Rows of clock, pin, scope, kind (flop, sram or port), early and late
-    arrival in ns."""
+    """Rows of clock, pin, scope, kind (flop, gated, latch, sram or port),
+    early and late arrival in ns."""
     rows = []
     if not path.is_file():
         targets.broken(f"missing {path}; run make clock-pair-tables first")
@@ -54,16 +55,38 @@ def read_arrivals(path, targets):
             except (IndexError, ValueError):
                 targets.broken(f"unparsed line {number} of {path}")
                 return []
+            if fields[3] not in SINK_KINDS and fields[3] != "port":
+                targets.broken(f"unknown kind {fields[3]} in line {number} of {path}")
+                return []
     return rows
+
+
+def mean(row):
+    return (row[4] + row[5]) / 2.0
+
+
+def counted(count, kind):
+    one, many = SINK_KINDS[kind]
+    return f"{count} {one if count == 1 else many}"
+
+
+def sink_counts(selected):
+    counts = [sum(1 for row in selected if row[3] == kind) for kind in SINK_KINDS]
+    return ", ".join(counted(count, kind) for count, kind in zip(counts, SINK_KINDS) if count)
 
 
 def check_clocks(own, build, limits, targets):
     skew_limit = limits["skew_ns"]
-    layouts = [build / level / "final.def" for level in ("ferdinand_nfc", "nfc_channel")]
+    # The SRAM's Liberty has no clock-tree latency inside the macro, so its
+    # clock pin is a sink like any flip-flop's
+    print("reference: skew over every sink of a domain (flip-flops, gated flip-flops, lockup latches and "
+          "SRAM clock pins), each at its clock pin. The SRAM's Liberty has no clock-tree latency inside "
+          "the macro (no max_clock_tree_path or min_clock_tree_path), so the tree ends at its pin.")
+    inputs = [build / level / "final.def" for level in ("ferdinand_nfc", "nfc_channel")] + [WRITER]
     for corner in CORNERS:
         path = own / f"pairs_{corner}" / "arrivals.tsv"
-        stale = [layout for layout in layouts
-                 if path.is_file() and layout.is_file() and layout.stat().st_mtime > path.stat().st_mtime]
+        stale = [source for source in inputs
+                 if path.is_file() and source.is_file() and source.stat().st_mtime > path.stat().st_mtime]
         if stale:
             targets.broken(f"{path} is older than {stale[0]}; run make clock-pair-tables again")
             continue
@@ -71,54 +94,59 @@ def check_clocks(own, build, limits, targets):
         if not rows:
             targets.broken(f"no clock arrivals at {corner}")
             continue
-        flops = [row for row in rows if row[3] == "flop"]
-        srams = [row for row in rows if row[3] == "sram"]
+        sinks = [row for row in rows if row[3] in SINK_KINDS]
         ports = {(row[2], row[0]): row for row in rows if row[3] == "port"}
 
         # Skew: the spread of the mean of early and late arrival, so that the
         # derates do not count as skew
-        def spread(selected):
-            means = [(early + late) / 2.0 for *_, early, late in selected]
-            return max(means) - min(means), len(means)
+        def judge_skew(name, selected):
+            earliest = min(selected, key=mean)
+            latest = max(selected, key=mean)
+            value = mean(latest) - mean(earliest)
+            flops = [row for row in selected if row[3] in ("flop", "gated")]
+            flop_spread = mean(max(flops, key=mean)) - mean(min(flops, key=mean)) if flops else 0.0
+            detail = (f"from {earliest[1]} ({earliest[3]}) at {mean(earliest):.3f} ns "
+                      f"to {latest[1]} ({latest[3]}) at {mean(latest):.3f} ns")
+            targets.judge(f"{name} {corner} ({sink_counts(selected)})", f"{value:.3f}", skew_limit,
+                          value <= skew_limit, " ns", detail)
+            print(f"  flip-flops alone {flop_spread:.3f} ns")
 
         for domain in DOMAINS:
-            selected = [row for row in flops if row[0] == domain]
-            if not selected:
+            selected = [row for row in sinks if row[0] == domain]
+            if not any(row[3] in ("flop", "gated") for row in selected):
                 targets.broken(f"no flip-flop of {domain} at {corner}")
                 continue
-            value, count = spread(selected)
-            targets.judge(f"skew {domain} {corner} ({count} flops)", f"{value:.3f}", skew_limit,
-                          value <= skew_limit, " ns")
-        selected = [row for row in flops if row[0] in DIVIDED]
-        value, count = spread(selected)
-        targets.judge(f"skew among clk_core, clk_half, clk_quarter {corner} ({count} flops)",
-                      f"{value:.3f}", skew_limit, value <= skew_limit, " ns")
-        phase = [row for row in flops if row[0] == "clk_phase"]
+            judge_skew(f"skew {domain}", selected)
+            memories = [row for row in selected if row[3] == "sram"]
+            if memories:
+                flops = [mean(row) for row in selected if row[3] in ("flop", "gated")]
+                flop_mean = sum(flops) / len(flops)
+                print(f"  {counted(len(memories), 'sram')} {min(map(mean, memories)) - flop_mean:+.3f} "
+                      f"to {max(map(mean, memories)) - flop_mean:+.3f} ns from the flip-flops' mean")
+        selected = [row for row in sinks if row[0] in DIVIDED]
+        if selected:
+            judge_skew("skew among clk_core, clk_half, clk_quarter", selected)
+
+        # The phase counters are clocked ahead of the generator gates and kept
+        # out of tree balancing by design, under a clock of their own
+        phase = [row for row in sinks if row[0] == "clk_phase"]
         if phase:
-            value, count = spread(phase)
-            print(f"note: the {count} phase counters (clk_phase) are left out of tree balancing "
-                  f"by design and of the skew figures; their own spread is {value:.3f} ns at {corner}")
-        for domain in DOMAINS:
-            selected = [row for row in flops if row[0] == domain]
-            memories = [row for row in srams if row[0] == domain]
-            if selected and memories:
-                flop_mean = sum((row[4] + row[5]) / 2.0 for row in selected) / len(selected)
-                early = min((row[4] + row[5]) / 2.0 for row in memories)
-                late = max((row[4] + row[5]) / 2.0 for row in memories)
-                print(f"note: {len(memories)} SRAM clock pins of {domain} at {corner} arrive "
-                      f"{early - flop_mean:+.3f} to {late - flop_mean:+.3f} ns from the flops' mean")
+            spread = mean(max(phase, key=mean)) - mean(min(phase, key=mean))
+            print(f"note: phase counters (clk_phase), {len(phase)} flip-flops spread over {spread:.3f} ns, "
+                  f"are left out of the skew figures. They are clocked ahead of the generator gates by design, "
+                  f"and sign-off times their paths in the clk_phase clock.")
 
         # Insertion from the block pin: the late arrival, since every clock
         # starts at a port of the top with no source latency
-        worst = max(flops + srams, key=lambda row: row[5])
+        worst = max(sinks, key=lambda row: row[5])
         targets.judge(f"insertion from the block pin {corner}", f"{worst[5]:.3f}",
                       limits["block_insertion_ns"], worst[5] <= limits["block_insertion_ns"], " ns")
-        print(f"  latest: {worst[1]} ({worst[0]})")
+        print(f"  latest: {worst[1]} ({worst[0]}, {worst[3]})")
 
         # Insertion from each channel's clock port, late to late
-        inside = [row for row in flops + srams if row[2].startswith("u_channel")]
+        inside = [row for row in sinks if row[2].startswith("u_channel")]
         if not inside or not ports:
-            targets.broken(f"no channel flip-flops or clock ports at {corner}")
+            targets.broken(f"no channel sinks or clock ports at {corner}")
             continue
         worst_value = None
         worst_row = None
@@ -135,7 +163,7 @@ def check_clocks(own, build, limits, targets):
             limit = limits["channel_insertion_ns"]
             targets.judge(f"insertion from a channel's clock port {corner}", f"{worst_value:.3f}",
                           limit, worst_value <= limit, " ns")
-            print(f"  latest: {worst_row[1]} ({worst_row[0]})")
+            print(f"  latest: {worst_row[1]} ({worst_row[0]}, {worst_row[3]})")
 
 
 def lef_sizes(paths, targets):
@@ -274,24 +302,39 @@ def check_layers(build, limit_files, targets):
                           "Metal5 TopMetal1", planned <= set(grid))
 
 
-def check_training(build, bench_file, limit, targets):
+def check_training(log, bench_file, limit, targets):
     text = bench_file.read_text() if bench_file.is_file() else ""
     if f"> {limit}" not in text or "training loop latency" not in text:
         targets.broken(f"the loop-latency assertion is missing from {bench_file}")
         return
     print(f"reference: the training loop is held to {limit} clk_core cycles by the assertion "
           f"in {bench_file} (run +test=train)")
-    log = build / "signoff" / "ferdinand_nfc" / "bench" / "run.test=train.log"
     if not log.is_file():
-        targets.not_measured(f"training loop latency: no bench log at {log}")
+        targets.broken(f"training loop latency: missing bench log {log}")
         return
-    figures = [int(value) for value in
-               re.findall(r"training loop latency at most (\d+) cycles", log.read_text())]
-    if len(figures) != 4:
-        targets.not_measured(f"training loop latency: {len(figures)} channels in {log}")
+    text = log.read_text(errors="replace")
+    if not re.search(r"^test train: ", text, re.MULTILINE):
+        targets.broken(f"training loop latency: {log} is no finished +test=train run")
         return
-    targets.judge("training loop latency (bench, all channels)", max(figures), limit,
-                  max(figures) <= limit, " cycles")
+
+    # The bench prints a line for each channel after every training
+    figures = {}
+    for channel, cycles, steps in re.findall(
+            r"^channel (\d): training loop latency at most (\d+) cycles over (\d+) steps$", text, re.MULTILINE):
+        figures.setdefault(int(channel), []).append((int(cycles), int(steps)))
+    if not figures:
+        targets.broken(f"training loop latency: no figure in {log}")
+        return
+    trainings = {len(values) for values in figures.values()}
+    if sorted(figures) != [0, 1, 2, 3] or len(trainings) != 1:
+        counts = ", ".join(f"channel {channel} {len(values)}" for channel, values in sorted(figures.items()))
+        targets.broken(f"training loop latency: figures of an unequal number of trainings ({counts}) in {log}")
+        return
+    worst = max(cycles for values in figures.values() for cycles, _ in values)
+    fewest = min(steps for values in figures.values() for _, steps in values)
+    targets.judge(f"training loop latency (sign-off's bench run, {trainings.pop()} trainings of "
+                  f"4 channels, at least {fewest} steps each)", worst, limit, worst <= limit, " cycles")
+    print(f"  read from {log}")
 
 
 def main():
@@ -302,6 +345,8 @@ def main():
     parser.add_argument("--channel-limits", type=Path, default=Path("signoff/nfc_channel.limits.toml"))
     parser.add_argument("--top-limits", type=Path, default=Path("signoff/ferdinand_nfc.limits.toml"))
     parser.add_argument("--bench", type=Path, default=Path("tb/nfc_phy_model.sv"))
+    parser.add_argument("--train-log", type=Path, required=True,
+                        help="log of the +test=train bench run of the sign-off that is judged")
     parser.add_argument("--kit-lef", type=Path, action="append", default=[])
     options = parser.parse_args()
 
@@ -315,16 +360,12 @@ def main():
     check_utilization(options.build, limits["channel"], options.kit_lef, targets)
     check_layers(options.build, {"nfc_channel": options.channel_limits,
                                  "ferdinand_nfc": options.top_limits}, targets)
-    check_training(options.build, options.bench, limits["training"]["loop_cycles"], targets)
-
-    # Targets that this script leaves to others or cannot see
-    targets.not_measured("skew at the SRAM clock pins, which the skew figures leave out (insertion counts them)")
-    targets.not_measured("lockup latches, which are clocked from the tree of the flop ahead")
+    check_training(options.train_log, options.bench, limits["training"]["loop_cycles"], targets)
 
     if targets.faults:
         print(f"TARGETS FAIL: {len(targets.faults)} missed or unmeasurable: " + "; ".join(targets.faults))
         return 1
-    print(f"TARGETS PASS ({len(targets.unmeasured)} items not measured, listed above)")
+    print("TARGETS PASS")
     return 0
 
 

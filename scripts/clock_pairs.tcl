@@ -116,30 +116,110 @@ if {[info commands read_verilog] eq ""} {
 # Measurement at one corner
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Clock arrival at every flip-flop's and SRAM's clock pin. A register's clock
-# is taken from the pin, because all_registers -clock also returns the
-# registers of the clocks generated from the one named.
+# Nearest clock gate ahead of a clock pin
+# The walk goes back through buffers and inverters on the database's flat
+# nets, which cross the channels' boundaries, and ends empty at a port, a
+# multiplexer or other logic. Every net that it passes is remembered.
+set gate_of_net [dict create]
+proc clock_gate_ahead {pin} {
+  global gate_of_net
+  set iterm [sta::sta_to_db_pin $pin]
+  set passed {}
+  set gate ""
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set net_name [$net getName]
+    if {[dict exists $gate_of_net $net_name]} {
+      set gate [dict get $gate_of_net $net_name]
+      break
+    }
+    if {$net_name in $passed} {
+      break
+    }
+    lappend passed $net_name
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+      break
+    }
+    set inputs {}
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set iterm [lindex $inputs 0]
+  }
+  foreach net_name $passed {
+    dict set gate_of_net $net_name $gate
+  }
+  return $gate
+}
+
+# Clock arrival at every sink
+# Flip-flops are flop, or gated behind a clock gate other than the clock
+# generators' own, lockup latches are latch and SRAM clock pins sram. A sink's
+# clock is taken from the pin, because all_registers -clock also returns the
+# registers of the clocks generated from the one named. A latch's rising
+# arrival is the edge that closes it, the one that the flip-flops take. The
+# SRAM's Liberty has no clock-tree latency inside the macro (no
+# max_clock_tree_path or min_clock_tree_path), so its pin is the sink.
 set arrivals [open $out/arrivals.tsv w]
 puts $arrivals "clock\tpin\tscope\tkind\tearly_ns\tlate_ns"
 set mean_arrival [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
-  if {[llength $clocks] == 0} {
-    continue
-  }
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  set pin_name [get_full_name $pin]
-  if {$early eq "" || $late eq ""} {
-    own_fail "no clock arrival at $pin_name"
-  }
-  set inst [file dirname $pin_name]
-  set kind [expr {[string match RM_IHPSG13_* [get_property [get_cells $inst] ref_name]] ? "sram" : "flop"}]
-  foreach name $clocks {
-    dict set mean_arrival $name $inst [expr {($early + $late) / 2.0}]
-    puts $arrivals [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $pin_name [scope_of $pin_name] $kind $early $late]
+set sink_kinds [dict create]
+set generator_gated 0
+foreach {level_sensitive pins} [list 0 [all_registers -edge_triggered -clock_pins] \
+                                   1 [all_registers -level_sensitive -clock_pins]] {
+  foreach pin $pins {
+    set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set pin_name [get_full_name $pin]
+    if {$early eq "" || $late eq ""} {
+      own_fail "no clock arrival at $pin_name"
+    }
+    set inst [file dirname $pin_name]
+    if {[string match RM_IHPSG13_* [get_property [get_cells $inst] ref_name]]} {
+      set kind sram
+    } elseif {$level_sensitive} {
+      set kind latch
+    } else {
+      set gate [clock_gate_ahead $pin]
+      if {$gate eq ""} {
+        set kind flop
+      } elseif {[string match *u_clock_gen* $gate]} {
+        set kind flop
+        incr generator_gated
+      } else {
+        set kind gated
+      }
+    }
+    dict incr sink_kinds $kind
+    foreach name $clocks {
+      dict set mean_arrival $name $inst [expr {($early + $late) / 2.0}]
+      puts $arrivals [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $pin_name [scope_of $pin_name] $kind $early $late]
+    }
   }
 }
+puts "sinks [join [lmap {kind count} $sink_kinds {list $kind $count}] {, }]; $generator_gated flip-flops behind the clock generators' gates"
 
 # Each channel's clock ports, for the insertion from the port
 foreach inst $block_instances {

@@ -56,12 +56,13 @@ clock-pair-tables:
 	tclsh scripts/clock_pairs.tcl $(OWN)/pairs_slow/clock_pairs.tsv $(OWN)/pairs_fast/clock_pairs.tsv \
 	  "the final layouts of $(TOP) ($$(date -u -r $(OWN_TOP_DEF) '+%Y-%m-%d %H:%M')) and $(CHANNEL) ($$(date -u -r $(OWN_BLOCK_DEF) '+%Y-%m-%d %H:%M')) with the parasitics that sign-off extracted in $(OWN_TOP_SIGNOFF) and $(OWN_BLOCK_SIGNOFF), at commit $$(git rev-parse --short HEAD)" $(OWN_TABLES)
 
-# Targets that sign-off does not measure, from the clock-pair runs' arrivals
-# and the final databases
+# Targets that sign-off does not measure, from the clock-pair runs' arrivals,
+# the final databases and the training run of the judged sign-off's bench
 OWN_TARGETS ?= scripts/own_targets.toml
+OWN_TRAIN_LOG ?= $(OWN_TOP_SIGNOFF)/bench/run.test=train.log
 OWN_TARGET_CHECK = $(PYTHON) scripts/check_targets.py --build $(BUILD) --own $(OWN) \
   --channel-limits signoff/$(CHANNEL).limits.toml --top-limits signoff/$(TOP).limits.toml \
-  $(addprefix --kit-lef ,$(KIT_LEFS))
+  $(addprefix --kit-lef ,$(KIT_LEFS)) --train-log '$(OWN_TRAIN_LOG)'
 
 check-targets:
 	$(OWN_TARGET_CHECK) --targets $(OWN_TARGETS)
@@ -131,11 +132,33 @@ test-own-clock-pairs:
 	$(call expect_own_failure,missing_pairs,tclsh scripts/clock_pairs.tcl $(OWN_TESTS)/none.tsv \
 	  $(OWN_TESTS)/none.tsv test $(OWN_TESTS)/pairs.rst,CLOCK PAIRS FAIL: missing,$(OWN_TESTS)/missing_pairs.log)
 
+# Both corners' arrivals from the small table of tests/cases/own, passed
+# through a filter. Unchanged, its skew passes, so the training cases read it
+# and fail on the training log alone.
+# $(call arrivals_case,name,filter)
+define arrivals_case
+	for corner in $(OWN_CORNERS); do \
+	  mkdir -p $(OWN_TESTS)/$(1)/pairs_$$corner; \
+	  $(2) $(OWN_CASES)/arrivals.tsv > $(OWN_TESTS)/$(1)/pairs_$$corner/arrivals.tsv; \
+	done
+endef
+
 test-own-targets:
 	mkdir -p $(OWN_TESTS)/empty
 	$(call expect_own_failure,tight_targets,$(OWN_TARGET_CHECK) --targets $(OWN_CASES)/tight_targets.toml,TARGETS FAIL.*skew clk_core,$(OWN_TESTS)/tight_targets.log)
 	$(call expect_own_failure,off_target_utilization,$(OWN_TARGET_CHECK) --targets $(OWN_CASES)/off_target_utilization.toml,target channel utilization.*MISS,$(OWN_TESTS)/off_target_utilization.log)
 	$(call expect_own_failure,missing_arrivals,$(OWN_TARGET_CHECK) --own $(OWN_TESTS)/empty --targets $(OWN_TARGETS),TARGETS FAIL.*missing,$(OWN_TESTS)/missing_arrivals.log)
+	$(call arrivals_case,early_sram,sed -f $(OWN_CASES)/early_sram.sed)
+	! cmp -s $(OWN_CASES)/arrivals.tsv $(OWN_TESTS)/early_sram/pairs_slow/arrivals.tsv
+	$(call expect_own_failure,early_sram,$(OWN_TARGET_CHECK) --own $(OWN_TESTS)/early_sram --targets $(OWN_TARGETS),TARGETS FAIL.*skew clk_host slow .* from u_cpl_queue.u_sram.u_sram/A_CLK \(sram\),$(OWN_TESTS)/early_sram.log)
+	$(call arrivals_case,small_table,cat)
+	$(call expect_own_failure,missing_train_log,$(OWN_TARGET_CHECK) --own $(OWN_TESTS)/small_table --train-log $(OWN_TESTS)/empty/run.test=train.log --targets $(OWN_TARGETS),TARGETS FAIL.*training loop latency: missing bench log,$(OWN_TESTS)/missing_train_log.log)
+	grep -v 'training loop latency' '$(OWN_TRAIN_LOG)' > $(OWN_TESTS)/train_without_figures.log
+	! cmp -s '$(OWN_TRAIN_LOG)' $(OWN_TESTS)/train_without_figures.log
+	$(call expect_own_failure,train_without_figures,$(OWN_TARGET_CHECK) --own $(OWN_TESTS)/small_table --train-log $(OWN_TESTS)/train_without_figures.log --targets $(OWN_TARGETS),TARGETS FAIL.*training loop latency: no figure,$(OWN_TESTS)/train_without_figures_check.log)
+	sed '/^channel 3: training loop latency/d' '$(OWN_TRAIN_LOG)' > $(OWN_TESTS)/train_without_channel3.log
+	! cmp -s '$(OWN_TRAIN_LOG)' $(OWN_TESTS)/train_without_channel3.log
+	$(call expect_own_failure,train_without_channel3,$(OWN_TARGET_CHECK) --own $(OWN_TESTS)/small_table --train-log $(OWN_TESTS)/train_without_channel3.log --targets $(OWN_TARGETS),TARGETS FAIL.*training loop latency: figures of an unequal number,$(OWN_TESTS)/train_without_channel3_check.log)
 
 # The bench on a copy of the RTL whose AXI4-Lite write response register has
 # no reset
