@@ -28,11 +28,15 @@ create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 
 # Liberty time it. Once the tree is built the counters get a copy of clk_core
 # of their own, so that the mean arrival of clk_core, which the port budgets
 # count from, is that of the balanced registers alone. The tree builder never
-# sees this clock.
+# sees this clock. A scan chain that leaves a counter has its lockup latch on
+# the counter's clock net, and the latch takes the same copy.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set counters [get_cells {*u_clock_gen*phase[* *u_clock_gen*hold[*}]
+  set counter_clocks [get_pins -of_objects $counters -filter "name == CLK"]
+  set counter_lockups [get_pins -quiet -of_objects [get_nets -of_objects $counter_clocks] \
+    -filter "name == GATE_N"]
   create_generated_clock -name clk_phase -source [get_ports clk_core] -divide_by 1 \
-    [get_pins -of_objects $counters -filter "name == CLK"]
+    [concat $counter_clocks $counter_lockups]
   set_clock_uncertainty -setup 0.181 [get_clocks clk_phase]
 }
 

@@ -242,7 +242,8 @@ proc pad_clock_net {net pins target corner buffer_cells name} {
   return $added
 }
 
-# Clock pins that a clock net reaches through the buffers of its tree
+# Clock pins that a clock net reaches through the buffers of its tree and
+# the register banks' gates
 proc clock_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -250,7 +251,7 @@ proc clock_sinks {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [is_bank_gate $inst]} {
       set next [clock_output $inst]
       if {$next ne "NULL"} {
         lappend found {*}[clock_sinks $next]
@@ -299,5 +300,82 @@ proc equalize_taps {taps corner buffer_cells {skip {}}} {
       continue
     }
     pad_clock_net $net [dict get $pins $name] $target $corner $buffer_cells ${name}_tap
+  }
+}
+
+# SRAM clock pins brought to the mean arrival of the registers of their own
+# tree. The tree builder clocks a macro pin up to 0.8 ns ahead of the
+# registers at slow, and the SRAM's Liberty has no clock latency inside the
+# macro, so its pin counts in the skew like a register's. Each early pin gets
+# a buffer of its own right at the pin, and padding ahead of that buffer.
+proc balance_macro_clocks {corner buffer_cells tolerance} {
+  set block [ord::get_db_block]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend srams $inst
+    }
+  }
+  foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {![regexp {^[AB]_CLK$} $pin_name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      # Padding from an earlier round goes first
+      set old {}
+      set net [$iterm getNet]
+      while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![string match sram_clock_* [$driver getName]]} {
+          break
+        }
+        lappend old {*}[get_cells [$driver getName]]
+        set net [[$driver findITerm A] getNet]
+      }
+      if {[llength $old] > 0} {
+        remove_buffers $old
+        estimate_clock
+      }
+
+      set root [$iterm getNet]
+      for {set depth 0} {$depth < 32 && [llength [$root getBTerms]] == 0} {incr depth} {
+        set driver ""
+        foreach other [$root getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+          break
+        }
+        set root [[$driver findITerm A] getNet]
+      }
+      set registers [register_clock_pins [clock_sinks $root]]
+      set pin [get_pins [$inst getName]/$pin_name]
+      set target [mean_arrival $registers $corner]
+      set arrival [mean_arrival $pin $corner]
+      if {$target eq "" || $arrival eq ""} {
+        flow_fail "no clock arrival at [$inst getName]/$pin_name or its registers"
+      }
+      puts [format "SRAM clock %s/%s: %.3f ns against its registers' mean %.3f ns" \
+        [$inst getName] $pin_name $arrival $target]
+      if {$target - $arrival <= $tolerance} {
+        continue
+      }
+      set name sram_clock_[string map {. _ [ _ ] _} [$inst getName]]_${pin_name}_
+      set box [$iterm getBBox]
+      insert_buffer -load_pins $pin -buffer_cell [lindex $buffer_cells end] \
+        -buffer_name $name -net_name $name \
+        -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set net [$iterm getNet]
+      estimate_clock
+      pad_clock_net $net $pin $target $corner $buffer_cells ${name}pad
+    }
   }
 }

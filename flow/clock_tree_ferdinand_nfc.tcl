@@ -156,12 +156,19 @@ proc build_clock_trees {} {
   replace_cell [get_cells [$port_buffer getName]] $forward_port_buffer
   global_connect
 
-  # Local trees behind the host logic's tap and the top generator's gates
+  # Local trees behind the host logic's tap and the top generator's gates,
+  # and behind each register bank's gate, which the tree builder leaves
+  # without a tree unless it is listed
   set top_core_net [clock_output [lindex [instances_matching $centre_generator.u_gate_core*] 0]]
   set top_half_net [clock_output [lindex [instances_matching $centre_generator.u_gate_half*] 0]]
+  set tree_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
+  foreach inst [$block getInsts] {
+    if {[is_bank_gate $inst]} {
+      lappend tree_nets [[clock_output $inst] getName]
+    }
+  }
   clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -clk_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
+    -sink_clustering_max_diameter $cts_cluster_diameter -clk_nets $tree_nets
 }
 
 # The hardened channels; the pattern alone also matches their taps' pads
@@ -290,6 +297,7 @@ proc balance_clock_trees {} {
   set pins [register_clock_pins [clock_sinks [clock_output [[ord::get_db_block] findInst $driver]]]]
   set target [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}]
   repad $driver $pins $target clk_host_top_balance
+  balance_macro_clocks slow $::balance_buffers $::sram_clock_tolerance
 
   # Forwarded clock, to the mean arrival of the AXI4-Lite registers' clock,
   # which its budgets count from, and the offset

@@ -10,4 +10,5 @@ proc build_clock_trees {} {
 
 proc balance_clock_trees {} {
   balance_clock_roots $::balanced_clocks $::balance_buffers slow
+  balance_macro_clocks slow $::balance_buffers $::sram_clock_tolerance
 }

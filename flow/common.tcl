@@ -23,6 +23,15 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Register banks' clock gates (nfc_clock_gate instances named u_clock_gate*).
+# They belong to the tree that clocks them: scan chains and clock balancing
+# look through them to their registers. The clock generators' gates make
+# clocks of their own and stay tree roots.
+proc is_bank_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+                && [regexp {(^|\.)u_clock_gate[^.]*\.u_gate$} [$inst getName]]}]
+}
+
 proc snap {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }

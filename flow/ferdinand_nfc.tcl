@@ -101,6 +101,8 @@ set cts_cluster_diameter 60.0
 set clock_skip_patterns {}
 set balanced_clocks {}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
+# SRAM clock pins within this of their registers' mean arrival keep no padding
+set sram_clock_tolerance 0.1
 # The top's nets run millimetres between the channels and the shared logic.
 # Sign-off read up to 1 ns more on them than the routes' estimates, where
 # single weak buffers drove 300 fF, so long nets get repeaters and setup

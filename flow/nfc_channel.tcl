@@ -99,6 +99,8 @@ set scan_input_buffer sg13g2_buf_2
 # burst outputs' hold is then timed against the mean of every register.
 set balanced_clocks {clk_core clk_half clk_quarter clk_host}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
+# SRAM clock pins within this of their registers' mean arrival keep no padding
+set sram_clock_tolerance 0.1
 
 # Global route
 set clock_layers Metal3-Metal5

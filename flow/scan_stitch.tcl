@@ -30,7 +30,7 @@ proc scan_is_buffer {inst} {
 }
 
 # The clock tree of a register: the port or the cell output at the root of
-# its clock net, through any buffers.
+# its clock net, through any buffers and bank gates.
 proc scan_tree_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -45,6 +45,10 @@ proc scan_tree_of {inst} {
       return [scan_name $net]
     }
     set cell [$driver getInst]
+    if {[is_bank_gate $cell]} {
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
     if {![scan_is_buffer $cell]} {
       regsub {\.u_(gate|mux)$} [scan_name $cell] "" tree
       return $tree
@@ -136,7 +140,8 @@ proc scan_port_center {name} {
 }
 
 # Scan ports that the RTL leaves free: inputs that drive nothing and outputs
-# that a tie cell drives, through buffers
+# held low by a tie cell, through buffers and inverters (timing-driven
+# placement may put an inverter pair on the tie's net)
 proc scan_free_inputs {} {
   set free {}
   foreach name [ports_matching {scan_in*}] {
@@ -152,17 +157,23 @@ proc scan_free_outputs {} {
   set free {}
   foreach name [ports_matching {scan_out*}] {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set inverted 0
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
       set driver [scan_driver $net]
       if {$driver eq ""} {
         break
       }
       set cell [$driver getInst]
-      if {[regexp {^sg13g2_tielo} [[$cell getMaster] getName]]} {
-        lappend free $name
+      set master [[$cell getMaster] getName]
+      if {[regexp {^sg13g2_tie(lo|hi)} $master -> level]} {
+        if {($level eq "lo") != $inverted} {
+          lappend free $name
+        }
         break
       }
-      if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+      if {[regexp {^sg13g2_inv_} $master]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![regexp {^sg13g2_buf_} $master]} {
         break
       }
       set net [[$cell findITerm A] getNet]
@@ -175,7 +186,7 @@ proc scan_free_outputs {} {
 proc scan_remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set cell [[scan_driver $net] getInst]
-    if {![regexp {^sg13g2_(buf_|tielo)} [[$cell getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf_|inv_|tielo|tiehi)} [[$cell getMaster] getName]]} {
       return
     }
     set input [expr {[$cell findITerm A] eq "NULL" ? "NULL" : [[$cell findITerm A] getNet]}]
