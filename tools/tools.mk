@@ -121,3 +121,11 @@ define run_four_state
 	$(FOUR_STATE_TOOL) sim -f $(1) $(addprefix -v ,$(FOUR_STATE_MODELS)) \
 	  --top ferdinand_nfc_tb --top nfc_x_check --seed 1 --threads $(THREADS) $(3) > $(2) 2>&1
 endef
+
+# One lockstep run: the reference and the working tree's RTL side by side
+# under the caller's testbench top; a shell condition.
+# $(call run_lockstep,file list,top,log,seed,plusargs)
+define run_lockstep
+	$(FOUR_STATE_TOOL) sim -f $(1) $(addprefix -v ,$(FOUR_STATE_MODELS)) \
+	  --top $(2) --seed $(4) --threads $(THREADS) +seed=$(4) $(5) > $(3) 2>&1
+endef
