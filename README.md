@@ -137,6 +137,7 @@ Everything is rebuilt from committed files by make; results go to build/
     make phy-timing-view                    # the PHY-port timing view, flat across both levels
     make ci-flow equivalence-channel        # what CI runs of the flow
     make own-checks scan-shift-sim          # the project's own sign-off scripts
+    make lockstep test-lockstep             # the RTL against revision 02's, cycle for cycle (tests/lockstep)
 
 `make signoff` and `make signoff-revision-02` take about 40 and 50 minutes
 on 15 cores; each fails when either level's run does not end in SIGNOFF PASS
