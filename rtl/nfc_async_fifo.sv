@@ -14,6 +14,7 @@ module nfc_async_fifo #(
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_flushing,
+  input  logic             scan_en,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -72,9 +73,18 @@ module nfc_async_fifo #(
 
   // Entries have no reset. A write-side reset must not change a word that
   // the read side may be taking before it learns of the flush.
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      entry[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    nfc_clock_gate u_clock_gate_entry (
+      .clk(wr_clk),
+      .enable(wr_push & (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= wr_data;
     end
   end
 

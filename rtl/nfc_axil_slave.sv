@@ -9,6 +9,7 @@ module nfc_axil_slave
 (
   input  logic             clk_half,
   input  logic             rst_half_n,
+  input  logic             scan_en,
 
   input  logic             axil_awvalid,
   output logic             axil_awready,
@@ -56,7 +57,10 @@ module nfc_axil_slave
   logic        write_channel;
   logic [1:0]  write_index;
   logic        write_error;
+  logic        write_scratch;
   logic [31:0] scratch;
+  logic        aw_addr_clk;
+  logic        w_data_clk;
 
   logic        ar_held;
   logic [11:2] ar_addr;
@@ -72,6 +76,10 @@ module nfc_axil_slave
   logic        channel_wait_2;
   logic        data_ready;
   logic [31:0] top_value;
+  logic        answer_top;
+  logic        answer;
+  logic        ar_addr_clk;
+  logic        r_data_clk;
 
   assign aw_take = axil_awvalid & axil_awready;
   assign w_take = axil_wvalid & axil_wready;
@@ -99,22 +107,12 @@ module nfc_axil_slave
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       aw_held <= 1'b0;
-      aw_addr <= '0;
       w_held <= 1'b0;
-      cfg_wdata <= 32'd0;
-      cfg_wstrb <= 4'h0;
       axil_awready <= 1'b0;
       axil_wready <= 1'b0;
       axil_bvalid <= 1'b0;
       axil_bresp <= 2'b00;
     end else begin
-      if (aw_take) begin
-        aw_addr <= axil_awaddr[11:2];
-      end
-      if (w_take) begin
-        cfg_wdata <= axil_wdata;
-        cfg_wstrb <= axil_wstrb;
-      end
       if (write_go) begin
         axil_bresp <= {write_error, 1'b0};
       end
@@ -126,15 +124,56 @@ module nfc_axil_slave
     end
   end
 
-  // SCRATCH
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
+  nfc_clock_gate u_clock_gate_aw_addr (
+    .clk(clk_half),
+    .enable(aw_take),
+    .test_enable(scan_en),
+    .gated_clk(aw_addr_clk)
+  );
+
+  always_ff @(posedge aw_addr_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      scratch <= 32'd0;
-    end else if (write_go && write_top && aw_addr[7:2] == 6'h02) begin
-      for (int b = 0; b < 4; b++) begin
-        if (cfg_wstrb[b]) begin
-          scratch[8*b +: 8] <= cfg_wdata[8*b +: 8];
-        end
+      aw_addr <= '0;
+    end else begin
+      aw_addr <= axil_awaddr[11:2];
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_w_data (
+    .clk(clk_half),
+    .enable(w_take),
+    .test_enable(scan_en),
+    .gated_clk(w_data_clk)
+  );
+
+  always_ff @(posedge w_data_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      cfg_wdata <= 32'd0;
+      cfg_wstrb <= 4'h0;
+    end else begin
+      cfg_wdata <= axil_wdata;
+      cfg_wstrb <= axil_wstrb;
+    end
+  end
+
+  // SCRATCH, one gate a byte lane
+  assign write_scratch = write_go & write_top & (aw_addr[7:2] == 6'h02);
+
+  for (genvar b = 0; b < 4; b++) begin : g_scratch
+    logic byte_clk;
+
+    nfc_clock_gate u_clock_gate_byte (
+      .clk(clk_half),
+      .enable(write_scratch & cfg_wstrb[b]),
+      .test_enable(scan_en),
+      .gated_clk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk or negedge rst_half_n) begin
+      if (!rst_half_n) begin
+        scratch[8*b +: 8] <= 8'd0;
+      end else begin
+        scratch[8*b +: 8] <= cfg_wdata[8*b +: 8];
       end
     end
   end
@@ -175,36 +214,61 @@ module nfc_axil_slave
   // Read channel
   assign ar_held_next = (ar_held & ~r_take) | ar_take;
 
+  assign answer_top = read_go & ~read_channel;
+  assign answer = answer_top | channel_wait_2;
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       ar_held <= 1'b0;
-      ar_addr <= '0;
       axil_arready <= 1'b0;
       read_issued <= 1'b0;
       channel_wait_1 <= 1'b0;
       channel_wait_2 <= 1'b0;
       data_ready <= 1'b0;
       axil_rvalid <= 1'b0;
-      axil_rdata <= 32'd0;
-      axil_rresp <= 2'b00;
     end else begin
-      if (ar_take) begin
-        ar_addr <= axil_araddr[11:2];
-      end
       ar_held <= ar_held_next;
       axil_arready <= ~ar_held_next;
       read_issued <= (read_issued | read_go) & ~r_take;
       channel_wait_1 <= read_go & read_channel;
       channel_wait_2 <= channel_wait_1;
-      data_ready <= (read_go & ~read_channel) | channel_wait_2;
-      if (read_go && !read_channel) begin
-        axil_rdata <= read_error ? 32'd0 : top_value;
-        axil_rresp <= {read_error, 1'b0};
-      end else if (channel_wait_2) begin
-        axil_rdata <= cfg_rdata[read_index];
-        axil_rresp <= 2'b00;
-      end
+      data_ready <= answer;
       axil_rvalid <= (axil_rvalid & ~r_take) | data_ready;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_ar_addr (
+    .clk(clk_half),
+    .enable(ar_take),
+    .test_enable(scan_en),
+    .gated_clk(ar_addr_clk)
+  );
+
+  always_ff @(posedge ar_addr_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      ar_addr <= '0;
+    end else begin
+      ar_addr <= axil_araddr[11:2];
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_r_data (
+    .clk(clk_half),
+    .enable(answer),
+    .test_enable(scan_en),
+    .gated_clk(r_data_clk)
+  );
+
+  always_ff @(posedge r_data_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      axil_rdata <= 32'd0;
+      axil_rresp <= 2'b00;
+    end else if (answer_top) begin
+      axil_rdata <= read_error ? 32'd0 : top_value;
+      axil_rresp <= {read_error, 1'b0};
+    end else begin
+      axil_rdata <= cfg_rdata[read_index];
+      axil_rresp <= 2'b00;
     end
   end
 

@@ -8,6 +8,7 @@
 module nfc_cpl_collect (
   input  logic             clk_half,
   input  logic             rst_half_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       cpl_valid,
   output logic [3:0]       cpl_ready,
@@ -36,6 +37,7 @@ module nfc_cpl_collect (
   logic        push_ready;
   logic        flushing;
   logic [31:0] push_data;
+  logic        completed_clk;
 
   // Handover from the granted channel
   assign open = push_ready | flushing;
@@ -86,12 +88,23 @@ module nfc_cpl_collect (
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       took <= 1'b0;
-      completed <= 32'd0;
     end else begin
       took <= take;
-      if (took) begin
-        completed <= completed + 32'd1;
-      end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_completed (
+    .clk(clk_half),
+    .enable(took),
+    .test_enable(scan_en),
+    .gated_clk(completed_clk)
+  );
+
+  always_ff @(posedge completed_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      completed <= 32'd0;
+    end else begin
+      completed <= completed + 32'd1;
     end
   end
 
@@ -105,6 +118,7 @@ module nfc_cpl_collect (
     .wr_ready(push_ready),
     .wr_data(push_data),
     .wr_flushing(flushing),
+    .scan_en(scan_en),
     .rd_clk(clk_host),
     .rd_rst_n(rst_host_n),
     .rd_valid(out_valid),

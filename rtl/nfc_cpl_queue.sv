@@ -2,6 +2,7 @@
 module nfc_cpl_queue (
   input  logic        clk_host,
   input  logic        rst_host_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -26,6 +27,7 @@ module nfc_cpl_queue (
     .clk(clk_host),
     .rst_n(rst_host_n),
     .clear(1'b0),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),

@@ -6,6 +6,7 @@ module nfc_desc_crossing (
   output logic        in_ready,
   input  logic [63:0] in_data,
   output logic        host_flushing,
+  input  logic        scan_en,
 
   input  logic        clk_half,
   input  logic        rst_half_n,
@@ -25,6 +26,7 @@ module nfc_desc_crossing (
     .wr_ready(in_ready),
     .wr_data(in_data),
     .wr_flushing(host_flushing),
+    .scan_en(scan_en),
     .rd_clk(clk_half),
     .rd_rst_n(rst_half_n),
     .rd_valid(out_valid),

@@ -3,6 +3,7 @@ module nfc_desc_queue (
   input  logic        clk_host,
   input  logic        rst_host_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -26,6 +27,7 @@ module nfc_desc_queue (
     .clk(clk_host),
     .rst_n(rst_host_n),
     .clear(clear),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .in_data(in_data),

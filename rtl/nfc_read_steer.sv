@@ -11,6 +11,7 @@ module nfc_read_steer (
   input  logic             rst_host_n,
   input  logic             nand_reset,
   input  logic             nand_reset_next,
+  input  logic             scan_en,
 
   input  logic [3:0]       rbuf_valid,
   output logic [3:0]       rbuf_ready,
@@ -35,6 +36,9 @@ module nfc_read_steer (
   logic [31:0] spare_data;
   logic [1:0]  spare_chan;
   logic        spare_last;
+  logic        spare_load;
+  logic        out_clk;
+  logic        spare_clk;
 
   assign discard = nand_reset | nand_reset_next;
   assign take = |(rbuf_valid & rbuf_ready);
@@ -93,25 +97,43 @@ module nfc_read_steer (
     end
   end
 
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  nfc_clock_gate u_clock_gate_out (
+    .clk(clk_host),
+    .enable(out_free),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_host_n) begin
     if (!rst_host_n) begin
       host_rd_data <= 32'd0;
       host_rd_chan <= 2'd0;
       host_rd_last <= 1'b0;
+    end else begin
+      host_rd_data <= spare_valid ? spare_data : rbuf_data[select];
+      host_rd_chan <= spare_valid ? spare_chan : select;
+      host_rd_last <= spare_valid ? spare_last : rbuf_last[select];
+    end
+  end
+
+  assign spare_load = take & (spare_valid | ~out_free);
+
+  nfc_clock_gate u_clock_gate_spare (
+    .clk(clk_host),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_host_n) begin
+    if (!rst_host_n) begin
       spare_data <= 32'd0;
       spare_chan <= 2'd0;
       spare_last <= 1'b0;
     end else begin
-      if (out_free) begin
-        host_rd_data <= spare_valid ? spare_data : rbuf_data[select];
-        host_rd_chan <= spare_valid ? spare_chan : select;
-        host_rd_last <= spare_valid ? spare_last : rbuf_last[select];
-      end
-      if (take && (spare_valid || !out_free)) begin
-        spare_data <= rbuf_data[select];
-        spare_chan <= select;
-        spare_last <= rbuf_last[select];
-      end
+      spare_data <= rbuf_data[select];
+      spare_chan <= select;
+      spare_last <= rbuf_last[select];
     end
   end
 

@@ -11,6 +11,7 @@ module nfc_sram_fifo #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -42,9 +43,16 @@ module nfc_sram_fifo #(
   logic [1:0]       claimed;
   logic             read_pending;
   logic             read_data_valid;
+  logic             sram_output_loaded;
   logic [WIDTH-1:0] read_data;
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
+  logic             out_load;
+  logic             spare_load;
+  logic             stage_clk;
+  logic             read_clk;
+  logic             out_clk;
+  logic             spare_clk;
 
   assign accept = in_valid & in_ready;
   assign pop = out_valid & out_ready;
@@ -92,10 +100,17 @@ module nfc_sram_fifo #(
   end
 
   // Data registers stay out of the clear, which only drops their valid flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  nfc_clock_gate u_clock_gate_stage (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_data <= '0;
-    end else if (accept) begin
+    end else begin
       stage_data <= in_data;
     end
   end
@@ -120,7 +135,25 @@ module nfc_sram_fifo #(
     end
   end
 
+  // The SRAM's output holds between reads, so read_data takes an edge only
+  // after a read and on the first edge after reset. The flag ignores the
+  // clear, because a read issued in a clearing cycle still changes the output.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_output_loaded <= 1'b1;
+    end else begin
+      sram_output_loaded <= issue;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_read (
+    .clk(clk),
+    .enable(sram_output_loaded),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin
@@ -144,14 +177,35 @@ module nfc_sram_fifo #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign out_load = ~out_valid | pop;
+  assign spare_load = out_load | read_data_valid;
+
+  nfc_clock_gate u_clock_gate_out (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
-      spare_data <= '0;
-    end else if (!out_valid || pop) begin
+    end else begin
       out_data <= spare_valid ? spare_data : read_data;
-      spare_data <= read_data;
-    end else if (read_data_valid) begin
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_spare (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_data <= '0;
+    end else begin
       spare_data <= read_data;
     end
   end

@@ -9,6 +9,7 @@ module nfc_write_steer (
   input  logic        rst_host_n,
   input  logic        nand_reset,
   input  logic        nand_reset_next,
+  input  logic        scan_en,
 
   input  logic        host_wr_valid,
   output logic        host_wr_ready,
@@ -31,6 +32,9 @@ module nfc_write_steer (
   logic [1:0]  spare_chan;
   logic [3:0]  input_select;
   logic [3:0]  spare_select;
+  logic        spare_load;
+  logic        head_clk;
+  logic        spare_clk;
 
   assign discard = nand_reset | nand_reset_next;
   assign accept = host_wr_valid & host_wr_ready;
@@ -65,19 +69,37 @@ module nfc_write_steer (
     end
   end
 
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  nfc_clock_gate u_clock_gate_head (
+    .clk(clk_host),
+    .enable(head_free),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_host_n) begin
     if (!rst_host_n) begin
       wbuf_data <= 32'd0;
+    end else begin
+      wbuf_data <= spare_valid ? spare_data : host_wr_data;
+    end
+  end
+
+  assign spare_load = accept & (spare_valid | ~head_free);
+
+  nfc_clock_gate u_clock_gate_spare (
+    .clk(clk_host),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_host_n) begin
+    if (!rst_host_n) begin
       spare_data <= 32'd0;
       spare_chan <= 2'd0;
     end else begin
-      if (head_free) begin
-        wbuf_data <= spare_valid ? spare_data : host_wr_data;
-      end
-      if (accept && (spare_valid || !head_free)) begin
-        spare_data <= host_wr_data;
-        spare_chan <= host_wr_chan;
-      end
+      spare_data <= host_wr_data;
+      spare_chan <= host_wr_chan;
     end
   end
 
