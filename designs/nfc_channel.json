@@ -5,6 +5,7 @@
     "rtl/nfc_sync.sv",
     "rtl/nfc_sram_2p256x32.sv",
     "rtl/nfc_flush_ctrl.sv",
+    "rtl/nfc_clock_gate.sv",
     "rtl/nfc_burst_buffer.sv",
     "rtl/nfc_op_queue.sv",
     "rtl/nfc_randomizer.sv",
@@ -63,7 +64,6 @@
     "top": "ferdinand_nfc_tb",
     "files": [
       "rtl/nfc_reset_sync.sv",
-      "rtl/nfc_clock_gate.sv",
       "rtl/nfc_clock_mux.sv",
       "rtl/nfc_async_fifo.sv",
       "rtl/nfc_sram_fifo.sv",

@@ -12,6 +12,8 @@ module nfc_burst_buffer #(
   parameter int ROOM = 16,
   parameter int AHEAD = 4
 ) (
+  input  logic        scan_en,
+
   // Write side
   input  logic        wr_clk,
   input  logic        wr_rst_n,
@@ -164,17 +166,30 @@ module nfc_burst_buffer #(
   end
 
   // Write stage in front of the SRAM
+  logic stage_clk;
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= wr_accept;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_stage (
+    .clk(wr_clk),
+    .enable(wr_accept),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
       stage_addr <= 8'd0;
       stage_data <= 32'd0;
     end else begin
-      stage_valid <= wr_accept;
-      if (wr_accept) begin
-        stage_addr <= wr_pointer[7:0];
-        stage_data <= wr_data;
-      end
+      stage_addr <= wr_pointer[7:0];
+      stage_data <= wr_data;
     end
   end
 
@@ -289,20 +304,41 @@ module nfc_burst_buffer #(
     end
   end
 
+  // Each entry moves up on a pop or takes the captured word
   for (genvar i = 0; i < AHEAD; i++) begin : g_out
-    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    logic entry_shift;
+    logic entry_write;
+    logic entry_clk;
+
+    always_comb begin
+      entry_shift = 1'b0;
+      entry_write = 1'b0;
+      if (pop) begin
+        if (i + 1 < AHEAD && COUNT_BITS'(i + 1) < out_count) begin
+          entry_shift = 1'b1;
+        end else if (push && COUNT_BITS'(i + 1) == out_count) begin
+          entry_write = 1'b1;
+        end
+      end else if (push && COUNT_BITS'(i) == out_count) begin
+        entry_write = 1'b1;
+      end
+    end
+
+    nfc_clock_gate u_clock_gate (
+      .clk(rd_clk),
+      .enable(entry_shift || entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
         out_data[i] <= 32'd0;
         out_last[i] <= 1'b0;
-      end else if (pop) begin
-        if (i + 1 < AHEAD && COUNT_BITS'(i + 1) < out_count) begin
-          out_data[i] <= out_data[(i + 1) % AHEAD];
-          out_last[i] <= out_last[(i + 1) % AHEAD];
-        end else if (push && COUNT_BITS'(i + 1) == out_count) begin
-          out_data[i] <= capture_data;
-          out_last[i] <= capture_last;
-        end
-      end else if (push && COUNT_BITS'(i) == out_count) begin
+      end else if (entry_shift) begin
+        out_data[i] <= out_data[(i + 1) % AHEAD];
+        out_last[i] <= out_last[(i + 1) % AHEAD];
+      end else begin
         out_data[i] <= capture_data;
         out_last[i] <= capture_last;
       end
@@ -316,14 +352,15 @@ module nfc_burst_buffer #(
   // Last flags beside the SRAM, on the write clock
 
   if (HAS_LAST) begin : g_last
-    logic         stage_last;
-    logic [255:0] last_flags;
-    logic [7:0]   pending_addr;
+    logic        stage_last;
+    logic [31:0] last_flags [8];
+    logic [7:0]  pending_addr;
+    logic        pending_clk;
 
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    always_ff @(posedge stage_clk or negedge wr_rst_n) begin
       if (!wr_rst_n) begin
         stage_last <= 1'b0;
-      end else if (wr_accept) begin
+      end else begin
         stage_last <= wr_last;
       end
     end
@@ -331,22 +368,41 @@ module nfc_burst_buffer #(
     // The flags have no reset, like the SRAM beside them. A write-side reset
     // must not change a flag that the read side may still take before it
     // learns of the flush.
-    always_ff @(posedge wr_clk) begin
-      if (stage_valid) begin
-        last_flags[stage_addr] <= stage_last;
+    for (genvar g = 0; g < 8; g++) begin : g_flag_group
+      logic group_write;
+      logic group_clk;
+
+      assign group_write = stage_valid && stage_addr[7:5] == 3'(g);
+
+      nfc_clock_gate u_clock_gate (
+        .clk(wr_clk),
+        .enable(group_write),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        last_flags[g][stage_addr[4:0]] <= stage_last;
       end
     end
 
     // Address of the read in flight, for the flag beside its data
-    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    nfc_clock_gate u_clock_gate_pending (
+      .clk(rd_clk),
+      .enable(issue),
+      .test_enable(scan_en),
+      .gated_clk(pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
         pending_addr <= 8'd0;
-      end else if (issue) begin
+      end else begin
         pending_addr <= rd_pointer[7:0];
       end
     end
 
-    assign pending_last = last_flags[pending_addr];
+    assign pending_last = last_flags[pending_addr[7:5]][pending_addr[4:0]];
   end else begin : g_no_last
     assign pending_last = 1'b0;
   end

@@ -4,6 +4,7 @@ module nfc_chan_regs #(
 ) (
   input  logic                  clk_half,
   input  logic                  rst_half_n,
+  input  logic                  scan_en,
 
   // Register bus
   input  logic                  cfg_valid,
@@ -79,15 +80,25 @@ module nfc_chan_regs #(
   for (genvar k = 0; k < NUM_CE; k++) begin : g_set
     for (genvar w = 0; w < 4; w++) begin : g_word
       logic [31:0] merged;
+      logic        word_write;
+      logic        word_clk;
 
       assign merged = merge(tset[k][w], cfg_wdata, cfg_wstrb);
+      assign word_write = write && tset_hit && tset_index == 3'(k) && tset_word == 2'(w);
+
+      nfc_clock_gate u_clock_gate (
+        .clk(clk_half),
+        .enable(word_write),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
 
       for (genvar b = 0; b < 32; b++) begin : g_bit
         if (TSET_MASK[w][b]) begin : g_flop
-          always_ff @(posedge clk_half or negedge rst_half_n) begin
+          always_ff @(posedge word_clk or negedge rst_half_n) begin
             if (!rst_half_n) begin
               tset[k][w][b] <= TSET_RESET[w][b];
-            end else if (write && tset_hit && tset_index == 3'(k) && tset_word == 2'(w)) begin
+            end else begin
               tset[k][w][b] <= merged[b];
             end
           end
@@ -101,21 +112,49 @@ module nfc_chan_regs #(
   end
 
   // Settings
+  logic seed_write;
+  logic pattern_write;
+  logic seed_clk;
+  logic pattern_clk;
+
+  assign seed_write = write && word_addr == ADDR_RAND_SEED;
+  assign pattern_write = write && word_addr == ADDR_TRAIN_PATTERN;
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       ctrl_wp <= 1'b1;
+    end else if (write && word_addr == ADDR_CTRL && cfg_wstrb[0]) begin
+      ctrl_wp <= cfg_wdata[0];
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_seed (
+    .clk(clk_half),
+    .enable(seed_write),
+    .test_enable(scan_en),
+    .gated_clk(seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
       rand_seed <= 16'd0;
+    end else begin
+      rand_seed <= seed_word[15:0];
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_pattern (
+    .clk(clk_half),
+    .enable(pattern_write),
+    .test_enable(scan_en),
+    .gated_clk(pattern_clk)
+  );
+
+  always_ff @(posedge pattern_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
       train_pattern <= 32'hA55A_C33C;
-    end else if (write) begin
-      if (word_addr == ADDR_CTRL && cfg_wstrb[0]) begin
-        ctrl_wp <= cfg_wdata[0];
-      end
-      if (word_addr == ADDR_RAND_SEED) begin
-        rand_seed <= seed_word[15:0];
-      end
-      if (word_addr == ADDR_TRAIN_PATTERN) begin
-        train_pattern <= merge(train_pattern, cfg_wdata, cfg_wstrb);
-      end
+    end else begin
+      train_pattern <= merge(train_pattern, cfg_wdata, cfg_wstrb);
     end
   end
 
@@ -162,13 +201,35 @@ module nfc_chan_regs #(
     end
   end
 
+  // Read data can be non-zero only in the cycle after a request, so its clock
+  // runs on a read and in that cycle
+  logic read;
+  logic read_load;
+  logic read_clk;
+
+  assign read = cfg_valid && !cfg_write;
+  assign read_load = read || cfg_ack;
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
     end else begin
       cfg_ack <= cfg_valid;
-      cfg_rdata <= (cfg_valid && !cfg_write) ? read_value : 32'd0;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_read (
+    .clk(clk_half),
+    .enable(read_load),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      cfg_rdata <= 32'd0;
+    end else begin
+      cfg_rdata <= read ? read_value : 32'd0;
     end
   end
 

@@ -155,6 +155,7 @@ module nfc_channel #(
     .ROOM(16),
     .AHEAD(3)
   ) u_write_buffer (
+    .scan_en(scan_en),
     .wr_clk(clk_host),
     .wr_rst_n(host_reset_n),
     .wr_valid(wbuf_valid),
@@ -179,6 +180,7 @@ module nfc_channel #(
     .ROOM(18),
     .AHEAD(4)
   ) u_read_buffer (
+    .scan_en(scan_en),
     .wr_clk(clk_quarter),
     .wr_rst_n(quarter_reset_n),
     .wr_valid(rbuf_wr_valid),
@@ -201,6 +203,7 @@ module nfc_channel #(
     .rst_half_n(half_reset_n),
     .clk_quarter(clk_quarter),
     .rst_quarter_n(quarter_reset_n),
+    .scan_en(scan_en),
     .host_abort(host_abort),
     .wbuf_rd_valid(wbuf_rd_valid),
     .wbuf_rd_ready(wbuf_rd_ready),
@@ -220,6 +223,7 @@ module nfc_channel #(
   nfc_randomizer u_randomizer (
     .clk_half(clk_half),
     .rst_half_n(half_reset_n),
+    .scan_en(scan_en),
     .host_abort(host_abort),
     .data_start(data_start),
     .data_rand(data_rand),
@@ -242,6 +246,7 @@ module nfc_channel #(
   nfc_op_queue u_op_queue (
     .clk_half(clk_half),
     .rst_half_n(half_reset_n),
+    .scan_en(scan_en),
     .host_abort(host_abort),
     .op_valid(op_valid),
     .op_ready(op_ready),
@@ -263,6 +268,7 @@ module nfc_channel #(
   ) u_regs (
     .clk_half(clk_half),
     .rst_half_n(half_reset_n),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),
@@ -291,6 +297,7 @@ module nfc_channel #(
   ) u_engine (
     .clk_core(clk_core),
     .rst_core_n(core_reset_n),
+    .scan_en(scan_en),
     .queue_op_valid(queue_op_valid),
     .queue_op_data(queue_op_data),
     .engine_op_take(engine_op_take),
@@ -343,6 +350,7 @@ module nfc_channel #(
   nfc_training u_training (
     .clk_core(clk_core),
     .rst_core_n(core_reset_n),
+    .scan_en(scan_en),
     .half_start(half_start),
     .port_dq(port_dq),
     .port_dq_valid(port_dq_valid),

@@ -11,6 +11,7 @@ module nfc_gearbox (
   input  logic        rst_half_n,
   input  logic        clk_quarter,
   input  logic        rst_quarter_n,
+  input  logic        scan_en,
   input  logic        host_abort,
 
   // Write buffer read side (clk_quarter)
@@ -64,27 +65,46 @@ module nfc_gearbox (
   assign wbuf_rd_ready = host_abort | ~second_valid | skip;
   assign load = wbuf_rd_valid & wbuf_rd_ready & ~host_abort;
 
+  logic head_free;
+  logic second_load;
+  logic second_clk;
+
+  assign head_free = skip || !head_valid;
+  assign second_load = !host_abort && ((head_free && second_valid) || (!head_free && load));
+
   always_ff @(posedge clk_quarter or negedge rst_quarter_n) begin
     if (!rst_quarter_n) begin
       head_valid <= 1'b0;
       head_word <= 32'd0;
       second_valid <= 1'b0;
-      second_word <= 32'd0;
     end else if (host_abort) begin
       head_valid <= 1'b0;
       second_valid <= 1'b0;
-    end else if (skip || !head_valid) begin
+    end else if (head_free) begin
       if (second_valid) begin
         head_valid <= 1'b1;
         head_word <= second_word;
         second_valid <= load;
-        second_word <= wbuf_rd_data;
       end else begin
         head_valid <= load;
         head_word <= wbuf_rd_data;
       end
     end else if (load) begin
       second_valid <= 1'b1;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_second (
+    .clk(clk_quarter),
+    .enable(second_load),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_quarter_n) begin
+    if (!rst_quarter_n) begin
+      second_word <= 32'd0;
+    end else begin
       second_word <= wbuf_rd_data;
     end
   end
@@ -122,39 +142,68 @@ module nfc_gearbox (
   // ---------------------------------------------------------------------
   // Bytes to words
 
-  logic [23:0] partial;
+  logic [7:0]  partial [3];
   logic [1:0]  pack_index;
   logic        word_taken;
+  logic        byte_in;
+  logic        word_clk;
 
   assign word_taken = half_phase & rbuf_wr_valid & rbuf_wr_ready;
+  assign byte_in = in_valid && !host_abort;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      partial <= 24'd0;
       pack_index <= 2'd0;
       rbuf_wr_valid <= 1'b0;
-      rbuf_wr_data <= 32'd0;
-      rbuf_wr_last <= 1'b0;
     end else if (host_abort) begin
       pack_index <= 2'd0;
       rbuf_wr_valid <= 1'b0;
     end else begin
       if (in_valid) begin
         pack_index <= pack_index + 2'd1;
-        case (pack_index)
-          2'd0: partial[7:0] <= in_byte;
-          2'd1: partial[15:8] <= in_byte;
-          2'd2: partial[23:16] <= in_byte;
-          default: ;
-        endcase
       end
       if (in_valid && pack_index == 2'd3) begin
         rbuf_wr_valid <= 1'b1;
-        rbuf_wr_data <= {in_byte, partial};
-        rbuf_wr_last <= in_last;
       end else if (word_taken) begin
         rbuf_wr_valid <= 1'b0;
       end
+    end
+  end
+
+  // Partial word, a byte lane at a time
+  for (genvar k = 0; k < 3; k++) begin : g_lane
+    logic lane_clk;
+
+    nfc_clock_gate u_clock_gate (
+      .clk(clk_half),
+      .enable(byte_in && pack_index == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_half_n) begin
+      if (!rst_half_n) begin
+        partial[k] <= 8'd0;
+      end else begin
+        partial[k] <= in_byte;
+      end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_word (
+    .clk(clk_half),
+    .enable(byte_in && pack_index == 2'd3),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      rbuf_wr_data <= 32'd0;
+      rbuf_wr_last <= 1'b0;
+    end else begin
+      rbuf_wr_data <= {in_byte, partial[2], partial[1], partial[0]};
+      rbuf_wr_last <= in_last;
     end
   end
 

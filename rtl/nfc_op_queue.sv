@@ -7,6 +7,7 @@
 module nfc_op_queue (
   input  logic        clk_half,
   input  logic        rst_half_n,
+  input  logic        scan_en,
   input  logic        host_abort,
 
   // Descriptors from the top
@@ -101,10 +102,22 @@ module nfc_op_queue (
   end
 
   for (genvar i = 0; i < 7; i++) begin : g_op_entry
-    always_ff @(posedge clk_half or negedge rst_half_n) begin
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = op_store && op_write_pointer == 3'(i);
+
+    nfc_clock_gate u_clock_gate (
+      .clk(clk_half),
+      .enable(entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_half_n) begin
       if (!rst_half_n) begin
         op_entries[i] <= 61'd0;
-      end else if (op_store && op_write_pointer == 3'(i)) begin
+      end else begin
         op_entries[i] <= {op_data[63:32], op_data[28:0]};
       end
     end
@@ -120,12 +133,21 @@ module nfc_op_queue (
     end
   end
 
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
+  logic op_head_clk;
+
+  nfc_clock_gate u_clock_gate_head (
+    .clk(clk_half),
+    .enable(op_refill || op_bypass),
+    .test_enable(scan_en),
+    .gated_clk(op_head_clk)
+  );
+
+  always_ff @(posedge op_head_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
       op_head <= 61'd0;
     end else if (op_refill) begin
       op_head <= op_refill_data;
-    end else if (op_bypass) begin
+    end else begin
       op_head <= {op_data[63:32], op_data[28:0]};
     end
   end
@@ -169,17 +191,39 @@ module nfc_op_queue (
     end
   end
 
+  // Each entry moves up on a pop or takes the new completion
   for (genvar i = 0; i < 4; i++) begin : g_cpl_entry
-    always_ff @(posedge clk_half or negedge rst_half_n) begin
-      if (!rst_half_n) begin
-        cpl_entries[i] <= 32'd0;
-      end else if (cpl_pop) begin
+    logic entry_shift;
+    logic entry_write;
+    logic entry_clk;
+
+    always_comb begin
+      entry_shift = 1'b0;
+      entry_write = 1'b0;
+      if (cpl_pop) begin
         if (i < 3 && 3'(i + 1) < cpl_count) begin
-          cpl_entries[i] <= cpl_entries[(i + 1) % 4];
+          entry_shift = 1'b1;
         end else if (cpl_push && 3'(i + 1) == cpl_count) begin
-          cpl_entries[i] <= engine_cpl_data;
+          entry_write = 1'b1;
         end
       end else if (cpl_push && 3'(i) == cpl_count) begin
+        entry_write = 1'b1;
+      end
+    end
+
+    nfc_clock_gate u_clock_gate (
+      .clk(clk_half),
+      .enable(entry_shift || entry_write),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_half_n) begin
+      if (!rst_half_n) begin
+        cpl_entries[i] <= 32'd0;
+      end else if (entry_shift) begin
+        cpl_entries[i] <= cpl_entries[(i + 1) % 4];
+      end else begin
         cpl_entries[i] <= engine_cpl_data;
       end
     end

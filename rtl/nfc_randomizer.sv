@@ -7,6 +7,7 @@
 module nfc_randomizer (
   input  logic        clk_half,
   input  logic        rst_half_n,
+  input  logic        scan_en,
   input  logic        host_abort,
 
   // Data phase control from the engine
@@ -49,18 +50,26 @@ module nfc_randomizer (
   logic [15:0] seed;
   logic [7:0]  mask;
   logic        take;
+  logic        lfsr_clk;
 
   assign seed = data_row ^ rand_seed;
   assign mask = data_rand ? lfsr[7:0] : 8'd0;
   assign take = wr_byte_take & wr_byte_valid;
 
+  nfc_clock_gate u_clock_gate_lfsr (
+    .clk(clk_half),
+    .enable(data_start || take || rd_byte_valid),
+    .test_enable(scan_en),
+    .gated_clk(lfsr_clk)
+  );
+
   // A zero seed would lock the LFSR
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
+  always_ff @(posedge lfsr_clk or negedge rst_half_n) begin
     if (!rst_half_n) begin
       lfsr <= 16'hFFFF;
     end else if (data_start) begin
       lfsr <= (seed == 16'd0) ? 16'hFFFF : seed;
-    end else if (take || rd_byte_valid) begin
+    end else begin
       lfsr <= step_byte(lfsr);
     end
   end
@@ -71,34 +80,51 @@ module nfc_randomizer (
   logic       second_valid;
   logic [7:0] second_byte;
   logic       push;
+  logic       first_free;
+  logic       second_load;
+  logic       second_clk;
 
   assign in_ready = ~second_valid;
   assign push = in_valid & in_ready;
+  assign first_free = take || !first_valid;
+  assign second_load = !host_abort && ((first_free && second_valid) || (!first_free && push));
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       first_valid <= 1'b0;
       first_byte <= 8'd0;
       second_valid <= 1'b0;
-      second_byte <= 8'd0;
     end else if (host_abort) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      if (take || !first_valid) begin
+      if (first_free) begin
         if (second_valid) begin
           first_valid <= 1'b1;
           first_byte <= second_byte;
           second_valid <= push;
-          second_byte <= in_byte;
         end else begin
           first_valid <= push;
           first_byte <= in_byte;
         end
       end else if (push) begin
         second_valid <= 1'b1;
-        second_byte <= in_byte;
       end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_second (
+    .clk(clk_half),
+    .enable(second_load),
+    .test_enable(scan_en),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      second_byte <= 8'd0;
+    end else begin
+      second_byte <= in_byte;
     end
   end
 
@@ -106,17 +132,30 @@ module nfc_randomizer (
   assign wr_byte = first_byte ^ mask;
 
   // Read bytes
+  logic out_clk;
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= rd_byte_valid & ~host_abort;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_out (
+    .clk(clk_half),
+    .enable(rd_byte_valid),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_half_n) begin
+    if (!rst_half_n) begin
       out_byte <= 8'd0;
       out_last <= 1'b0;
     end else begin
-      out_valid <= rd_byte_valid & ~host_abort;
-      if (rd_byte_valid) begin
-        out_byte <= rd_byte ^ mask;
-        out_last <= rd_byte_last;
-      end
+      out_byte <= rd_byte ^ mask;
+      out_last <= rd_byte_last;
     end
   end
 

@@ -9,6 +9,7 @@ module nfc_timing_engine #(
 ) (
   input  logic                  clk_core,
   input  logic                  rst_core_n,
+  input  logic                  scan_en,
 
   // Operation queue (clk_half)
   input  logic                  queue_op_valid,
@@ -607,10 +608,7 @@ module nfc_timing_engine #(
       count_last <= 1'b1;
       seq <= '0;
       aborting <= 1'b0;
-      is_cmd <= 1'b0;
-      bus_byte <= '0;
       slot_first <= 1'b0;
-      wbyte <= '0;
       result <= '0;
     end else begin
       if (state == ST_IDLE) begin
@@ -619,9 +617,6 @@ module nfc_timing_engine #(
         aborting <= 1'b1;
       end
       slot_first <= read_decide && read_ask;
-      if (fetch_pop) begin
-        wbyte <= fbuf_head;
-      end
 
       if (step_done) begin
         state <= entry_state;
@@ -629,8 +624,6 @@ module nfc_timing_engine #(
         count <= entry_count;
         count_last <= entry_one;
         seq <= (next_kind == K_TAPS) ? 4'd1 : seq + 4'd1;
-        is_cmd <= (next_kind == K_CMD);
-        bus_byte <= next_byte;
       end else if (leave_to_hold) begin
         state <= ST_HOLD;
         count <= t_ch;
@@ -779,28 +772,74 @@ module nfc_timing_engine #(
     end
   end
 
+  // Bus byte of the next step
+  logic step_clk;
+
+  nfc_clock_gate u_clock_gate_step (
+    .clk(clk_core),
+    .enable(step_done),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      is_cmd <= 1'b0;
+      bus_byte <= '0;
+    end else begin
+      is_cmd <= (next_kind == K_CMD);
+      bus_byte <= next_byte;
+    end
+  end
+
   // Busy timeout in units of 16 cycles, loaded during tWB and counted from its
   // end, through the synchronizer delay
+  logic units_load;
+  logic units_clk;
+
+  assign units_load = state == ST_BUSY && (sub == SUB_GAP || prescale == 4'd0);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       prescale <= '0;
-      units_left <= '0;
     end else if (state == ST_BUSY && sub == SUB_GAP) begin
       prescale <= 4'd15;
-      units_left <= t_timeout;
     end else if (state == ST_BUSY) begin
       prescale <= prescale - 4'd1;
-      if (prescale == 4'd0) begin
-        units_left[7:0] <= units_left[7:0] - 8'd1;
-        if (units_low_zero) begin
-          units_left[23:8] <= units_left[23:8] - 16'd1;
-        end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_units (
+    .clk(clk_core),
+    .enable(units_load),
+    .test_enable(scan_en),
+    .gated_clk(units_clk)
+  );
+
+  always_ff @(posedge units_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      units_left <= '0;
+    end else if (sub == SUB_GAP) begin
+      units_left <= t_timeout;
+    end else begin
+      units_left[7:0] <= units_left[7:0] - 8'd1;
+      if (units_low_zero) begin
+        units_left[23:8] <= units_left[23:8] - 16'd1;
       end
     end
   end
 
   // Slot count of the data phase
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic slots_clk;
+
+  nfc_clock_gate u_clock_gate_slots (
+    .clk(clk_core),
+    .enable(slots_load || slots_step),
+    .test_enable(scan_en),
+    .gated_clk(slots_clk)
+  );
+
+  always_ff @(posedge slots_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       slots_left <= '0;
       slots_more <= 1'b0;
@@ -809,7 +848,7 @@ module nfc_timing_engine #(
       slots_left <= read_length;
       slots_more <= 1'b1;
       slots_final <= read_length_one;
-    end else if (slots_step) begin
+    end else begin
       slots_left <= slots_left - 14'd1;
       slots_more <= !slots_final;
       slots_final <= slots_two;
@@ -822,13 +861,13 @@ module nfc_timing_engine #(
   logic count_op;
   logic timeouts_low_full;
   logic ops_low_full;
+  logic timeouts_clk;
+  logic ops_done_clk;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       count_timeout <= 1'b0;
       count_op <= 1'b0;
-      timeouts <= '0;
-      ops_done <= '0;
       timeouts_low_full <= 1'b0;
       ops_low_full <= 1'b0;
     end else begin
@@ -836,17 +875,41 @@ module nfc_timing_engine #(
       count_op <= cpl_post;
       timeouts_low_full <= &timeouts[15:0];
       ops_low_full <= &ops_done[15:0];
-      if (count_timeout) begin
-        timeouts[15:0] <= timeouts[15:0] + 16'd1;
-        if (timeouts_low_full) begin
-          timeouts[31:16] <= timeouts[31:16] + 16'd1;
-        end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_timeouts (
+    .clk(clk_core),
+    .enable(count_timeout),
+    .test_enable(scan_en),
+    .gated_clk(timeouts_clk)
+  );
+
+  always_ff @(posedge timeouts_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      timeouts <= '0;
+    end else begin
+      timeouts[15:0] <= timeouts[15:0] + 16'd1;
+      if (timeouts_low_full) begin
+        timeouts[31:16] <= timeouts[31:16] + 16'd1;
       end
-      if (count_op) begin
-        ops_done[15:0] <= ops_done[15:0] + 16'd1;
-        if (ops_low_full) begin
-          ops_done[31:16] <= ops_done[31:16] + 16'd1;
-        end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_ops_done (
+    .clk(clk_core),
+    .enable(count_op),
+    .test_enable(scan_en),
+    .gated_clk(ops_done_clk)
+  );
+
+  always_ff @(posedge ops_done_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ops_done <= '0;
+    end else begin
+      ops_done[15:0] <= ops_done[15:0] + 16'd1;
+      if (ops_low_full) begin
+        ops_done[31:16] <= ops_done[31:16] + 16'd1;
       end
     end
   end
@@ -876,7 +939,16 @@ module nfc_timing_engine #(
   // ---------------------------------------------------------------------------
   // Operation and timing set copy
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic copy_clk;
+
+  nfc_clock_gate u_clock_gate_copy (
+    .clk(clk_core),
+    .enable(state == ST_FETCH),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       op_ce <= '0;
       op_opcode <= '0;
@@ -911,7 +983,7 @@ module nfc_timing_engine #(
       t_post_one <= 1'b1;
       t_cs_one <= 1'b1;
       t_ch_one <= 1'b1;
-    end else if (state == ST_FETCH) begin
+    end else begin
       op_ce <= desc_ce;
       op_opcode <= desc_opcode;
       op_tag <= queue_op_data[15:8];
@@ -955,12 +1027,13 @@ module nfc_timing_engine #(
   // ---------------------------------------------------------------------------
   // Signals launched on clk_half edges
 
+  logic cpl_data_clk;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       engine_op_take <= 1'b0;
       data_start <= 1'b0;
       engine_cpl_valid <= 1'b0;
-      engine_cpl_data <= '0;
       train_start <= 1'b0;
       train_abort <= 1'b0;
     end else begin
@@ -969,11 +1042,23 @@ module nfc_timing_engine #(
         data_start <= start_now;
         engine_cpl_valid <= cpl_post;
       end
-      if (cpl_post) begin
-        engine_cpl_data <= {4'd0, result, status, op_opcode, op_ce, op_chan, op_tag};
-      end
       train_start <= (state == ST_CHECK) && !aborting && !bad_op && !bad_ce && (op_opcode == nfc_pkg::OP_TRAIN);
       train_abort <= aborting && bus_active && (op_opcode == nfc_pkg::OP_TRAIN);
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_cpl_data (
+    .clk(clk_core),
+    .enable(cpl_post),
+    .test_enable(scan_en),
+    .gated_clk(cpl_data_clk)
+  );
+
+  always_ff @(posedge cpl_data_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      engine_cpl_data <= '0;
+    end else begin
+      engine_cpl_data <= {4'd0, result, status, op_opcode, op_ce, op_chan, op_tag};
     end
   end
 
@@ -982,16 +1067,27 @@ module nfc_timing_engine #(
 
   logic fbuf_push;
   logic take_next;
+  logic fetch_start;
+  logic head_from_input;
+  logic head_load;
+  logic tail_load;
+  logic fetch_clk;
+  logic head_clk;
+  logic tail_clk;
+  logic wbyte_clk;
 
   assign fbuf_push = !phase[0] && wr_byte_take && wr_byte_valid;
   assign take_next = (fetch_left != 14'd0) && !aborting && (fbuf_count != 2'd2 || fetch_pop);
+  assign fetch_start = start_now && op_opcode == nfc_pkg::OP_PROGRAM;
+
+  // A pushed byte goes to the head when the buffer is empty after any pop
+  assign head_from_input = fbuf_push && ((!fetch_pop && fbuf_count == 2'd0) || (fetch_pop && fbuf_count == 2'd1));
+  assign head_load = !aborting && (fetch_pop || head_from_input);
+  assign tail_load = !aborting && fbuf_push && !head_from_input;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fbuf_head <= '0;
-      fbuf_tail <= '0;
       fbuf_count <= '0;
-      fetch_left <= '0;
       wr_byte_take <= 1'b0;
     end else begin
       if (phase[0]) begin
@@ -999,57 +1095,102 @@ module nfc_timing_engine #(
       end
       if (aborting) begin
         fbuf_count <= '0;
-        fetch_left <= '0;
       end else begin
-        if (start_now && op_opcode == nfc_pkg::OP_PROGRAM) begin
-          fetch_left <= {op_words, 2'b00};
-        end else if (fbuf_push) begin
-          fetch_left <= fetch_left - 14'd1;
-        end
         case ({fbuf_push, fetch_pop})
-          2'b10: begin
-            fbuf_count <= fbuf_count + 2'd1;
-            if (fbuf_count == 2'd0) begin
-              fbuf_head <= wr_byte;
-            end else begin
-              fbuf_tail <= wr_byte;
-            end
-          end
-          2'b01: begin
-            fbuf_count <= fbuf_count - 2'd1;
-            fbuf_head <= fbuf_tail;
-          end
-          2'b11: begin
-            if (fbuf_count == 2'd1) begin
-              fbuf_head <= wr_byte;
-            end else begin
-              fbuf_head <= fbuf_tail;
-              fbuf_tail <= wr_byte;
-            end
-          end
+          2'b10: fbuf_count <= fbuf_count + 2'd1;
+          2'b01: fbuf_count <= fbuf_count - 2'd1;
           default: ;
         endcase
       end
     end
   end
 
+  nfc_clock_gate u_clock_gate_fetch (
+    .clk(clk_core),
+    .enable(aborting || fetch_start || fbuf_push),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fetch_left <= '0;
+    end else if (aborting) begin
+      fetch_left <= '0;
+    end else if (fetch_start) begin
+      fetch_left <= {op_words, 2'b00};
+    end else begin
+      fetch_left <= fetch_left - 14'd1;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_head (
+    .clk(clk_core),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fbuf_head <= '0;
+    end else if (head_from_input) begin
+      fbuf_head <= wr_byte;
+    end else begin
+      fbuf_head <= fbuf_tail;
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_tail (
+    .clk(clk_core),
+    .enable(tail_load),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fbuf_tail <= '0;
+    end else begin
+      fbuf_tail <= wr_byte;
+    end
+  end
+
+  // Byte on the bus
+  nfc_clock_gate u_clock_gate_wbyte (
+    .clk(clk_core),
+    .enable(fetch_pop),
+    .test_enable(scan_en),
+    .gated_clk(wbyte_clk)
+  );
+
+  always_ff @(posedge wbyte_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      wbyte <= '0;
+    end else begin
+      wbyte <= fbuf_head;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Read beats: counted, and queued for the read stream one per clk_half cycle
+
+  logic beats_start;
+  logic status_capture;
+  logic beats_clk;
+  logic status_clk;
+
+  assign beats_start = step_done && (next_kind == K_READ_HOST || next_kind == K_READ_STATUS || next_kind == K_READ_TRAIN) && !aborting;
+  assign status_capture = !beats_start && beat_accept && beat_dest == DEST_STATUS && first_beat;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       beat_dest <= DEST_HOST;
-      beats_left <= '0;
       beats_pending <= 1'b0;
       first_beat <= 1'b0;
       train_burst <= 1'b0;
-      status <= '0;
     end else begin
-      if (state == ST_CHECK) begin
-        status <= '0;
-      end
-      if (step_done && (next_kind == K_READ_HOST || next_kind == K_READ_STATUS || next_kind == K_READ_TRAIN) && !aborting) begin
-        beats_left <= read_length;
+      if (beats_start) begin
         beats_pending <= 1'b1;
         first_beat <= 1'b1;
         beat_dest <= (next_kind == K_READ_HOST) ? DEST_HOST : (next_kind == K_READ_STATUS) ? DEST_STATUS : DEST_TRAIN;
@@ -1058,16 +1199,47 @@ module nfc_timing_engine #(
         beats_pending <= 1'b0;
         train_burst <= 1'b0;
       end else if (beat_accept) begin
-        beats_left <= beats_left - 14'd1;
         first_beat <= 1'b0;
         if (beat_last) begin
           beats_pending <= 1'b0;
           train_burst <= 1'b0;
         end
-        if (beat_dest == DEST_STATUS && first_beat) begin
-          status <= port_dq;
-        end
       end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_beats (
+    .clk(clk_core),
+    .enable(beats_start || beat_accept),
+    .test_enable(scan_en),
+    .gated_clk(beats_clk)
+  );
+
+  always_ff @(posedge beats_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      beats_left <= '0;
+    end else if (beats_start) begin
+      beats_left <= read_length;
+    end else begin
+      beats_left <= beats_left - 14'd1;
+    end
+  end
+
+  // Status byte: cleared as an operation starts, then its first beat
+  nfc_clock_gate u_clock_gate_status (
+    .clk(clk_core),
+    .enable(state == ST_CHECK || status_capture),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      status <= '0;
+    end else if (status_capture) begin
+      status <= port_dq;
+    end else begin
+      status <= '0;
     end
   end
 
@@ -1077,19 +1249,32 @@ module nfc_timing_engine #(
   assign rq_push = beat_accept && (beat_dest == DEST_HOST);
   assign rq_pop = phase[0] && (rq_count != 3'd0);
 
+  for (genvar i = 0; i < 4; i++) begin : g_rq_entry
+    logic entry_clk;
+
+    nfc_clock_gate u_clock_gate (
+      .clk(clk_core),
+      .enable(rq_push && rq_write == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        rq_entry[i] <= '0;
+      end else begin
+        rq_entry[i] <= {beat_last, port_dq};
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      rq_entry <= '{default: '0};
       rq_write <= '0;
       rq_read <= '0;
       rq_count <= '0;
       rd_byte_valid <= 1'b0;
-      rd_byte <= '0;
-      rd_byte_last <= 1'b0;
     end else begin
-      if (rq_push) begin
-        rq_entry[rq_write] <= {beat_last, port_dq};
-      end
       if (aborting) begin
         rq_write <= '0;
         rq_read <= '0;
@@ -1109,11 +1294,26 @@ module nfc_timing_engine #(
       end
       if (phase[0]) begin
         rd_byte_valid <= rq_pop && !aborting;
-        if (rq_pop) begin
-          rd_byte <= rq_entry[rq_read][7:0];
-          rd_byte_last <= rq_entry[rq_read][8];
-        end
       end
+    end
+  end
+
+  logic rd_byte_clk;
+
+  nfc_clock_gate u_clock_gate_rd_byte (
+    .clk(clk_core),
+    .enable(rq_pop),
+    .test_enable(scan_en),
+    .gated_clk(rd_byte_clk)
+  );
+
+  always_ff @(posedge rd_byte_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rd_byte <= '0;
+      rd_byte_last <= 1'b0;
+    end else begin
+      rd_byte <= rq_entry[rq_read][7:0];
+      rd_byte_last <= rq_entry[rq_read][8];
     end
   end
 

@@ -6,6 +6,7 @@
 module nfc_training (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   // From the timing engine
   input  logic        half_start,
@@ -86,8 +87,6 @@ module nfc_training (
       match <= '1;
       train_taps_ready <= 1'b0;
       train_done <= 1'b0;
-      train_fail <= 1'b0;
-      train_found <= '0;
       train_min_width <= '0;
     end else if (train_abort) begin
       state <= T_IDLE;
@@ -143,8 +142,6 @@ module nfc_training (
             train_min_width <= best_length[index];
           end
           if (index == 3'd7) begin
-            train_found <= found;
-            train_fail <= ~&found;
             train_done <= 1'b1;
             state <= T_IDLE;
           end
@@ -154,35 +151,142 @@ module nfc_training (
     end
   end
 
+  // Result of the sweep
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = state == T_MIN && index == 3'd7 && !train_abort && !train_start;
+
+  nfc_clock_gate u_clock_gate_result (
+    .clk(clk_core),
+    .enable(result_load),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      train_found <= '0;
+      train_fail <= 1'b0;
+    end else begin
+      train_found <= found;
+      train_fail <= ~&found;
+    end
+  end
+
   // Windows: the run compare is precomputed between bursts
+  logic last_beat;
+  logic [7:0] run_empty;
+  logic [7:0] best_grows;
+  logic run_start_load;
+  logic run_length_load;
+  logic best_start_load;
+  logic best_length_load;
+  logic run_start_clk;
+  logic run_length_clk;
+  logic best_start_clk;
+  logic best_length_clk;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      run_empty[b] = (run_length[b] == 7'd0);
+    end
+  end
+
+  assign last_beat = beat_take && beat == 3'd7;
+  assign best_grows = pass & run_beats_best;
+  assign run_start_load = !train_start && last_beat && |(pass & run_empty);
+  assign run_length_load = train_start || last_beat;
+  assign best_start_load = !train_start && last_beat && |best_grows;
+  assign best_length_load = train_start || (last_beat && |best_grows);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      run_start <= '{default: '0};
-      run_length <= '{default: '0};
-      best_start <= '{default: '0};
-      best_length <= '{default: '0};
       run_beats_best <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         run_beats_best[b] <= (run_length[b] >= best_length[b]);
       end
-      if (train_start) begin
-        run_length <= '{default: '0};
-        best_length <= '{default: '0};
-      end else if (beat_take && beat == 3'd7) begin
-        for (int b = 0; b < 8; b++) begin
-          if (!pass[b]) begin
-            run_length[b] <= '0;
-          end else begin
-            run_length[b] <= run_length[b] + 7'd1;
-            if (run_length[b] == 7'd0) begin
-              run_start[b] <= step;
-            end
-            if (run_beats_best[b]) begin
-              best_length[b] <= run_length[b] + 7'd1;
-              best_start[b] <= (run_length[b] == 7'd0) ? step : run_start[b];
-            end
-          end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_run_start (
+    .clk(clk_core),
+    .enable(run_start_load),
+    .test_enable(scan_en),
+    .gated_clk(run_start_clk)
+  );
+
+  always_ff @(posedge run_start_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      run_start <= '{default: '0};
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (pass[b] && run_empty[b]) begin
+          run_start[b] <= step;
+        end
+      end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_run_length (
+    .clk(clk_core),
+    .enable(run_length_load),
+    .test_enable(scan_en),
+    .gated_clk(run_length_clk)
+  );
+
+  always_ff @(posedge run_length_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      run_length <= '{default: '0};
+    end else if (train_start) begin
+      run_length <= '{default: '0};
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (!pass[b]) begin
+          run_length[b] <= '0;
+        end else begin
+          run_length[b] <= run_length[b] + 7'd1;
+        end
+      end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_best_start (
+    .clk(clk_core),
+    .enable(best_start_load),
+    .test_enable(scan_en),
+    .gated_clk(best_start_clk)
+  );
+
+  always_ff @(posedge best_start_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      best_start <= '{default: '0};
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (best_grows[b]) begin
+          best_start[b] <= run_empty[b] ? step : run_start[b];
+        end
+      end
+    end
+  end
+
+  nfc_clock_gate u_clock_gate_best_length (
+    .clk(clk_core),
+    .enable(best_length_load),
+    .test_enable(scan_en),
+    .gated_clk(best_length_clk)
+  );
+
+  always_ff @(posedge best_length_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      best_length <= '{default: '0};
+    end else if (train_start) begin
+      best_length <= '{default: '0};
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (best_grows[b]) begin
+          best_length[b] <= run_length[b] + 7'd1;
         end
       end
     end
