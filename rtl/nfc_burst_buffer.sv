@@ -352,9 +352,9 @@ module nfc_burst_buffer #(
   // Last flags beside the SRAM, on the write clock
 
   if (HAS_LAST) begin : g_last
-    logic        stage_last;
-    logic [31:0] last_flags [8];
-    logic [7:0]  pending_addr;
+    logic         stage_last;
+    logic [255:0] flags_read;
+    logic [7:0]   pending_addr;
     logic        pending_clk;
 
     always_ff @(posedge stage_clk or negedge wr_rst_n) begin
@@ -369,8 +369,9 @@ module nfc_burst_buffer #(
     // must not change a flag that the read side may still take before it
     // learns of the flush.
     for (genvar g = 0; g < 8; g++) begin : g_flag_group
-      logic group_write;
-      logic group_clk;
+      logic        group_write;
+      logic        group_clk;
+      logic [31:0] last_flags;
 
       assign group_write = stage_valid && stage_addr[7:5] == 3'(g);
 
@@ -382,8 +383,10 @@ module nfc_burst_buffer #(
       );
 
       always_ff @(posedge group_clk) begin
-        last_flags[g][stage_addr[4:0]] <= stage_last;
+        last_flags[stage_addr[4:0]] <= stage_last;
       end
+
+      assign flags_read[32 * g +: 32] = last_flags;
     end
 
     // Address of the read in flight, for the flag beside its data
@@ -402,7 +405,7 @@ module nfc_burst_buffer #(
       end
     end
 
-    assign pending_last = last_flags[pending_addr[7:5]][pending_addr[4:0]];
+    assign pending_last = flags_read[pending_addr];
   end else begin : g_no_last
     assign pending_last = 1'b0;
   end

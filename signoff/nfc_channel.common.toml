@@ -90,7 +90,7 @@ reason = "flush request and acknowledgement of each side of a burst buffer, two-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_read_buffer.g_last.last_flags"]
+from = ["u_read_buffer.g_last.g_flag_group[0].last_flags", "u_read_buffer.g_last.g_flag_group[1].last_flags", "u_read_buffer.g_last.g_flag_group[2].last_flags", "u_read_buffer.g_last.g_flag_group[3].last_flags", "u_read_buffer.g_last.g_flag_group[4].last_flags", "u_read_buffer.g_last.g_flag_group[5].last_flags", "u_read_buffer.g_last.g_flag_group[6].last_flags", "u_read_buffer.g_last.g_flag_group[7].last_flags"]
 reason = "the read buffer's last flags, written beside the SRAM word on clk_quarter and read on clk_host only at addresses that the synchronized write pointer has passed"
 
 # The kit's extra DRC rules run on one core for over half an hour on a
