@@ -379,3 +379,43 @@ proc balance_macro_clocks {corner buffer_cells tolerance} {
     }
   }
 }
+
+# Each register bank's gate to the middle of its registers. Placement puts a
+# gate by its enable logic, up to 2.2 mm from the registers at the top, and
+# the tree behind it then took up to 1.1 ns at slow. The enable has the
+# whole cycle to travel instead.
+proc place_bank_gates {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_bank_gate $inst]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set nets [list [clock_output $inst]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$sink getMaster] getName]]} {
+          lappend nets [clock_output $sink]
+        } else {
+          lassign [instance_center $sink] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [dbu [snap $x 0.48]] [dbu [snap $y 3.78]]
+    incr moved
+  }
+  puts "Bank gates placed among their registers: $moved"
+}

@@ -156,19 +156,26 @@ proc build_clock_trees {} {
   replace_cell [get_cells [$port_buffer getName]] $forward_port_buffer
   global_connect
 
-  # Local trees behind the host logic's tap and the top generator's gates,
-  # and behind each register bank's gate, which the tree builder leaves
-  # without a tree unless it is listed
-  set top_core_net [clock_output [lindex [instances_matching $centre_generator.u_gate_core*] 0]]
-  set top_half_net [clock_output [lindex [instances_matching $centre_generator.u_gate_half*] 0]]
-  set tree_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
+  # Local trees behind each register bank's gate first, which the tree
+  # builder leaves without a tree unless it is listed. The trees behind the
+  # host logic's tap and the top generator's gates come second, so that they
+  # see the time behind each bank gate and reach its registers with the rest.
+  # Built in one call, the gated registers came out up to 1 ns late.
+  set gated_nets {}
   foreach inst [$block getInsts] {
     if {[is_bank_gate $inst]} {
-      lappend tree_nets [[clock_output $inst] getName]
+      lappend gated_nets [[clock_output $inst] getName]
     }
   }
+  if {[llength $gated_nets] > 0} {
+    clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+      -sink_clustering_max_diameter $cts_cluster_diameter -clk_nets $gated_nets
+  }
+  set top_core_net [clock_output [lindex [instances_matching $centre_generator.u_gate_core*] 0]]
+  set top_half_net [clock_output [lindex [instances_matching $centre_generator.u_gate_half*] 0]]
   clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -clk_nets $tree_nets
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -clk_nets [list [[dict get $host_taps host] getName] [$top_core_net getName] [$top_half_net getName]]
 }
 
 # The hardened channels; the pattern alone also matches their taps' pads
@@ -202,7 +209,7 @@ proc channel_pin_arrival {clock corner} {
 
 # Padding of one group from scratch: earlier padding buffers go first, so
 # that the group can also come earlier than it stood
-proc repad {driver pins target name} {
+proc repad {driver pins target name {corner slow}} {
   set old [get_cells -quiet ${name}*]
   if {[llength $old] > 0} {
     remove_buffers $old
@@ -212,7 +219,7 @@ proc repad {driver pins target name} {
   if {[llength $pins] == 0} {
     set pins [clock_load_pins [clock_output $inst]]
   }
-  pad_clock_net [clock_output $inst] $pins $target slow $::balance_buffers $name
+  pad_clock_net [clock_output $inst] $pins $target $corner $::balance_buffers $name
 }
 
 proc clock_load_pins {net} {
@@ -266,12 +273,18 @@ proc balance_clock_trees {} {
     }
   }
 
-  # The top's clk_core and clk_half registers behind the top generator
+  # The top's clk_core and clk_half registers behind the top generator. The
+  # top's clk_core registers are the PHY ports' reference, whose hold bound is
+  # judged at fast: they are balanced to the channels there. Balanced at slow,
+  # their padding, which scales less from slow to fast than the channels' own
+  # trees, put them 0.09 ns after the port registers at fast, and the PHY
+  # outputs took hold-delay cells that sign-off did not need.
   foreach clock {clk_core clk_half} gate {u_gate_core u_gate_half} {
+    set corner [dict get $::balance_corner $clock]
     set driver [[lindex [instances_matching $centre_generator.$gate*] 0] getName]
     set pins [register_clock_pins [clock_sinks [clock_output [[ord::get_db_block] findInst $driver]]]]
-    set target [expr {[channel_pin_arrival $clock slow] + [channel_insertion $clock slow]}]
-    repad $driver $pins $target ${clock}_top_balance
+    set target [expr {[channel_pin_arrival $clock $corner] + [channel_insertion $clock $corner]}]
+    repad $driver $pins $target ${clock}_top_balance $corner
   }
 
   # Each channel generator's reset registers, against their own channel
@@ -286,10 +299,11 @@ proc balance_clock_trees {} {
     if {$branch eq ""} {
       continue
     }
+    set corner [dict get $::balance_corner clk_core]
     set pins [register_clock_pins [clock_sinks [clock_output $branch]]]
-    set target [expr {[mean_arrival [get_pins [$channel getName]/clk_core] slow] \
-                      + [channel_insertion clk_core slow]}]
-    repad [$branch getName] $pins $target reset_branch${index}_balance
+    set target [expr {[mean_arrival [get_pins [$channel getName]/clk_core] $corner] \
+                      + [channel_insertion clk_core $corner]}]
+    repad [$branch getName] $pins $target reset_branch${index}_balance $corner
   }
 
   # Host logic and SRAMs behind the centre tap

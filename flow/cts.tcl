@@ -14,7 +14,9 @@ if {[read_constraints $::env(FLOW_SDC)] > 0} {
   flow_fail "constraints match nothing"
 }
 
-# Trees
+# Bank gates among their registers, then trees
+place_bank_gates
+detailed_placement
 set start [clock seconds]
 source [file dirname [info script]]/clock_tree_$level.tcl
 build_clock_trees
@@ -40,7 +42,9 @@ if {$max_wire_length > 0} {
 # of hold at the slow corner, and their delay cells are sized with the margin.
 set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+hold_exempt_relax $hold_margin
 repair_timing -hold -hold_margin $hold_margin
+read_tree_constraints
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning

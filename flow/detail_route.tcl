@@ -16,6 +16,7 @@ if {[catch {check_placement -verbose} message]} {
 # Routing, antenna rounds, and the router's markers
 route_detailed $build/5_2_route_drc.rpt
 repair_routed_antennas $build/5_2_route_drc.rpt $build/5_2_route_antennas.rpt
+route_again_on_markers $build/5_2_route_drc.rpt "Detailed route"
 stop_on_router_markers $build/5_2_route_drc.rpt "after detailed routing"
 
 write_db $build/5_2_route.odb

@@ -37,8 +37,8 @@ global_route -start_incremental
 # later at slow than its extracted wires do, so its registers came out that
 # far ahead of the channels' and of the top's other trees. A group that is
 # early by more than clock_tolerance gets buffers after its gate, measured on
-# the extracted wires, and the forwarded clock follows its registers. Nothing
-# is taken out, and a group that is late stays as it is.
+# the extracted wires, and the forwarded clock follows its registers. Only
+# the PHY ports' reference below is also taken back when it is late.
 set clock_tolerance 0.05
 if {[llength $hardened_blocks] > 0} {
   source [file dirname [info script]]/clock.tcl
@@ -54,19 +54,47 @@ if {[llength $hardened_blocks] > 0} {
   }
   set groups {}
   foreach clock {clk_core clk_half} gate {u_gate_core u_gate_half} {
+    set corner [dict get $balance_corner $clock]
     lassign [gate_group $gate] net pins
     lappend groups ${clock}_eco_balance $net $pins \
-      [expr {[channel_pin_arrival $clock slow] + [channel_insertion $clock slow]}]
+      [expr {[channel_pin_arrival $clock $corner] + [channel_insertion $clock $corner]}] $corner
   }
   set host_net [clock_output [[ord::get_db_block] findInst [tap_driver htree_host host]]]
   lappend groups clk_host_eco_balance $host_net [register_clock_pins [clock_sinks $host_net]] \
-    [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}]
+    [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}] slow
 
-  foreach {name net pins target} $groups {
-    set mean [mean_arrival $pins slow]
-    puts [format "ECO clock %s: mean arrival %.3f ns against %.3f ns" $name $mean $target]
+  foreach {name net pins target corner} $groups {
+    set mean [mean_arrival $pins $corner]
+    puts [format "ECO clock %s: mean arrival %.3f ns against %.3f ns at %s" $name $mean $target $corner]
     if {$target - $mean > $clock_tolerance} {
-      pad_clock_net $net $pins $target slow $balance_buffers $name
+      pad_clock_net $net $pins $target $corner $balance_buffers $name
+    }
+  }
+
+  # The top's clk_core registers are the PHY ports' reference. Padded on the
+  # global routes' estimates, they came out 0.1 ns after the channels' port
+  # registers at fast on the extracted wires, and the PHY outputs took
+  # hold-delay cells. A group that is late is padded again from scratch.
+  set corner [dict get $balance_corner clk_core]
+  set core_groups [list clk_core_top_balance \
+    [[lindex [instances_matching $centre_generator.u_gate_core*] 0] getName] \
+    [expr {[channel_pin_arrival clk_core $corner] + [channel_insertion clk_core $corner]}]]
+  foreach channel [channel_instances] {
+    set index [string index [$channel getName] end]
+    foreach inst [instances_matching reset_branch${index}_*] {
+      if {[regexp "^reset_branch${index}_\\d+$" [$inst getName]]} {
+        lappend core_groups reset_branch${index}_balance [$inst getName] \
+          [expr {[mean_arrival [get_pins [$channel getName]/clk_core] $corner] \
+                 + [channel_insertion clk_core $corner]}]
+      }
+    }
+  }
+  foreach {name driver target} $core_groups {
+    set pins [register_clock_pins [clock_sinks [clock_output [[ord::get_db_block] findInst $driver]]]]
+    set mean [mean_arrival $pins $corner]
+    puts [format "ECO clock %s: mean arrival %.3f ns against %.3f ns at %s" $name $mean $target $corner]
+    if {$mean - $target > $clock_tolerance} {
+      repad $driver $pins $target $name $corner
     }
   }
 
@@ -81,6 +109,9 @@ if {[llength $hardened_blocks] > 0} {
   }
 }
 
+# The budgets' reference registers again, on the extracted and balanced trees
+read_tree_constraints
+
 repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $max_wire_length
 
 # Hold on the extracted wires. The nets that the clock padding and the
@@ -88,7 +119,10 @@ repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length 
 # AXI4-Lite outputs they took 56 ps of the repair's margin once routed, so
 # it keeps 0.1 ns in hand.
 set hold_margin_extracted 0.1
+hold_exempt_relax $hold_margin_extracted
 repair_timing -hold -hold_margin $hold_margin_extracted
+read_tree_constraints
+repair_timing -hold -hold_margin 0.0
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal after the ECO: $message"
@@ -127,6 +161,7 @@ if {$changed_cells > 0} {
   if {$antenna_violations > 0} {
     flow_fail "$antenna_violations antenna violations after the ECO"
   }
+  route_again_on_markers $build/5_3_eco_drc.rpt "ECO detailed route"
   stop_on_router_markers $build/5_3_eco_drc.rpt "after the ECO"
 } else {
   global_route -end_incremental

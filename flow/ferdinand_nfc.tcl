@@ -101,6 +101,14 @@ set cts_cluster_diameter 60.0
 set clock_skip_patterns {}
 set balanced_clocks {}
 set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
+# Corner at which the top's registers are balanced to the channels' behind
+# their pins: clk_core's are the PHY ports' reference, whose hold is judged
+# at fast
+set balance_corner {clk_core fast clk_half slow}
+# Outputs whose hold is repaired only where it misses, not to the margin
+# (stage.tcl, hold_exempt_relax): every PHY output, against clk_core
+set hold_exempt_clock clk_core
+set hold_exempt_outputs {phy*_ce_n* phy*_cle phy*_ale phy*_we_n phy*_re_n phy*_wp_n phy*_dq_out* phy*_dq_oe phy*_dqs_out phy*_dqs_oe phy*_dq_delay* phy*_delay_load}
 # SRAM clock pins within this of their registers' mean arrival keep no padding
 set sram_clock_tolerance 0.1
 # The top's nets run millimetres between the channels and the shared logic.

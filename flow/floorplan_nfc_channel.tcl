@@ -37,7 +37,10 @@ foreach inst [$block getInsts] {
 set final_cell_area [expr {($cell_area + $scan_area) * (1.0 + $cell_growth)}]
 set core_area [expr {($final_cell_area + $sram_area) / $target_utilization}]
 set core_width [expr {ceil((2 * $sram_width + $north_pin_gap) / $site_width) * $site_width}]
-set core_height [expr {ceil(max($core_area / $core_width, $least_core_height) / $row_height) * $row_height}]
+# The nearest whole row, so that utilization ends within half a row of its
+# target (a row is 0.6 points)
+set core_height [expr {max(round($core_area / $core_width / $row_height), \
+                           ceil($least_core_height / $row_height)) * $row_height}]
 
 puts "Outline:"
 puts [format "  synthesized cells            %10.0f um2" $cell_area]

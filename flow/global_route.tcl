@@ -89,9 +89,19 @@ source [file dirname [info script]]/clock_tree_$level.tcl
 set clock_estimate -global_routing
 balance_clock_trees
 detailed_placement
+
+# The port budgets count from a register picked at the mean clock arrival when
+# the constraints are read, so they are read again on the balanced trees. Read
+# before the balance, the PHY outputs' reference register came out 0.12 ns
+# after the mean at fast, and those outputs took hold-delay cells that
+# sign-off, which picks the register on the final layout, did not need.
+read_tree_constraints
+estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+hold_exempt_relax $hold_margin
 repair_timing -hold -hold_margin $hold_margin
+read_tree_constraints
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion.rpt
 puts "Repair on the routes took [expr {[clock seconds] - $start}] s"

@@ -7,16 +7,18 @@ set scan_output_pattern scan_out*
 # Floorplan
 set target_utilization 0.53
 # Cell area that scan stitching, the clock trees and repair add to the
-# synthesized and scan-swapped netlist, as measured on the routed channel of
-# the whole sign-off run at 81595c0: 373,081 um2 routed against 288,626 um2
-# synthesized plus 51,471 um2 for the scan flops. The core is sized for the
+# synthesized and scan-swapped netlist, as measured on the first routed
+# layout of the clock-gated channel (runs/17): 360,490 um2 routed against
+# 261,693 um2 synthesized plus 51,471 um2 for the scan flops. The trees
+# behind the register banks' gates and their hold repair make this 15%,
+# where the channel without gates grew by 10%. The core is sized for the
 # routed area.
-set routed_cell_area 373081.0
-set scan_netlist_area [expr {288626.0 + 51471.0}]
+set routed_cell_area 360490.0
+set scan_netlist_area [expr {261693.0 + 51471.0}]
 set cell_growth [expr {$routed_cell_area / $scan_netlist_area - 1.0}]
-# From placement (359,199 um2 placed in that run) only the trees and the
+# From placement (332,436 um2 placed in that run) only the trees and the
 # repairs on them are still to come.
-set placed_cell_area 359199.0
+set placed_cell_area 332436.0
 set placed_cell_growth [expr {$routed_cell_area / $placed_cell_area - 1.0}]
 # Room for the north pins between the two SRAMs: about 500 tracks on each
 # vertical layer for about 250 pins.

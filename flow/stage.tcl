@@ -82,10 +82,26 @@ proc repair_routed_antennas {drc_report antenna_report} {
 }
 
 # The router's own markers in drc_report: a layout with any goes no further
-proc stop_on_router_markers {drc_report where} {
+proc router_marker_count {drc_report} {
   set report [open $drc_report]
   set markers [regexp -all -line {^violation type:} [read $report]]
   close $report
+  return $markers
+}
+
+# An incremental route can leave a few markers where the first rounds did
+# not close; the router is run again on them, up to two more times.
+proc route_again_on_markers {drc_report label} {
+  set round 0
+  while {[router_marker_count $drc_report] > 0 && $round < 2} {
+    incr round
+    puts "Router markers before round $round again: [router_marker_count $drc_report]"
+    route_detailed $drc_report "$label, again"
+  }
+}
+
+proc stop_on_router_markers {drc_report where} {
+  set markers [router_marker_count $drc_report]
   puts "Router markers $where: $markers"
   if {$markers > 0} {
     flow_fail "$markers router markers $where ([file tail $drc_report])"
@@ -256,4 +272,24 @@ proc write_timing_reports {stage} {
       > $build/${stage}_hold_$corner.txt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_electrical.txt
+}
+
+# Output ports whose hold is repaired only where it misses, not to the
+# repairs' margin. The PHY outputs' minimum bound leaves them only their
+# clock-to-output, about 0.1 ns at fast, which is inside the hold margin, and
+# the repair turned their port buffers into delay cells of 0.3 ns at fast and
+# 0.8 ns at slow, where sign-off needed none. While a margin applies, their
+# minimum output delay is raised by it, which lowers their hold requirement
+# by as much, and read_tree_constraints restores it.
+proc hold_exempt_relax {margin} {
+  if {![info exists ::hold_exempt_outputs]} {
+    return
+  }
+  set ports [get_ports -quiet $::hold_exempt_outputs]
+  if {[llength $ports] == 0} {
+    flow_fail "no port matches the hold-exempt outputs"
+  }
+  unset_output_delay -min $ports
+  set_output_delay {*}[port_clock_reference $::hold_exempt_clock] -min $margin $ports
+  puts "Hold repair keeps no margin at [llength $ports] exempt outputs"
 }
