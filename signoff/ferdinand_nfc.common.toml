@@ -90,9 +90,3 @@ scheme = "synchroniser"
 from = ["u_reset_ctrl.nand_release"]
 to = ["u_reset_ctrl.u_nand_running_sync.stage"]
 reason = "the NAND side's out-of-reset state, seen on clk_host for host_nand_reset through a two-stage synchronizer"
-
-# The kit's extra DRC rules run on one core for over half an hour on a
-# channel, and a release above 10,000 cells leaves them out. The whole runs
-# do the same; the main rules run every time.
-[decks]
-extra_rules = false

@@ -92,9 +92,3 @@ reason = "flush request and acknowledgement of each side of a burst buffer, two-
 scheme = "qualified"
 from = ["u_read_buffer.g_last.g_flag_group[0].last_flags", "u_read_buffer.g_last.g_flag_group[1].last_flags", "u_read_buffer.g_last.g_flag_group[2].last_flags", "u_read_buffer.g_last.g_flag_group[3].last_flags", "u_read_buffer.g_last.g_flag_group[4].last_flags", "u_read_buffer.g_last.g_flag_group[5].last_flags", "u_read_buffer.g_last.g_flag_group[6].last_flags", "u_read_buffer.g_last.g_flag_group[7].last_flags"]
 reason = "the read buffer's last flags, written beside the SRAM word on clk_quarter and read on clk_host only at addresses that the synchronized write pointer has passed"
-
-# The kit's extra DRC rules run on one core for over half an hour on a
-# channel, and a release above 10,000 cells leaves them out. The whole runs
-# do the same; the main rules run every time.
-[decks]
-extra_rules = false
