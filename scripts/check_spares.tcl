@@ -201,8 +201,43 @@ puts [format "%-14s %s" island [join [lmap kind [concat $kinds tiehigh tielow] {
 foreach row $table {
   puts [format "%-14s %s" [lindex $row 0] [join [lmap cell [lrange $row 1 end] {format %-8s $cell}] ""]]
 }
+# The gate, if any, ahead of a used spare flop's clock
+proc clock_gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "the ungated tree"
+    }
+    if {[regexp {^sg13g2_tie} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[is_bank_gate $driver]} {
+      return "gate [$driver getName]"
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return "the ungated tree"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "the ungated tree"
+}
+
 foreach entry $used {
-  puts "used: [lindex $entry 0]: [join [lindex $entry 1] {, }]"
+  set clocked [clock_gate_of [$block findInst [lindex $entry 0]]]
+  if {$clocked ne ""} {
+    set clocked " (clocked by $clocked)"
+  }
+  puts "used: [lindex $entry 0]: [join [lindex $entry 1] {, }]$clocked"
 }
 foreach pattern $used_patterns {
   set matched 0
