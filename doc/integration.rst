@@ -164,8 +164,8 @@ build/handoff/LEVEL/, with a manifest (MANIFEST.tsv) that names each file,
 its corner, its md5 and the run and commit that made it. It fails when a
 view is missing or when a level's sign-off run was made on another layout.
 Nothing below is kept in the repository except the three tables named.
-For revision 02, ``make signoff-revision-02`` builds the same folders from
-the ECO'd layouts into build/eco/handoff/LEVEL/; the channel's abstract is
+For a metal-only ECO, ``make signoff-eco`` builds the same folders from the
+ECO'd layouts into build/eco/handoff/LEVEL/. The channel's abstract is
 unchanged by the ECO, and its GDS, netlist, parasitics and timing views are
 the ECO'd ones.
 

@@ -1,13 +1,14 @@
 # Metal-only ECO of a released level: the patch that scripts/eco_patch.py
-# computed (ECO_PATCH) is made on the base's final database (ECO_BASE) with
-# its spare cells, and only the touched nets are routed again. No cell is
-# added, removed, resized or moved, fill included; the stage fails if one is.
+# computed (ECO_PATCH) is made on the base's final database
+# (ECO_BASE_DATABASE) with its spare cells, and only the touched nets are
+# routed again. No cell is added, removed, resized or moved, fill included;
+# the stage fails if one is.
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/stage.tcl
 
-open_stage $::env(ECO_BASE)
+open_stage $::env(ECO_BASE_DATABASE)
 set block [ord::get_db_block]
 
 # Base layers as they stand

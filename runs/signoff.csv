@@ -15,22 +15,22 @@ ferdinand_nfc,setup_slack_ns,0.369071
 ferdinand_nfc,synth_cells,5949
 ferdinand_nfc,timed_endpoints,9919
 ferdinand_nfc,wire_length_um,2.89516e+06
-ferdinand_nfc_revision_02,bench_cycles,34056
-ferdinand_nfc_revision_02,bench_throughput_mb_s,332
-ferdinand_nfc_revision_02,bench_workload_mb_s,319.5
-ferdinand_nfc_revision_02,cell_area_um2,239753
-ferdinand_nfc_revision_02,core_area_um2,6.68117e+06
-ferdinand_nfc_revision_02,die_area_um2,6.74086e+06
-ferdinand_nfc_revision_02,excepted_endpoints,2420
-ferdinand_nfc_revision_02,exceptions,21
-ferdinand_nfc_revision_02,hold_slack_ns,0.100142
-ferdinand_nfc_revision_02,max_delays_ns,32.566
-ferdinand_nfc_revision_02,period_ns,6.024
-ferdinand_nfc_revision_02,power_mw,103.046
-ferdinand_nfc_revision_02,setup_slack_ns,0.369058
-ferdinand_nfc_revision_02,synth_cells,5941
-ferdinand_nfc_revision_02,timed_endpoints,9919
-ferdinand_nfc_revision_02,wire_length_um,2.89815e+06
+ferdinand_nfc_eco,bench_cycles,34056
+ferdinand_nfc_eco,bench_throughput_mb_s,332
+ferdinand_nfc_eco,bench_workload_mb_s,319.5
+ferdinand_nfc_eco,cell_area_um2,239753
+ferdinand_nfc_eco,core_area_um2,6.68117e+06
+ferdinand_nfc_eco,die_area_um2,6.74086e+06
+ferdinand_nfc_eco,excepted_endpoints,2420
+ferdinand_nfc_eco,exceptions,21
+ferdinand_nfc_eco,hold_slack_ns,0.100142
+ferdinand_nfc_eco,max_delays_ns,32.566
+ferdinand_nfc_eco,period_ns,6.024
+ferdinand_nfc_eco,power_mw,103.046
+ferdinand_nfc_eco,setup_slack_ns,0.369058
+ferdinand_nfc_eco,synth_cells,5941
+ferdinand_nfc_eco,timed_endpoints,9919
+ferdinand_nfc_eco,wire_length_um,2.89815e+06
 nfc_channel,bench_cycles,34056
 nfc_channel,bench_throughput_mb_s,332
 nfc_channel,bench_workload_mb_s,319.5
@@ -47,19 +47,19 @@ nfc_channel,setup_slack_ns,0.814824
 nfc_channel,synth_cells,16348
 nfc_channel,timed_endpoints,18048
 nfc_channel,wire_length_um,1.07283e+06
-nfc_channel_revision_02,bench_cycles,34056
-nfc_channel_revision_02,bench_throughput_mb_s,332
-nfc_channel_revision_02,bench_workload_mb_s,319.5
-nfc_channel_revision_02,cell_area_um2,371620
-nfc_channel_revision_02,core_area_um2,1.07011e+06
-nfc_channel_revision_02,die_area_um2,1.08761e+06
-nfc_channel_revision_02,excepted_endpoints,1258
-nfc_channel_revision_02,exceptions,16
-nfc_channel_revision_02,hold_slack_ns,0.068417
-nfc_channel_revision_02,max_delays_ns,25.018
-nfc_channel_revision_02,period_ns,6.024
-nfc_channel_revision_02,power_mw,21.6454
-nfc_channel_revision_02,setup_slack_ns,0.814903
-nfc_channel_revision_02,synth_cells,16312
-nfc_channel_revision_02,timed_endpoints,18048
-nfc_channel_revision_02,wire_length_um,1.07323e+06
+nfc_channel_eco,bench_cycles,34056
+nfc_channel_eco,bench_throughput_mb_s,332
+nfc_channel_eco,bench_workload_mb_s,319.5
+nfc_channel_eco,cell_area_um2,371620
+nfc_channel_eco,core_area_um2,1.07011e+06
+nfc_channel_eco,die_area_um2,1.08761e+06
+nfc_channel_eco,excepted_endpoints,1258
+nfc_channel_eco,exceptions,16
+nfc_channel_eco,hold_slack_ns,0.068417
+nfc_channel_eco,max_delays_ns,25.018
+nfc_channel_eco,period_ns,6.024
+nfc_channel_eco,power_mw,21.6454
+nfc_channel_eco,setup_slack_ns,0.814903
+nfc_channel_eco,synth_cells,16312
+nfc_channel_eco,timed_endpoints,18048
+nfc_channel_eco,wire_length_um,1.07323e+06

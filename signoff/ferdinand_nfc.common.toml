@@ -1,5 +1,6 @@
-# Settings that the top's two configurations share: the released layout
-# (ferdinand_nfc.toml) and revision 02's ECO on it (ferdinand_nfc_revision_02.toml)
+# Settings that the top's configurations share: the released layout
+# (ferdinand_nfc.toml), a metal-only ECO on it (ferdinand_nfc_eco.toml) and the kit's extra
+# DRC rules (ferdinand_nfc_extra_rules.toml)
 
 # The divided clocks, the forwarded clock and the phase counters' clock all
 # come from clk_core through the clock generators and keep a fixed phase

@@ -1,5 +1,6 @@
-# Settings that the channel's two configurations share: the released layout
-# (nfc_channel.toml) and revision 02's ECO on it (nfc_channel_revision_02.toml)
+# Settings that the channel's configurations share: the released layout
+# (nfc_channel.toml), a metal-only ECO on it (nfc_channel_eco.toml) and the kit's extra
+# DRC rules (nfc_channel_extra_rules.toml)
 
 # clk_half and clk_quarter are gated from clk_core at the top and rise with it
 related_clocks = [["clk_core", "clk_half", "clk_quarter"]]

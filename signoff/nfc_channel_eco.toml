@@ -1,0 +1,24 @@
+# The channel as a metal-only ECO on a released layout (scripts/eco.mk). The
+# netlist for equivalence is the committed RTL synthesized again.
+include = ["signoff/nfc_channel.limits.toml", "signoff/nfc_channel.common.toml"]
+design = "designs/nfc_channel.json"
+
+# The base's layout folder; make signoff-eco passes the one it built
+[vars]
+base = "build/eco/base/build"
+
+[files]
+synth = "build/eco/nfc_channel/1_synth.v"
+def = "build/eco/nfc_channel/final.def"
+gds = "build/eco/nfc_channel/final.gds"
+
+# The patch wires in spare cells of the base (build/eco/nfc_channel/patch.txt),
+# which keep their cells and places, so base_layers sees no change in them
+# and except lists none. The spare check names them.
+[frozen]
+start = "$base/nfc_channel/final.def"
+keep = ["base_layers", "pins", "outline", "ports"]
+
+# As in the whole runs of the released layout
+[decks]
+extra_rules = false

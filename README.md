@@ -21,9 +21,10 @@ run from a clean checkout (runs/15) end in SIGNOFF PASS at each level under
 the release bars, with the frozen check holding every base layer, pin and
 port to release 1.1 and equivalence proving the layouts against the revised
 RTL synthesized again. Every one of the project's own checks passes on the
-ECO'd layouts, and nothing is pending. The RTL is frozen again as of commit
-e689363, which holds revision 02's change as eco/revision_02_rtl.patch; make
-applies it to a copy, and rtl/ stays at revision 01, the base's RTL.
+ECO'd layouts, and nothing is pending. The release's ECO stage applied
+revision 02 as a patch to a copy of rtl/, which stayed at revision 01. Since
+commit e0d38e6, rtl/, tb/ and model/ hold revision 02 themselves, and the ECO
+stage takes its base from a release commit in the history (eco/README.rst).
 
 **Release 1.1 is commit 262949c.** It added spare cells to both levels,
 hand-off timing views written from each corner's own parasitics, and the
@@ -132,14 +133,14 @@ Everything is rebuilt from committed files by make; results go to build/
     make gds-channel views-channel          # routed, GDS and the channel's views
     make gds-top views-top                  # the top on the channel's views, with its ECO stage
     make signoff                            # both levels, both whole sign-off runs, own checks, hand-off
-    make signoff-revision-02                # revision 02: the ECO on the base, its whole runs and own checks
+    make signoff-eco ECO_BASE=<commit>      # rtl/ as a metal-only ECO on that release's layouts, whole runs and own checks
     make handoff                            # the hand-off views of both levels with their manifest
     make phy-timing-view                    # the PHY-port timing view, flat across both levels
     make ci-flow equivalence-channel        # what CI runs of the flow
     make own-checks scan-shift-sim          # the project's own sign-off scripts
     make lockstep test-lockstep             # the RTL against revision 02's, cycle for cycle (tests/lockstep)
 
-`make signoff` and `make signoff-revision-02` take about 40 and 50 minutes
+`make signoff` and `make signoff-eco` take about 40 and 50 minutes
 on 15 cores; each fails when either level's run does not end in SIGNOFF PASS
 or any own check fails. A release run is either target with
 `SIGNOFF_RELEASE=--release` from a clean checkout. It compares its figures with runs/signoff.csv, which
@@ -147,7 +148,8 @@ whole runs of their own write with SIGNOFF_RECORD=--record.
 
 The test command is `bash .ci/run`: the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the long bench run and its
-fault, revision 02's patches and its write_protect run on both revisions, the channel's flow through global placement with its floorplan, scan,
+fault, the ECO base step's stop on a commit missing from the history, the
+channel's flow through global placement with its floorplan, scan,
 spare and constraint checks, the scan shift simulation of the channel's
 chains, the equivalence check of that netlist, the tests of the router-marker
 checks and the views' comparison, and the early constraint checks at both
