@@ -6,8 +6,9 @@ Before design work the plan was reviewed against the requirements,
 independently of its writing. The review worked concrete cases through it
 (normal traffic, resets and mode changes, and the budgets recomputed) and
 found twelve faults, each with a failing case. A second review found five
-more cases, and the review of revision 02's change request eight. The plan and the specification carry every fix except where a row
-says otherwise.
+more cases, the review of revision 02's change request eight, and the review
+of the power change seven. The plan and the specification carry every fix
+except where a row says otherwise.
 
 Each row names the testbench run (``+test=NAME``, listed in tb/README.rst) or
 the physical run that covers it.
@@ -311,3 +312,86 @@ the ECO's reach through the plan, and found eight faults.
      - ID fields (bits 31:8 "NFC", bits 7:0 revision) and a Revision history
        section in the specification.
      - axil and write_protect read ID
+
+Power review
+============
+
+The power change of release 1.3 (register-bank clock gates, plan, Power) was
+reviewed against the requirements, the change and the plan before the RTL
+was changed. The review worked the gating checks at both corners, gates in
+series on the divided clocks, shift and capture, each reset in mid-traffic,
+the training loop, the clock generators and the spares through the plan,
+and found seven faults. The plan was fixed before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - One gate for a whole timing-parameter word, its multiplexers gone: a
+       write to TSET_0.A with WSTRB 0001 also loads tWP, tWH and tADL with
+       zero, and every command cycle on CE 0 shrinks from 8 to 2 clk_core
+       cycles. RAND_SEED, TRAIN_PATTERN and SCRATCH have the same fault.
+     - high
+     - Fixed. A gated word loads the merge of the write data into its own
+       value under the byte strobes, so an unstrobed lane reloads itself;
+       only the recirculation on cycles without a write goes. SCRATCH has
+       one gate per byte lane.
+     - lockstep comparison against revision 02 (about 11,000 partial-strobe
+       writes a channel run, every word), and its failing case
+       byte_lane_strobe
+   * - P2
+     - Training also loads the DQ_DELAY taps, so taps gated on a register
+       write alone would keep their old value through a sweep.
+     - medium
+     - The delay-tap registers and phy_dq_delay stay free: the first loads
+       from clk_core state on a clk_half write, the second is a PHY port
+       register.
+     - bench +test=train; lockstep (TRAIN completes 79 to 103 times a channel
+       run, with register writes to the taps during training)
+   * - P3
+     - Some load conditions include a stream input (host_cpl_ready,
+       host_rd_ready, host_wr_valid), which an enable built from registers
+       alone would see a cycle late, so a host would take a completion twice.
+     - medium
+     - Enables may include the port term, which is then timed as a
+       clock-gating check against the gate's own clock pin with the port's
+       input budget; no enable mixes clk_host with the NAND side.
+     - sign-off's clock-gating checks at slow and fast in the whole runs;
+       lockstep (stalls on every stream)
+   * - P4
+     - A spare flop clocked from the nearest leaf can hang behind a bank's
+       gate and take no edge in normal traffic.
+     - medium
+     - Plan, Spare cells: a spare flop takes an ungated leaf unless it joins
+       that bank; the spare check names the gate ahead of each used spare
+       flop.
+     - make check-spares (reports the clock of every used spare flop)
+   * - P5
+     - The plan still said that rtl/, tb/ and model/ hold revision 01, so a
+       build from RTL would reset CTRL bit 0 to 0 and read ID 0x4E46_4301.
+     - high
+     - Fixed first: revision 02 is in rtl/, tb/ and model/, which equal the
+       locked bench, and the metal-only ECO stage takes its base from a
+       release commit in the history.
+     - the lock check; bench +test=write_protect among the sign-off's runs
+   * - P6
+     - The area recovery was overstated: banks that a gate cannot replace
+       keep their multiplexers (the read buffer's last flags, written one at
+       a time, and per-bit window updates in training).
+     - low
+     - The README gives the measured areas before and after, synthesized and
+       routed, and the outline follows the routed area.
+     - runs/17
+   * - P7
+     - The plan's register counts and class figures did not add up (about
+       3,500 registers in a channel, not 3,100; 1.29 mW unassigned).
+     - low
+     - Plan, Power: the counts and figures are taken from runs/16 for both
+       levels, and the estimate is compared with the measured result.
+     - runs/16, runs/17

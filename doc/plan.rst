@@ -421,6 +421,22 @@ including the register's setup (inputs) or its clock-to-output of about
 about 2 ns remain for the whole on-chip path, and the port registers must sit
 within about 100 um of their pins, in the rows along the channel's south edge.
 
+Every minimum delay is 0, so a PHY output's hold at the top is met by the
+channel's clock-to-output alone, about 0.1 ns at fast, counted from the mean
+arrival of the top's own clk_core registers. Two things ate that margin in
+release 1.2, and its top's phy3_we_n came out behind a 0.7 ns delay cell that
+cost 0.7 ns of setup at slow. The top's clk_core registers were balanced to
+the channels' registers at slow, and their padding, which scales less from
+slow to fast than the channels' trees, left them about 0.09 ns late at fast,
+where the hold bound is judged. And the repairs' hold margin of 0.1 ns, which
+covers estimates elsewhere, took the rest, so that the repair sized the
+output buffers into delay cells of 0.3 ns at fast. The top's clk_core
+registers are therefore balanced to the channels at fast, and the PHY
+outputs are repaired for hold only where they miss (flow/stage.tcl,
+hold_exempt_relax), on sign-off's extraction in the last stage. The flow also
+reads its constraints again after each balance of the trees, so that the
+reference register of each budget is picked on the trees as they stand.
+
 Training loop
 -------------
 
@@ -769,7 +785,11 @@ so they take no clock and are not timed. In an ECO a spare flop gets its clock
 from a leaf buffer of the same domain near it that has a free load within the
 fanout limit of eight, or else from its island's spare buffer, whose input
 joins the net that feeds the nearest leaf buffer, so that the flop is clocked
-within one buffer delay of its neighbours.
+within one buffer delay of its neighbours. Since release 1.3 that leaf must lie
+in the ungated part of its clock: a leaf behind a register bank's gate only
+clocks while its bank loads, so a spare flop takes one only when the new
+register belongs to that bank. The spare check reports the gate, if any, that
+drives each used spare flop's clock.
 
 The spares are ordinary placed cells on the rows, so DRC, LVS and the antenna
 checks see them like any other cell. They are inserted after the scan chains
@@ -801,24 +821,29 @@ missing island, on a spare that the logic drives or loads, on a tie over its
 fanout and on a register beyond the reach. An ECO names the spares that it
 uses, and the check then lists them with what is left in each island.
 
-Revision 02 ECO
-===============
+Metal-only ECO
+==============
 
-Revision 02 (write protect from reset, ID 0x4E46_4302, the specification's
-Revision history) is made as a metal-only ECO on the layouts of release 1.1.
-The frozen design stays as it is: rtl/, tb/ and model/ hold revision 01, and
-the revision lives in eco/ as two patches, one for the RTL and one for the
-testbench and model, which make applies to a copy (build/eco/src).
+A change after tape-out is made as a metal-only ECO on the layouts of a
+release. The working tree's RTL is the revised design, and the base is the
+release named by its commit (``make signoff-eco ECO_BASE=<commit>``). Release
+1.2 was made this way: revision 02 of the specification (write protect from
+reset, ID 0x4E46_4302, the specification's Revision history) on the layouts
+of release 1.1, commit 262949c. The next such change will be made on release
+1.3.
 
-The base is release 1.1's layouts as the flow builds them from the committed
-files: build/nfc_channel/final.* and build/ferdinand_nfc/final.*, made by the
-ordinary stages from rtl/. Nothing of the base is kept outside the
-repository, so any checkout rebuilds it, and the ECO's stages read it from
-there (scripts/eco.mk).
+The base is never kept outside the repository. make takes the release's
+sources from the history with ``git archive`` into build/eco/base/src and
+builds them there with that commit's own Makefile into build/eco/base/build,
+so any full clone rebuilds it. A shallow clone lacks the commit, and the
+stage then stops with a message that asks for ``git fetch --unshallow``. A
+base that was itself an ECO is built with that release's ECO targets, and
+make reads its layouts from the ECO folder of its build (eco/README.rst).
+Release 1.2 is rebuilt from its own commit with ``make signoff-revision-02``.
 
 The ECO runs in four steps a level, each rerun only when its inputs change:
 
-#. The revised sources are synthesized again with the flow's own settings
+#. The RTL is synthesized again with the flow's own settings
    (build/eco/LEVEL/1_synth.v). That netlist is what equivalence proves the
    ECO'd layout against.
 #. scripts/eco_patch.py finds the changed registers and computes the patch.
@@ -840,131 +865,124 @@ The ECO runs in four steps a level, each rerun only when its inputs change:
 #. The ECO'd channel's GDS, abstract (its pins unchanged) and views go into
    the top's ECO.
 
-The channel's patch flips CTRL bit 0 (u_regs.ctrl_wp) and the phy_wp_n port
-register, both on reset flops. CTRL bit 0 takes two spare inverters of the
-engine's island, 115 um from it: one in front of its D and one for its
-readers. The port register then holds phy_wp_n itself, so the port buffer
-moves from its old output inverter to its Q, and that inverter is left
-driving nothing. The top's patch corrects the next state of read data bits 0
-and 1 on a read of the ID with seven spares of the dispatch and AXI4-Lite
-slave islands. Both patches route in Metal1 to Metal5 and Via1 to Via4, nine
-masks; the figures are in runs/14.
+The sign-off configurations (signoff/nfc_channel_eco.toml and
+signoff/ferdinand_nfc_eco.toml) take the committed design files and hold
+each ECO'd layout to the base's final DEF with the frozen check: no cell
+added, removed, resized or moved, and the same pins, outline and ports.
 
-The scan chains keep their order. The two flipped registers shift their
-complement, which the scan shift simulation does not see, since it shifts
-patterns through and compares them at the outputs.
+In revision 02, the channel's patch flips CTRL bit 0 (u_regs.ctrl_wp) and
+the phy_wp_n port register, both on reset flops. CTRL bit 0 takes two spare
+inverters of the engine's island, 115 um from it: one in front of its D and
+one for its readers. The port register then holds phy_wp_n itself, so the
+port buffer moves from its old output inverter to its Q, and that inverter
+is left driving nothing. The top's patch corrects the next state of read
+data bits 0 and 1 on a read of the ID with seven spares of the dispatch and
+AXI4-Lite slave islands. Both patches route in Metal1 to Metal5 and Via1 to
+Via4, nine masks. The figures are in runs/14 and runs/15.
+
+The scan chains keep their order. A flipped register shifts its complement,
+which the scan shift simulation does not see, since it shifts patterns
+through and compares them at the outputs.
 
 Power
 =====
 
 On the workload, release 1.2 spends 21.6 mW in a channel and 103.0 mW in the
 block, of which 86.6 mW are the four channels (runs/16). Seventy percent of a
-channel's power is in its registers, and nearly all of that is their clock
-pins. About 3,100 flip-flops see every edge of their clock, but most of them
-hold a value that changes only on a register write, a queued operation or a
-training step: the 792 flip-flops of the timing-parameter sets alone take
-2.8 mW while the workload never writes them. The clock tree takes another
-26%, and logic and SRAMs together less than 4%. The top's own 16.5 mW are
-43% clock tree and 40% registers, with the same pattern in its queues and
-crossings.
+channel's power is in its 3,546 registers, and nearly all of that is their
+clock pins. Most of them hold a value that changes only on a register write,
+a queued operation or a training step: the 792 registers of the
+timing-parameter sets alone take 2.8 mW while the workload writes them only
+at its start. The clock tree takes another 26%, and logic and SRAMs together
+less than 4%. The top's own 16.5 mW are 43% clock tree and 47% registers, with
+the same pattern in its queues and crossings.
 
 We therefore stop the clock of every register bank that has a load enable,
 with a clock gate in place of its recirculating multiplexer. Each gate is an
-nfc_clock_gate (the kit's scan clock gate, sg13g2_slgcp_1) whose enable is
-the bank's load condition, computed from registers of the same clock, and
-whose test enable is scan_en. Shift mode therefore opens every gate, and
-capture mode exercises the enables. A bank's value at every port and
-register stays exactly what it was, cycle for cycle: only the clock edges
-that would have reloaded the old value are removed. A bank gets a gate when
-it has at least eight registers, which keeps the gates' own area and clock
-load below that of the multiplexers they replace.
+nfc_clock_gate (the kit's scan clock gate, sg13g2_slgcp_1) named
+u_clock_gate*, whose enable is the bank's load condition and whose test
+enable is scan_en. Shift mode therefore opens every gate, and capture mode
+exercises the enables. A bank's value at every port and register stays
+exactly what it was, cycle for cycle: only the clock edges that would have
+reloaded the old value are removed. A bank gets a gate when it has at least
+eight registers.
 
-.. list-table:: Channel, release 1.2 against the plan
+An enable is computed from registers of the bank's own clock or of another
+NAND-side clock, which share their edges and are timed as single-cycle paths,
+exactly as the multiplexer's select was. Where the load condition contains a
+stream input (host_cpl_ready, host_rd_ready, a valid from the host), the
+port term stays in the enable and is timed as a clock-gating check against
+the gate's clock pin with the port's input budget. No enable crosses between
+clk_host and the NAND side.
+
+A write with byte strobes loads the merge of the write data into the word's
+own value, so a lane without its strobe reloads itself. The delay-tap
+registers stay free, because training loads them from clk_core state, and so
+do the PHY port registers, the state machines, counters, pointers,
+synchronizers and the phase counters. The read buffer's last flags take one
+gate for each 32 flags, and each flag keeps its own write select.
+
+.. list-table:: Gated banks against release 1.2 (runs/16)
    :header-rows: 1
 
-   * - bank
-     - registers
-     - power 1.2 (mW)
-     - gating
-     - estimate (mW)
-   * - timing-parameter sets
-     - 792
-     - 2.83
-     - one gate a word of a set (32), on its register write
-     - 0.1
-   * - operation and completion entries
-     - 555
-     - 1.98
-     - one gate an entry, on its write
-     - 0.3
-   * - training windows and taps
-     - 256
-     - 1.84
-     - by step, while training runs or writes back
-     - 0.1
-   * - read buffer last flags
-     - 256
-     - 0.46
-     - one gate for each 32 flags, on a write among them
-     - 0.05
-   * - burst buffer output and stage registers
-     - 288
-     - 1.12
-     - on their load enable
-     - 0.5
-   * - timing engine registers with a load enable
-     - about 250
-     - 1.3
-     - one gate a bank
-     - 0.4
-   * - settings, taps and training pattern
-     - 112
-     - 0.3
-     - on their register write
-     - 0.02
-   * - clock tree
-     - 762 cells
-     - 5.68
-     - leaves behind closed gates stop
-     - 3.0
+   * - level
+     - banks
+     - registers gated
+     - gates
+     - register and tree power 1.2 (mW)
+     - estimate 1.3 (mW)
+   * - channel
+     - timing-parameter words, settings, read data, operation and completion
+       entries, training windows and results, the engine's copies and
+       counters, burst-buffer stages, outputs and last flags, gearbox and
+       randomizer data
+     - 2,830 of 3,546
+     - 96
+     - 20.9
+     - 10 to 11
+   * - top
+     - crossing entries, queue read pipelines, dispatch, completion count,
+       steering data, AXI4-Lite data
+     - 1,250 of 1,547
+     - 34
+     - 14.8
+     - 9 to 10
 
-The registers that stay free (state machines, counters, pointers,
-synchronizers and the PHY port registers) are about 1,000 flip-flops and
-4 mW. With the tree's leaves behind closed gates idle for most of the
-workload, we estimate the channel at 10 to 11 mW, against the target of
-17.3 mW. The SRAMs' macro power is 0.22 mW in all, so enabling their ports
-only on an access gains at most a tenth of a milliwatt. Combinational logic
-is 0.55 mW, so sizing cells down off the critical paths is not worth a
-change in the flow.
+Registers behind a closed gate draw almost nothing, and neither do the leaves
+of the tree behind it. The free registers of a channel are about 700
+flip-flops and 3 mW, and we estimate the channel at 10 to 11 mW against the
+target of 17.3 mW. The top's own logic comes to about 11 mW, and the block to
+about 55 mW against 82.4 mW. The SRAMs' macro power is 0.22 mW a channel, so
+enabling their ports only on an access gains at most a tenth of a milliwatt,
+and combinational logic is 0.55 mW, so sizing cells down off the critical
+paths is not worth a change in the flow.
 
-At the top the same rule gates the descriptor crossing's entries (256
-registers, 1.46 mW), the descriptor and completion queues' read pipelines
-(384 registers, 2.15 mW), dispatch's operation registers (192 registers,
-0.69 mW), the completion crossing's entries (128 registers, 0.43 mW), the
-steering data registers (128 registers, 0.78 mW) and the AXI4-Lite slave's
-data registers (96 registers, 0.34 mW). We estimate the top's own power at
-11 to 12 mW and the block at about 55 mW, against the target of 82.4 mW. The
-top's H-trees to the channels' clock pins carry no registers of their own and
-stay as they are.
+The removed multiplexers are area recovered. The channel's outline follows
+its routed area at 53%, and the README gives the areas before and after.
 
 Gates in the clock trees
 ------------------------
 
-A gate sits at the root of its bank's subtree, and the tree builder balances
-the gated subtrees against the free registers of the same clock, gate delay
-included. Skew and insertion are measured over every sink, registers behind
-gates and SRAM clock pins included, against the same limits of 0.6 ns and
-2.7 ns. Inside a channel, clk_half and clk_quarter are already the outputs of
-the top's generator gates, so a bank on clk_half has two gates in series. The
-second gate's enable is timed to its own clock pin, which the tree reaches
-earlier than the registers behind it, and the sign-off's clock-gating checks
-cover both edges at slow and fast.
+Placement puts a gate next to its enable logic, which at the top can be 2 mm
+from its registers. Before the trees are built, each bank gate is moved to
+the middle of its registers, so that the tree behind it stays local and the
+enable travels instead. The channel's tree builder balances the branches
+behind gates against the free registers. At the top, whose trees are built on
+listed nets, the trees behind the gates are built first and the trees that
+feed them second, so that the second sees the time behind each gate. Built in
+one pass, the gated registers came out up to 1 ns late.
+
+Skew and insertion are measured over every sink, registers behind gates and
+SRAM clock pins included, against the same limits of 0.6 ns and 2.7 ns. The
+tree builder clocks an SRAM up to 0.8 ns ahead of its registers, and the
+SRAM's Liberty has no clock latency inside the macro, so each early SRAM
+clock pin gets a buffer at the pin and padding to its registers' mean
+arrival. Inside a channel, clk_half and clk_quarter are already the outputs
+of the top's generator gates, so a bank on them has two gates in series, and
+the second gate's enable is timed to its own clock pin.
 
 A gated register keeps its asynchronous reset, which needs no clock edge. A
-bank that is also cleared synchronously (a flush, or a write of its reset
-value) has that condition in its enable. The removed multiplexers are area
-recovered: the channel's outline shrinks with its placed area to stay at
-53%, and the README gives both areas.
+bank that is also cleared synchronously has that condition in its enable.
 
 Risks
 =====
