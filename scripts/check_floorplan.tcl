@@ -128,6 +128,11 @@ proc clock_root {iterm} {
         set driver [$other getInst]
       }
     }
+    # A register bank's gate belongs to the tree that clocks it
+    if {$driver ne "" && [is_bank_gate $driver]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
     if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$driver getMaster] getName]]} {
       return [expr {$driver eq "" ? [plain_name $net] : [plain_name $driver]}]
     }
