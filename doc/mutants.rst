@@ -456,3 +456,29 @@ Weaknesses
 * We ran the bench on the RTL only. The gate-level check will also run it on
   both netlists, shift mode included, and we have not seen that result.
   ``counter_carry`` has not run on a netlist.
+
+Release 1.3
+===========
+
+The clock gates of release 1.3 changed the text of many expressions, and the
+draw follows each expression's text, so both levels drew anew (runs/17,
+runs/18). The channel catches 27 of 30 over all modules and 17 of 20 in
+control logic. Its survivors are the gearbox's input flag stuck at 1, the
+flush handshake's other_ack_last stuck at 1 (as in release 1.2), the engine's
+fbuf_avail inverted in its state decision (as in release 1.2), and in
+control logic training's beat_take condition stuck at 1, bit 6 of the
+timeouts counter's upper-half increment and the one-cycle timing decode
+t_ch_one.
+
+The top catches 25 of 30 over all modules, one short of the bar, and 17 of
+20 in control logic. Its five survivors over all modules are the host-side
+flush_idle condition with the completion flush stuck at 1, a read buffer's
+write-side flush acknowledgement stuck at 1, the completion queue's SRAM read
+register without its reset, channel 2's completion valid inverted in the
+completion collector's take, and a write buffer's output entry 1 never
+shifting. We ran each on the sign-off's own mutated build with every test of
+the bench and with the random run at seeds 1 to 6; none fails. The bench is
+locked for this release, so these stay open on signoff/pending for a better
+bench, which would need a flush in flight at a host reset, a check of the
+completion data while its valid is low after reset, a count of completions
+per channel, and three words queued in a write buffer's output.

@@ -368,3 +368,33 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 371,620 (channel), 239,753 (top)
+   * - `16 <16-power-baseline.rst>`_
+     - e58d16f
+     - both, release 1.2's layouts
+     - sign-off's power check alone: channel 21.645 mW (70% registers, 26% clock tree), top with its channels 103.05 mW
+     -
+     -
+     -
+     -
+     -
+     - 371,620 (channel), 239,753 (top)
+   * - `17 <17-power-layouts.rst>`_
+     - 7a28870 to 9bbd52d
+     - both, release 1.3
+     - clock-gated RTL laid out: mutant prover blocked by a multi-clock array (fixed), SRAM clock pins padded, gates placed among their registers, gated trees built first at the top, outline from the gated growth, router run again on markers, PHY outputs' hold
+     - +0.577 (channel), +0.308 (top), flow figures
+     - 0
+     - +0.091 (channel), +0.101 (top), fast
+     - 0
+     - 0
+     - 361,318 (channel)
+   * - `18 <18-whole-runs-1.3.rst>`_
+     - d7640e5
+     - both, release 1.3
+     - whole runs with --record: channel SIGNOFF PASS, top SIGNOFF OPEN (mutants 25 of 30, pending); every own check passes; power 7.94 mW (channel), 43.90 mW (top with channels)
+     - +0.558 (channel), +0.337 (top); flat +0.334
+     - 0
+     - +0.091 (channel), +0.101 (top), fast; shift +0.042, +0.047
+     -
+     - 0
+     - 361,318 (channel), 236,890 (top)

@@ -9,70 +9,90 @@ posts a completion for every operation. One channel partition (nfc_channel)
 is hardened once and placed four times in the top (ferdinand_nfc), with 11
 two-port 256 x 32 SRAMs in all. Configuration comes over AXI4-Lite.
 
-![Routed top, 6.9 x 0.98 mm: the four channels in a row above the PHY strip, the shared logic and three SRAMs in the band above](doc/images/ferdinand_nfc_final.png)
+![Routed top of release 1.3, 6.9 x 0.96 mm: the four channels in a row above the PHY strip, the shared logic and three SRAMs in the band above](doc/images/ferdinand_nfc_final.png)
 
-**Release 1.2 is commit e080c62.** It is revision 02 of the specification
-(write protect from reset, ID 0x4E46_4302) made as a metal-only ECO on
-release 1.1's layouts: the patch uses 2 spare inverters in the channel and 7
-spare gates at the top, adds, removes, resizes and moves no cell, and routes
-8 nets in the channel and 19 at the top on Metal1 to Metal5 and Via1 to Via4
-(9 masks). Both levels' whole runs with `--record` (runs/14) and the release
-run from a clean checkout (runs/15) end in SIGNOFF PASS at each level under
-the release bars, with the frozen check holding every base layer, pin and
-port to release 1.1 and equivalence proving the layouts against the revised
-RTL synthesized again. Every one of the project's own checks passes on the
-ECO'd layouts, and nothing is pending. The release's ECO stage applied
-revision 02 as a patch to a copy of rtl/, which stayed at revision 01. Since
-commit e0d38e6, rtl/, tb/ and model/ hold revision 02 themselves, and the ECO
-stage takes its base from a release commit in the history (eco/README.rst).
+**Release 1.3 is revision 02 implemented again from RTL with clock gates on
+every register bank that has a load enable** (130 gates: 96 in the channel over
+2,830 of its 3,546 registers, 34 at the top over 1,250 of 1,547), for less
+power on the workload with every target of the specification held. The
+channel takes 7.94 mW (release 1.2: 21.65 mW, target 17.3) and the top with
+its four channels 43.90 mW (103.05 mW, target 82.4), by sign-off's power
+check in the whole runs (runs/18). The RTL is frozen again as of commit
+7a28870. The channel ends in SIGNOFF PASS; the top ends in SIGNOFF OPEN with
+one item open, its mutant check (25 of 30 caught against 26), which the
+locked testbench cannot answer (signoff/pending, runs/17). The release run is
+runs/19.
 
-**Release 1.1 is commit 262949c.** It added spare cells to both levels,
-hand-off timing views written from each corner's own parasitics, and the
-mends of release 1.0's weaknesses; its whole runs (runs/12) and its release
-run from a clean checkout (runs/13) end in SIGNOFF PASS at both levels.
-Release 1.0 was commit b1a1f70 (runs/10).
+| release | commit | how it is built |
+|---|---|---|
+| 1.3 | see runs/19 | `make signoff` at its commit |
+| 1.2 | e080c62 | `git checkout e080c62 && make signoff-revision-02` (revision 02 as a metal-only ECO on 1.1) |
+| 1.1 | 262949c | `git checkout 262949c && make signoff` |
+| 1.0 | b1a1f70 | `git checkout b1a1f70 && make signoff` |
+
+The next metal-only change is made on release 1.3 with
+`make signoff-eco ECO_BASE=<release commit>`, which takes the base from the
+repository's history (eco/README.rst).
 
 ## Targets and results
 
-Every figure comes from the whole runs of release 1.2 (runs/14: the
-sign-off command's runs with `--record` and the project's own checks on the
-ECO'd layouts), which its release run (runs/15) repeats. Release 1.1's
-figures (runs/12 and runs/13) are the same to 1 ps of timing; where they
-differ, both are given.
+Every figure comes from the whole runs of release 1.3 (runs/18: the sign-off
+command's runs with `--record` at commit d7640e5 and the project's own
+checks), beside release 1.2's (runs/14).
 
-| target | specification | measured, release 1.2 | run |
+| target | specification | release 1.3 | release 1.2 |
 |---|---|---|---|
-| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | bench +test=workload, runs/14 |
-| channel cells | about 16,000 | 16,348 synthesized at NUM_CE = 8 (16,312 from the revised RTL), 19,836 placed with scan, trees, repair and 98 spares | runs/14, channel |
-| top's own cells | about 6,000 (first planned 9,000, plan, Levels) | 5,949 synthesized (5,941 from the revised RTL), 13,909 placed with trees, repeaters, repair and 126 spares | runs/14, top |
-| channel die area | at most 1,088,000 um2 | 1,653.6 x 657.72 um, 1,087,606 um2 | runs/14, channel |
-| channel utilization | 53% | 52.72% routed, spares included (53% within 0.31 points, one row) | runs/14, own checks |
-| spare cells | none (plan, Spare cells) | channel 7 islands, 98 cells, 1,219 um2 (0.11 points), 2 used by revision 02; top 9 islands, 126 cells, 1,568 um2, 7 used; every register within 500 um of an island | runs/14, spare check |
-| revision 02 ECO | metal only | no cell added, removed, resized or moved; channel 8 nets, top 19 nets routed again on Metal1 to Metal5 and Via1 to Via4 (9 masks) | runs/14, frozen check and scripts/eco_layers.py |
-| top die | derived (plan, Floorplan) | 6,912 x 975.24 um | runs/14, top |
-| channel setup, slow / typical / fast | >= 0 | +0.815 / +1.137 / +1.315 ns (shift: +1.567 ns at worst) | runs/14, channel |
-| channel hold, slow / typical / fast | >= 0 | +0.124 / +0.158 / +0.068 ns (shift: +0.068 ns at worst) | runs/14, channel |
-| top setup, slow / typical / fast | >= 0 | +0.369 / +0.980 / +1.339 ns (shift: +1.342 ns at worst) | runs/14, top |
-| top hold, slow / typical / fast | >= 0 | +0.284 / +0.204 / +0.102 ns (1.1: +0.203 / +0.101; shift: +0.100 ns at worst) | runs/14, top |
-| flat timing across the hierarchy | >= 0 | slow: setup +0.140, hold +0.124 ns; fast: setup +1.238, hold +0.068 ns | runs/14, own checks |
-| PHY budgets, 3.9 ns in and out | >= 0 | setup +0.140 ns (slow), hold +0.123 ns (fast), R/B# bound +2.153 ns | runs/14, runs/phy_timing_view.rst |
-| clock-pair tables (both corners) | >= 0 | all met, +0.174 ns at worst | runs/14, runs/clock_pairs.rst |
-| skew within a domain and among the divided clocks | 0.6 ns | at most 0.296 ns within a domain, 0.311 ns among the divided clocks (slow, flat) | runs/14, own checks |
-| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.341 / 3.291 ns (slow, flat) | runs/14, own checks |
-| timing views against the timing they stand for | no arc optimistic by more than 20 ps | none at slow, typical or fast (runs/view_comparison.rst) | runs/14, views' comparison |
-| static IR drop | 1.5% each level | channel 0.074%, top 0.118% | runs/14, both levels |
-| power on the workload | none | channel 21.6 mW, top with its channels 103.1 mW | runs/14, both levels |
-| DRC and LVS | clean | clean at both levels (the kit's extra DRC rules also clean on release 1.1's channel, runs/12) | runs/14, both levels |
-| mutants caught, all / control | 85% / 70% | channel 90.0 / 90.0%; top 90.0 / 90.0% | runs/14, both levels |
-| coverage, lines / branches | 90% / 90% | channel 98.8 / 98.5%, top 99.1 / 98.8% on the revised RTL (1.1: 99.0 / 98.7%, 99.2 / 99.0%) | runs/14, both levels |
+| power on the workload, channel | at most 17.3 mW (release 1.3) | 7.94 mW | 21.65 mW |
+| power on the workload, top with its channels | at most 82.4 mW (release 1.3) | 43.90 mW | 103.05 mW |
+| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5 MB/s) | the same |
+| channel cells | about 16,000 | 12,741 synthesized at NUM_CE = 8, 17,524 placed with scan, trees, repair and 98 spares | 16,312 / 19,836 |
+| top's own cells | about 6,000 (plan, Levels) | 3,987 synthesized, 12,564 placed | 5,941 / 13,909 |
+| channel area | die at most 1,088,000 um2 | 1,653.6 x 642.6 um, 1,062,603 um2; routed cells 361,318 um2 | 1,653.6 x 657.72 um, 1,087,606 um2; 371,620 um2 |
+| channel utilization | 53% within one row | 52.99% routed, spares included | 52.72% |
+| top die | derived (plan, Floorplan) | 6,912 x 960.12 um | 6,912 x 975.24 um |
+| spare cells | plan, Spare cells | channel 7 islands, 98 cells, 1,219 um2; top 9 islands, 126 cells, 1,568 um2; every register within 500 um of an island | the same, 2 and 7 used by revision 02 |
+| channel setup, slow / typical / fast | >= 0 | +0.558 / +0.963 / +1.196 ns (shift: +1.781 ns) | +0.815 / +1.137 / +1.315 ns |
+| channel hold, slow / typical / fast | >= 0 | +0.245 / +0.164 / +0.091 ns (shift: +0.042 ns) | +0.124 / +0.158 / +0.068 ns |
+| top setup, slow / typical / fast | >= 0 | +0.337 / +1.012 / +1.336 ns (shift: +1.808 ns) | +0.369 / +0.980 / +1.339 ns |
+| top hold, slow / typical / fast | >= 0 | +0.259 / +0.204 / +0.101 ns (shift: +0.047 ns) | +0.284 / +0.204 / +0.102 ns |
+| flat timing across the hierarchy | >= 0 | slow: setup +0.334, hold +0.246 ns; fast: setup +1.246, hold +0.095 ns | +0.140 / +0.124; +1.238 / +0.068 |
+| skew over every sink of a domain, SRAM clock pins included | 0.6 ns | 0.356 ns at worst (clk_host, slow), 0.316 ns among the divided clocks | flip-flops only: 0.296 / 0.311 ns |
+| insertion from a channel port / the block pin | 2.7 / 5.1 ns | 1.732 / 3.937 ns (slow, flat) | 1.341 / 3.291 ns |
+| training loop | 5 clk_core cycles | 3 cycles, from the sign-off run's own bench log | not measured |
+| static IR drop | 1.5% each level | channel 0.078%, top 0.111% | 0.074% / 0.118% |
+| DRC and LVS | clean | clean at both levels | the same |
+| mutants caught, all / control | 85% / 70% | channel 90.0 / 85.0%; top 83.3 / 85.0% (open) | 90 / 90% both |
+| coverage, lines / branches | 90% / 90% | channel 99.1 / 98.7%, top 99.3 / 99.0% | 98.8 / 98.5%, 99.1 / 98.8% |
 
-Against release 1.0 every margin is as large or larger except three: the
-channel's hold at slow (+0.124 against +0.157 ns, at an SRAM's write data;
-fast, where the channel's hold binds, moved from +0.077 to +0.068 ns), flat
-setup at slow (+0.140 against +0.166 ns, on a channel's phy_we_n output
-behind the top's hold-delay cell) and the PHY view's setup, which is the same
-path. runs/11 and runs/12 give the reasons and the trials. Release 1.2's
-ECO moved no margin by more than 1 ps.
+Power by class (mW, sign-off's power check on the workload; runs/16 and
+runs/18 give it by unit, from make power-tables):
+
+| class | channel 1.2 | channel 1.3 | top with channels 1.2 | top with channels 1.3 |
+|---|---|---|---|---|
+| clock | 5.675 | 3.230 | 7.250 | 7.290 |
+| sequential | 15.196 | 3.985 | 7.758 | 3.509 |
+| combinational | 0.554 | 0.502 | 1.456 | 1.353 |
+| macros (the top's count its channels) | 0.220 | 0.220 | 86.582 | 31.746 |
+| total | 21.645 | 7.936 | 103.046 | 43.898 |
+
+By unit, the channel's timing-parameter sets and registers fell from 3.31 to
+0.20 mW, the operation queue from 2.25 to 0.06 mW, training from 2.22 to
+0.77 mW, the timing engine from 4.16 to 1.42 mW and its clock tree from 5.68
+to 3.23 mW. The top's own logic fell from 16.46 to 12.15 mW; its clock trees,
+mostly the H-trees to the channels' clock pins, stay at 7.1 mW.
+
+Area recovered: the channel's synthesized cells fell from 288,252 to
+262,567 um2 and its routed cells from 371,620 to 361,318 um2, since the trees
+behind the gates and their hold repair give back part of what the
+multiplexers left free; its die shrank from 1,087,606 to 1,062,603 um2 at the
+same 53%. The top's synthesized cells fell from 115,209 to 99,626 um2.
+
+Margins more than 20 ps below release 1.2's, with their reasons (runs/18):
+the channel's setup (-257 ps at slow), bound by its PHY inputs' hold-delay
+cells, which the gated trees' wider spread made larger; the top's setup at
+slow (-32 ps), bound by PHY outputs that still pass hold-delay cells; and
+hold in shift mode (channel -26 ps, top -53 ps), where chains pass between
+gated and free branches of one tree.
 
 The hand-off views against the timing they stand for, worst margin in ps by
 class over slow, typical and fast (negative is optimism, positive
@@ -92,37 +112,47 @@ pessimism; runs/view_comparison.rst):
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst) at revision 02, with the flush
-handshake's latency in clock edges and write protect through every reset;
-revision 02's design review and its metal-only ECO at both levels, with the
-spare check listing the spares used; the plan (doc/plan.rst), with the
-spare-cell plan; the review table (doc/design_review.rst), every row with its
-covering test or run; the full RTL at NUM_CE = 8, frozen; the self-checking
-testbench with its reference model (twelve runs in sign-off, also at gate
-level, and the long counter_carry run outside it); constraints for both
-levels and both modes; the flow from synthesis through scan stitching, spare
-cells, clock trees, routing, an ECO stage on sign-off's extraction (clock
-balance, hold and electrical repair at the top), fill and GDS at both levels,
-with the final parasitics from sign-off's extractor; both levels' whole runs
-and the release run; the project's own checks (flat timing, clock-pair
-tables, targets, four-state simulation, scan shift simulation of all 24
-chains, the spare check, the views' comparison at three corners), each seen
-to fail on a bad input, the router-marker checks included; the PHY-port
-timing view and `make handoff`.
+Closed: the specification (doc/interface.rst) at revision 02, held in rtl/,
+tb/ and model/, with tb/ and model/ equal to the locked bench; the plan
+(doc/plan.rst) with its Power section and the metal-only ECO stage; the
+review table (doc/design_review.rst), the power review's seven faults
+included, each row with its covering test or run; the full RTL at NUM_CE = 8
+with its register-bank clock gates, frozen as of 7a28870; the self-checking
+testbench (twelve runs in sign-off, also at gate level, and counter_carry and
+the second random seed outside it); the lockstep comparison of the RTL
+against revision 02 before the gates, cycle for cycle at every output
+(make lockstep); constraints for both levels and both modes; the flow from
+synthesis through scan stitching, spare cells, the gated clock trees,
+routing, an ECO stage on sign-off's extraction, fill and GDS at both levels;
+the channel's whole run (SIGNOFF PASS) and the top's (SIGNOFF OPEN, below);
+the project's own checks (flat timing, clock-pair tables, targets with skew
+over every sink and the training loop from the judged run's log, four-state
+simulation, scan shift of all 24 chains, the spare check, the views'
+comparison), each seen to fail on a bad input; the PHY-port timing view;
+`make handoff`; the general metal-only ECO stage, shown by rebuilding release
+1.2 from history (runs/17 names the run).
 
-Open: nothing is on the pending list. Known weaknesses: the sign-off's
-mutant check still counts top mutant 30 (a 16-bit counter's carry) as
-surviving, since the run that catches it (counter_carry, about two minutes)
-is outside its budget, and channel mutant 5 now survives, since the
-specified flush bound leaves room for it (doc/mutants.rst); the hold margins
-at fast are +0.068 ns in the channel (burst SRAM address) and +0.102 ns at
-the top; the ECO touches nine masks, since routing its nets on fewer layers
-in the routed database took up every net (runs/14); three findings of
-revision 02's review are rules for software and the chip with no test
-(doc/design_review.rst, R2, R5, R6); the top's host inputs' views are 10 to 13 ps optimistic for setup,
-inside the 20 ps limit (doc/integration.rst). The top's own logic is 5,949
-cells, a third under the first estimate of 9,000; the plan gives about
-6,000, and nothing was padded or cut.
+Open:
+
+* The top's mutant check: 25 of 30 caught, 26 needed (signoff/pending). None
+  of the five survivors fails any test of the locked testbench, whatever its
+  random seed, so only a better bench answers them; the release run cannot
+  sign the top off while it stands.
+* The PHY outputs' hold-delay cells at the top (runs/12). The bound they
+  meet is the output's minimum bound at fast, with only the channel's
+  clock-to-output as margin; three fixes went in (the top's clk_core
+  registers balanced to the channels at fast, the budgets' reference picked
+  again after each balance, the PHY outputs repaired without the hold margin),
+  and the repair on the global routes still sizes their port buffers into
+  delay cells, so the setup at slow was not given back (+0.337 ns).
+* The channel's PHY inputs keep their hold-delay cells, which bind its setup
+  (+0.558 ns at slow, -257 ps against release 1.2).
+* The kit's extra DRC rules: run on release 1.3's channel and top with
+  `--only drc` (signoff/LEVEL_extra_rules.toml); runs/19 gives the results.
+* Known weaknesses kept from release 1.2: the ECO of revision 02 touched nine
+  masks; three findings of revision 02's review are rules for software and
+  the chip with no test (doc/design_review.rst, R2, R5, R6); the top's host
+  inputs' views are up to 13 ps optimistic for setup, inside the 20 ps limit.
 
 ## Building
 
@@ -140,7 +170,7 @@ Everything is rebuilt from committed files by make; results go to build/
     make own-checks scan-shift-sim          # the project's own sign-off scripts
     make lockstep test-lockstep             # the RTL against revision 02's, cycle for cycle (tests/lockstep)
 
-`make signoff` and `make signoff-eco` take about 40 and 50 minutes
+`make signoff` and `make signoff-eco` take about 45 and 90 minutes
 on 15 cores; each fails when either level's run does not end in SIGNOFF PASS
 or any own check fails. A release run is either target with
 `SIGNOFF_RELEASE=--release` from a clean checkout. It compares its figures with runs/signoff.csv, which
