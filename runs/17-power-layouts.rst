@@ -15,7 +15,8 @@ over 1,250 of 1,547. Synthesized, the channel fell from 288,252 to
 262,567 um2 and 16,312 to about 12,700 cells, the top from 115,209 to
 99,626 um2 and 5,941 to 3,987 cells. The twelve bench runs, coverage and the
 lockstep comparison against revision 02 (make lockstep, three seeds a level)
-passed at each RTL commit.
+passed at each RTL commit. The last RTL commit is 7a28870 (the read buffer's
+last flags), and the RTL is frozen again from there.
 
 The first mutant runs on the gated RTL failed at both levels (channel 22 of
 30, top 23 of 30), with the note that survivors were not tried for

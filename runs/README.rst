@@ -398,3 +398,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 361,318 (channel), 236,890 (top)
+   * - `19 <19-release-1.3.rst>`_
+     - 7976f9f
+     - both, release 1.3
+     - release run from a clean checkout beside the lock: layouts byte for byte those of runs/18, lock and record checks passed at both levels, every own check passes; channel SIGNOFF PASS, top SIGNOFF FAIL on its mutant bar (25 of 30) alone
+     - +0.558 (channel), +0.337 (top); flat +0.334
+     - 0
+     - +0.091 (channel), +0.101 (top), fast; shift +0.042, +0.047
+     -
+     - 0
+     - 361,318 (channel), 236,890 (top)

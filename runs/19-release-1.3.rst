@@ -1,0 +1,49 @@
+19: Release run of 1.3
+======================
+
+``make signoff SIGNOFF_RELEASE=--release THREADS=8 ROUTE_THREADS=8
+SIGNOFF_JOBS=8`` in a clean clone of commit 7976f9f placed beside the
+project's lock folder, so that the lock check runs. The flow rebuilt both
+levels from the committed files, and their final DEFs are byte for byte
+those of the whole runs (runs/18; md5 dd495a80 for the channel, 933d4535
+for the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - lock
+     - record
+     - what failed
+   * - nfc_channel
+     - SIGNOFF PASS, 30 passed
+     - passed (3 of 3)
+     - passed (18 of 18)
+     -
+   * - ferdinand_nfc
+     - SIGNOFF FAIL, 30 passed
+     - passed (3 of 3)
+     - passed (18 of 18)
+     - mutants, 25 of 30 caught (26 needed), the item that signoff/pending
+       lists; a release run allows nothing open
+
+The figures equal runs/18 and the README's table: channel setup +0.558 ns
+and hold +0.042 ns at worst, top setup +0.337 ns and hold +0.047 ns at worst,
+power 7.936 mW and 43.898 mW. The own checks passed as in runs/18: flat
+timing at both corners, targets, four-state simulation, the spare check at
+both levels, scan shift of 4 and 20 chains, the PHY-port timing view (setup
++0.342 ns at slow, hold +0.131 ns at fast), the views' comparison (no arc
+optimistic by more than 20 ps), and the rest that the log below the line
+gives. The top's hand-off folder is not made, since its verdict is not a
+pass.
+
+The kit's extra DRC rules (signoff/LEVEL_extra_rules.toml, ``--only drc``
+with an output folder of its own, on the layouts of runs/18, which this run
+rebuilt byte for byte) passed on the channel: 3 of 3 items in 3,048 s. The
+top's run was started at the same time; its state at the end of this record
+is given below the line.
+
+Release 1.3 is therefore not signed off at the top. Its only failing check
+is the mutant bar, which the locked testbench cannot reach on the new draw
+(doc/mutants.rst, Release 1.3).

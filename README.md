@@ -20,12 +20,15 @@ its four channels 43.90 mW (103.05 mW, target 82.4), by sign-off's power
 check in the whole runs (runs/18). The RTL is frozen again as of commit
 7a28870. The channel ends in SIGNOFF PASS; the top ends in SIGNOFF OPEN with
 one item open, its mutant check (25 of 30 caught against 26), which the
-locked testbench cannot answer (signoff/pending, runs/17). The release run is
-runs/19.
+locked testbench cannot answer (signoff/pending, runs/17). The release run
+from a clean checkout of 7976f9f (runs/19) rebuilt both layouts byte for byte,
+passed the lock and record checks at both levels and every own check, and
+ends in SIGNOFF PASS for the channel and SIGNOFF FAIL for the top, on that
+mutant bar alone, since a release allows nothing open.
 
 | release | commit | how it is built |
 |---|---|---|
-| 1.3 | see runs/19 | `make signoff` at its commit |
+| 1.3 (channel signed off, top open) | 7976f9f | `git checkout 7976f9f && make signoff` |
 | 1.2 | e080c62 | `git checkout e080c62 && make signoff-revision-02` (revision 02 as a metal-only ECO on 1.1) |
 | 1.1 | 262949c | `git checkout 262949c && make signoff` |
 | 1.0 | b1a1f70 | `git checkout b1a1f70 && make signoff` |
@@ -147,8 +150,9 @@ Open:
   delay cells, so the setup at slow was not given back (+0.337 ns).
 * The channel's PHY inputs keep their hold-delay cells, which bind its setup
   (+0.558 ns at slow, -257 ps against release 1.2).
-* The kit's extra DRC rules: run on release 1.3's channel and top with
-  `--only drc` (signoff/LEVEL_extra_rules.toml); runs/19 gives the results.
+* The kit's extra DRC rules (signoff/LEVEL_extra_rules.toml, `--only drc`):
+  passed on release 1.3's channel (3 of 3, 3,048 s); the top's run had not
+  ended when this was written (runs/19).
 * Known weaknesses kept from release 1.2: the ECO of revision 02 touched nine
   masks; three findings of revision 02's review are rules for software and
   the chip with no test (doc/design_review.rst, R2, R5, R6); the top's host
