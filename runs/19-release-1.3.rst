@@ -34,15 +34,18 @@ power 7.936 mW and 43.898 mW. The own checks passed as in runs/18: flat
 timing at both corners, targets, four-state simulation, the spare check at
 both levels, scan shift of 4 and 20 chains, the PHY-port timing view (setup
 +0.342 ns at slow, hold +0.131 ns at fast), the views' comparison (no arc
-optimistic by more than 20 ps), and the rest that the log below the line
-gives. The top's hand-off folder is not made, since its verdict is not a
+optimistic by more than 20 ps), counter_carry and its fault, the second
+random seed, the ECO base taken from the history (262949c's RTL with ID
+0x4E46_4301) and the lockstep comparison against revision 02 with its failing
+case. The top's hand-off folder is not made, since its verdict is not a
 pass.
 
 The kit's extra DRC rules (signoff/LEVEL_extra_rules.toml, ``--only drc``
 with an output folder of its own, on the layouts of runs/18, which this run
 rebuilt byte for byte) passed on the channel: 3 of 3 items in 3,048 s. The
-top's run was started at the same time; its state at the end of this record
-is given below the line.
+top's run was started at 08:01 UTC, with two jobs beside the release run; it
+had not ended at 09:00 UTC, when this record was written, so the top's
+extra rules remain unchecked.
 
 Release 1.3 is therefore not signed off at the top. Its only failing check
 is the mutant bar, which the locked testbench cannot reach on the new draw

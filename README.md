@@ -152,7 +152,7 @@ Open:
   (+0.558 ns at slow, -257 ps against release 1.2).
 * The kit's extra DRC rules (signoff/LEVEL_extra_rules.toml, `--only drc`):
   passed on release 1.3's channel (3 of 3, 3,048 s); the top's run had not
-  ended when this was written (runs/19).
+  ended after an hour, so its extra rules remain unchecked (runs/19).
 * Known weaknesses kept from release 1.2: the ECO of revision 02 touched nine
   masks; three findings of revision 02's review are rules for software and
   the chip with no test (doc/design_review.rst, R2, R5, R6); the top's host
