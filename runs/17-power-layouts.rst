@@ -75,8 +75,22 @@ The power check alone on the first gated channel (``signoff run
 signoff/nfc_channel.toml --only power``) gave 7.85 mW against release 1.2's
 21.65 mW. The whole runs' figures are in runs/18.
 
+CI at d7640e5 (a fresh clone, before the whole runs' commit) failed two of
+its fourteen steps: the floorplan check counted a scan chain from the delay
+taps into a timing-parameter word behind its gate as crossing trees without
+a lockup latch, since its own clock-root walk stopped at the bank gate, and
+the OPS_DONE carry fault of test-bench-long no longer applied to the gated
+timing engine. Both were mended at aa0b12e, and CI passed 14 of 14 at
+7976f9f and a2692f6.
+
 Not done
 --------
+
+The top's ECO stage balances the top generator's clk_core registers in two
+places: the early-group padding of release 1.2 and the new late-group
+repadding of the PHY reference. They act on the same net in opposite
+directions and never both; folding them into one step would change the
+ECO's inputs after the release run, so they stay as they are.
 
 The channel's PHY inputs keep hold-delay cells of 0.6 ns at slow
 (phy_dq_in to the port registers), which bind its setup at slow; the same

@@ -28,6 +28,18 @@ for the top).
      - mutants, 25 of 30 caught (26 needed), the item that signoff/pending
        lists; a release run allows nothing open
 
+Lines from the two runs' logs::
+
+    nfc_channel:   PASS  lock         3 of 3 items passed
+    nfc_channel:   PASS  slack        36 of 36 items passed
+    nfc_channel:   PASS  drc          3 of 3 items passed
+    nfc_channel:   PASS  record       18 of 18 items passed
+    SIGNOFF PASS nfc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    ferdinand_nfc: PASS  slack        42 of 42 items passed
+    ferdinand_nfc: FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+    SIGNOFF FAIL ferdinand_nfc (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
 The figures equal runs/18 and the README's table: channel setup +0.558 ns
 and hold +0.042 ns at worst, top setup +0.337 ns and hold +0.047 ns at worst,
 power 7.936 mW and 43.898 mW. The own checks passed as in runs/18: flat
