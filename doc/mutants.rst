@@ -25,24 +25,24 @@ Runs
 ====
 
 The counts before are those of the last whole sign-off runs of each level,
-which we read from their reports and did not repeat. The counts after come
-from our own runs, on the RTL only, with the testbench, model and bench lists
-of the round that added the ``handshake`` run. We ran the two levels side by side, two cores each, with
-OUT a folder of our own under build/ so that the sign-off's own folders stayed
-untouched::
+read from their reports and not repeated. The counts after come from runs
+on the RTL only, with the testbench, model and bench lists of the round that
+added the ``handshake`` run. The two levels ran side by side, two cores each,
+with OUT a separate folder under build/ so that the sign-off's own folders
+stayed untouched::
 
    signoff run signoff/nfc_channel.toml --only bench,coverage,mutants -j 2 --out OUT
    signoff run signoff/ferdinand_nfc.toml --only bench,coverage,mutants -j 2 --out OUT
 
-While we wrote the tests we ran single mutants on a copy of the drawn mutant
-netlists, built with the bench as it then was. We also stopped three earlier
-runs of the commands above when the bench changed under them. Only the two
+While the tests were written, single mutants ran on a copy of the drawn
+mutant netlists, built with the bench as it then was. Three earlier runs of
+the commands above were stopped when the bench changed under them. Only the two
 runs above give the counts after.
 
 For release 1.0 the handshake run's bounds now come from the specification,
-and a long run outside the sign-off's list reaches the carry of OPS_DONE. We
-ran the same two commands again with four cores each (``-j 4``), one level
-after the other, on the RTL of release 1.0 and the bench as it is now. The
+and a long run outside the sign-off's list reaches the carry of OPS_DONE. The
+same two commands ran again with four cores each (``-j 4``), one level after
+the other, on the RTL of release 1.0 and the bench as it is now. The
 top's run took 869 s and the channel's 642 s, and both ended with bench,
 coverage and mutants passed. The rows "release 1.0" give their counts.
 
@@ -92,7 +92,7 @@ coverage and mutants passed. The rows "release 1.0" give their counts.
      - 1487 of 1499
      - 684 of 691
 
-The draw depends only on the RTL, which we did not change, and every run drew
+The draw depends only on the RTL, which did not change, and every run drew
 the same mutants as before. The bench check passed at both levels with all
 twelve runs, and so did the coverage check. The channel lost mutant 5 in the
 release 1.0 round (Mutants not caught before). The sign-off's mutants check
@@ -102,8 +102,8 @@ not among the twelve that the check runs.
 Changes to the bench
 ====================
 
-We added one run, ``+test=handshake``, to the bench lists of both levels, which
-now hold twelve runs, the most that the bench may have. It simulates 62 us in
+One run, ``+test=handshake``, was added to the bench lists of both levels,
+which now hold twelve runs, the most that the bench may have. It simulates 62 us in
 about half a second.
 
 * It holds host_cpl_ready low while 300 rejected descriptors for channel 0
@@ -113,7 +113,7 @@ about half a second.
 * It applies rst_host_n for five clk_host cycles and for 100, and rst_nand_n
   with nothing presented to the host, each time with one rejected descriptor
   per channel waiting. In that round the first completion had to come within
-  the latency that we saw plus one cycle of each clock, and host_wr_room no
+  the measured latency plus one cycle of each clock, and host_wr_room no
   earlier than the 14th clk_host edge after rst_host_n. The run now checks
   the specification's figures instead (Flush bounds from the specification).
 * It applies rst_host_n while a channel discards the words of a program that
@@ -136,8 +136,7 @@ Flush bounds from the specification
 
 The specification now gives the latency of the flush handshake in edges of
 the clocks involved (Interface specification, Flush latency), and the
-``handshake`` run checks those figures instead of the latencies that we had
-measured.
+``handshake`` run checks those figures instead of the measured latencies.
 
 * After each host reset and after the NAND reset, host_wr_room of every
   channel must rise exactly on the clk_host edge that the specification
@@ -188,14 +187,14 @@ Opcode 7 on a disabled set
 The reference model gave BAD_CE for a descriptor with opcode 7 whose timing
 set is disabled. The specification (Descriptor format) gives BAD_OP for
 opcode 7 whatever its ce, and so does the RTL. No earlier run issued opcode 7
-to a disabled set, so the fault never showed. We corrected the model.
+to a disabled set, so the fault never showed. The model is corrected.
 
 Mutants not caught before
 =========================
 
 The change column quotes the mutants check. "Equivalent" in the last column
-is our own argument that the mutant cannot change what the ports show. Where
-the check itself proved a mutant equivalent, we say so.
+is an argument written here that the mutant cannot change what the ports
+show. Where the check itself proved a mutant equivalent, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +295,7 @@ the check itself proved a mutant equivalent, we say so.
      - ``rtl/ferdinand_nfc.sv:242: '~cpl_host_flushing' stuck at 1 in '~desc_host_flushing & ~cpl_host_flushing', in the logic of u_host_nand_reset.flush_idle``
      - survived
      - survived, equivalent
-     - Equivalent. flush_idle matters only while host_nand_reset is high, that is after a NAND-side reset. That reset starts both crossings' flushes at once. Their NAND sides share clk_half and the reset and clear their pointers together, and their host sides share clk_host and see both flushes through two stages and both pointers through four, so the two host sides count their six cycles on the same edges. After the release both NAND sides do the same with host pointers that are already zero, since rst_nand_n lasts at least four clk_quarter cycles (specification, Reset inputs). cpl_host_flushing therefore falls on the edge where desc_host_flushing falls. In our runs of the ``handshake`` test its latencies were the same as without it.
+     - Equivalent. flush_idle matters only while host_nand_reset is high, that is after a NAND-side reset. That reset starts both crossings' flushes at once. Their NAND sides share clk_half and the reset and clear their pointers together, and their host sides share clk_host and see both flushes through two stages and both pointers through four, so the two host sides count their six cycles on the same edges. After the release both NAND sides do the same with host pointers that are already zero, since rst_nand_n lasts at least four clk_quarter cycles (specification, Reset inputs). cpl_host_flushing therefore falls on the edge where desc_host_flushing falls. In the runs of the ``handshake`` test its latencies were the same as without it.
    * - ferdinand_nfc
      - 18
      - ``rtl/nfc_flush_ctrl.sv:58: u_channel0.u_read_buffer.u_wr_flush.ack stuck at 1 in 'end else if (flush && !ack) begin', in the logic of u_channel0.u_read_buffer.u_wr_flush.ack``
@@ -332,7 +331,7 @@ the check itself proved a mutant equivalent, we say so.
      - ``rtl/nfc_flush_ctrl.sv:65: bit 1 of 'zero_cycles + 3'd1' inverted in 'ack <= 1'b1;', in the logic of u_channel3.u_read_buffer.u_wr_flush.zero_cycles (Yosys's $mux, pin A, bit 1 of 3)``
      - survived
      - survived, equivalent
-     - Equivalent. zero_cycles counts 0, 3, 6, 5, so the NAND side of channel 3's read buffer sets ack after four cycles of zero pointer instead of six, and still ends at 5. Both burst buffers of a channel see every reset together on the same clocks, and their NAND sides see the host side's flush and zero pointer on the same edges, so in the original their acks come on the same clk_quarter edge. host_abort is the OR of both NAND-side flushes, and the write buffer's, which is unchanged, ends no earlier than the read buffer's did, so host_abort falls on the same edge. Nothing is written into the read buffer before that, so its host side, which may leave its flush up to two clk_quarter cycles early, shows an empty FIFO either way. In our runs of the ``handshake`` test its latencies were the same as without it.
+     - Equivalent. zero_cycles counts 0, 3, 6, 5, so the NAND side of channel 3's read buffer sets ack after four cycles of zero pointer instead of six, and still ends at 5. Both burst buffers of a channel see every reset together on the same clocks, and their NAND sides see the host side's flush and zero pointer on the same edges, so in the original their acks come on the same clk_quarter edge. host_abort is the OR of both NAND-side flushes, and the write buffer's, which is unchanged, ends no earlier than the read buffer's did, so host_abort falls on the same edge. Nothing is written into the read buffer before that, so its host side, which may leave its flush up to two clk_quarter cycles early, shows an empty FIFO either way. In the runs of the ``handshake`` test its latencies were the same as without it.
    * - ferdinand_nfc
      - 99
      - ``rtl/nfc_op_queue.sv:179: u_channel1.u_op_queue.cpl_push stuck at 0 in 'cpl_push && 3'(i + 1) == cpl_count', in the logic of u_channel1.u_op_queue.cpl_entries``
@@ -444,18 +443,18 @@ Weaknesses
   clk_quarter.
 * The branches at rtl/nfc_timing_engine.sv:669 and 757 are reachable but no
   run reaches them. A run that sweeps the time of rst_host_n across a stream
-  of operations could, but we did not write one.
-* Our reasons for mutants 35 and 106 of the channel hold only under the
+  of operations could, and none is written.
+* The reasons given for mutants 35 and 106 of the channel hold only under the
   clocking and the PHY behaviour that the specification states. A
   channel clocked or driven otherwise would show them.
 * The check describes mutant 29 of the channel as the term stuck at 1, while
-  its netlist forces the result of ``~|value[7:1]`` to 0. Our reason follows
-  the netlist.
+  its netlist forces the result of ``~|value[7:1]`` to 0. The reason given
+  follows the netlist.
 * The reference model had the wrong result for opcode 7 on a disabled timing
   set, which no earlier run exercised.
-* We ran the bench on the RTL only. The gate-level check will also run it on
-  both netlists, shift mode included, and we have not seen that result.
-  ``counter_carry`` has not run on a netlist.
+* In that round the bench ran on the RTL only. The gate-level check of the
+  later whole runs runs it on both netlists. ``counter_carry`` has not run on
+  a netlist.
 
 Release 1.3
 ===========
@@ -476,8 +475,8 @@ flush_idle condition with the completion flush stuck at 1, a read buffer's
 write-side flush acknowledgement stuck at 1, the completion queue's SRAM read
 register without its reset, channel 2's completion valid inverted in the
 completion collector's take, and a write buffer's output entry 1 never
-shifting. We ran each on the sign-off's own mutated build with every test of
-the bench and with the random run at seeds 1 to 6; none fails. The bench is
+shifting. Each was run on the sign-off's own mutated build with every test of
+the bench and with the random run at seeds 1 to 6, and none fails. The bench is
 locked for this release, so these stay open on signoff/pending for a better
 bench, which would need a flush in flight at a host reset, a check of the
 completion data while its valid is low after reset, a count of completions
