@@ -378,11 +378,23 @@ figures bound the whole block. At the ports:
      - clk_core edge 49 after rst_nand_n rises or clk_host edge 3 after clk_core
        edge 45, whichever is later
    * - the first completion of a descriptor that waited through the reset
-     - no later than the end of the last flush plus the latency that the same
-       descriptor has on an idle block (from its host_desc beat to its
-       host_cpl beat), plus one clk_half and one clk_host cycle for the phase
-       of clk_host at the two crossings
+     - no later than the later of the descriptor's own path and its channel's
+       restart (below), each plus one clk_half and one clk_host cycle for the
+       phase of clk_host at the two crossings
      - the same
+
+A descriptor that waits through a reset is held up either on its own path or
+by its channel. Its own path ends at its host_desc beat or at the end of the
+descriptor crossing's flush, whichever is later, plus the latency that the
+same descriptor has on an idle block, from its host_desc beat to its host_cpl
+beat. The channel takes no operation until the NAND sides of both its burst
+buffers have left their flushes, and its operation port's ready is a
+register, so it restarts one clk_half cycle after that end. From the restart
+the descriptor completes no later than the same descriptor does on an idle
+block when it waits in the channel behind an operation, counted from the rise
+of phy_ce_n at the end of that operation to its host_cpl beat. A descriptor
+that reaches its channel during the flush has passed the descriptor queue and
+crossing already, so the restart does not count them again.
 
 For example, after a host reset of five clk_host cycles the NAND sides of the
 burst buffers set ack about 217 ns after rst_host_n falls, and that decides
@@ -572,6 +584,34 @@ completion then, starting after the channel last taken (channel 0 first after
 reset). So a completion waits at least one clk_half cycle, and one channel
 alone hands over at most one completion every two clk_half cycles.
 COMPLETED counts a completion one clk_half cycle after it is taken.
+
+Data outputs between beats
+--------------------------
+
+The data outputs of the host streams and of the AXI4-Lite responses are
+registers that reset to 0. The table gives what they show while their valid
+is low. The PHY data outputs have their idle values (PHY ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - after a reset
+     - between beats
+   * - host_rd_data, host_rd_chan, host_rd_last, host_cpl_data
+     - 0 from the fall of rst_host_n, and still 0 after clk_host edge 5
+       after rst_host_n rises, the first edge on which the host side's
+       registers change. rst_nand_n alone gives them no value of its own.
+     - Any value from clk_host edge 6 on, such as a word already taken or one
+       still to come. The host reads them only in a beat.
+   * - axil_rdata, axil_rresp
+     - 0 from the fall of rst_nand_n until the first read response
+     - The last read response. The next one replaces it on the clk_half edge
+       before RVALID rises.
+   * - axil_bresp
+     - 0 from the fall of rst_nand_n until the first write response
+     - The last write response. The next one replaces it on the edge where
+       BVALID rises.
 
 AXI4-Lite slave (west edge, clk_half)
 -------------------------------------
@@ -1151,3 +1191,11 @@ Revision history
      - CTRL bit 0 resets to 1 in every channel, so phy_wp_n is low from the
        fall of rst_nand_n until software clears the bit, and ID reads
        0x4E46_4302; nothing else changes
+   * - 02
+     - 1.3, documents only
+     - Clarifications. Data outputs between beats gives the values that the
+       host stream and AXI4-Lite data outputs already show after a reset and
+       between beats. The first completion of a descriptor that waited
+       through a reset is bounded by its channel's restart as well as by its
+       own path (Flush latency). The design is unchanged and ID still reads
+       0x4E46_4302.

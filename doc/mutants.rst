@@ -476,8 +476,185 @@ write-side flush acknowledgement stuck at 1, the completion queue's SRAM read
 register without its reset, channel 2's completion valid inverted in the
 completion collector's take, and a write buffer's output entry 1 never
 shifting. Each was run on the sign-off's own mutated build with every test of
-the bench and with the random run at seeds 1 to 6, and none fails. The bench is
-locked for this release, so these stay open on signoff/pending for a better
-bench, which would need a flush in flight at a host reset, a check of the
-completion data while its valid is low after reset, a count of completions
-per channel, and three words queued in a write buffer's output.
+the bench and with the random run at seeds 1 to 6, and none failed. The bench
+was locked while the clock gates went in, so the top's mutant check stayed
+open on signoff/pending until the bench round below.
+
+Bench round of release 1.3
+--------------------------
+
+The bench then grew three tests and two checks, written from the interface
+specification, against the bench of commit 7976f9f. The sign-off's lists
+already hold twelve runs, the most that it takes, so each new test runs at the
+end of an existing run and also alone under its own name. ``workload`` is
+unchanged, so its stimulus and the power figures stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test or check
+     - runs in
+     - what it checks
+   * - ``chip_hold``
+     - end of ``smoke``
+     - on channel 0, phy_ce_n rises exactly tCH cycles after the last bus
+       cycle in every bus mode, and tWH + tCH after an SDR status byte, for
+       tCH of 0 (acting as 1), 1, 2 and 5 (specification, PHY ports)
+   * - ``restart``
+     - end of ``handshake``
+     - a descriptor for channel 0 that waits through rst_host_n of four and
+       five clk_host cycles and through rst_nand_n completes within the
+       bound of Flush latency, which now counts the channel's restart too
+   * - ``completions``
+     - end of ``handshake``
+     - NV-DDR on channels 1 and 3 and Toggle DDR on 0 and 2, one rejected
+       descriptor per channel in each of the 24 channel orders, sent back
+       to back, with COMPLETED, DISPATCHED_n and OPS_DONE against the
+       numbers sent, then rst_host_n alone and new operations
+   * - host data outputs
+     - every run
+     - host_rd_data, host_rd_chan, host_rd_last and host_cpl_data are 0
+       during rst_host_n and after clk_host edge 5 after its rise
+       (specification, Data outputs between beats)
+   * - AXI4-Lite responses
+     - every run
+     - axil_rdata and axil_rresp change only on the clk_half edge before
+       RVALID rises and axil_bresp only where BVALID rises, all 0 from the
+       fall of rst_nand_n until the first response
+
+The specification gained two clarifications of revision 02 for this round,
+with the design unchanged (Revision history). Data outputs between beats
+states the value of the host and AXI4-Lite data outputs after a reset, which
+the RTL already gave. Flush latency bounds the first completion after a reset
+by the channel's restart as well as by the descriptor's own path. The old
+bound counted the descriptor queue and crossing again for a descriptor that
+had passed them before the reset, which left about 88 ns free.
+
+Each survivor was run on the sign-off's own mutated build with every run. The
+table gives the result. "Equivalent" is an argument written here. Two scratch
+runs, not kept in the bench, backed the arguments. For channel mutants 1, 13
+and 102 a per-cycle signature of every output of the block over all runs and
+the second random seed was the same with the mutant as without it. For top
+mutants 9, 16, 26, 91 and 97 a sweep of 120 combinations of host and NAND
+resets logged every change of a host port, and the log was the same with
+each mutant as without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 5 35 10 40
+
+   * - level
+     - no.
+     - change
+     - now
+     - test or reason
+   * - ferdinand_nfc
+     - 17
+     - the completion queue's SRAM read register never reset
+     - caught
+     - The host data check. host_cpl_data showed the queue's last SRAM word
+       (0300ecd3) after clk_host edge 5 after rst_host_n, where the
+       specification gives 0. The sign-off's check caught it already at
+       power-up, whose all-ones start leaves ffffffff.
+   * - ferdinand_nfc
+     - 20
+     - channel 2's cpl_valid inverted in the collector's take
+     - caught
+     - ``completions``, in ``handshake``. A completion of channel 2 went
+       uncounted when an earlier channel in the round robin began presenting
+       in its handover cycle, and COMPLETED read 0xB3 after 212 completions.
+   * - ferdinand_nfc
+     - 99 (control)
+     - channel 3's engine phase[1] stuck at 0
+     - caught
+     - ``completions``. NV-DDR on channel 3 gave a CLK level of one cycle.
+   * - ferdinand_nfc
+     - 9
+     - flush_idle with the completion flush stuck at 1
+     - equivalent
+     - The host sides of the descriptor and completion crossings share
+       clk_host, their resets and their flush flags, and differ only through
+       the other side's pointer, seen through four stages. While
+       host_nand_reset is high the last event was a NAND-side reset, which
+       clears both NAND-side pointers as its flush rises. After a host reset
+       of the minimum four clk_host cycles both NAND-side pointers are zero
+       before the host side's first edge (at most 48.2 ns against at least
+       60.1 ns). The two flush flags are therefore always equal.
+   * - ferdinand_nfc
+     - 16
+     - a read buffer's write-side flush ack stuck at 1 in 'flush && !ack'
+     - equivalent
+     - The change matters only with flush and ack both low. No reset leads
+       there, since flush falls only while ack is set, and only a new flush
+       clears ack. It is the all-zero start from which the check's proof
+       begins, so the check could not prove it.
+   * - ferdinand_nfc
+     - 26
+     - a write buffer's output entry 1 never shifting
+     - equivalent
+     - The output holds at most three entries, reads in flight included. With
+       three words queued no read is in flight, and the capture register
+       holds the last SRAM read, which is entry 2, so the shift loads the
+       same word.
+   * - ferdinand_nfc
+     - 91 (control)
+     - the read steering's spare_valid never reset
+     - equivalent
+     - Under reset its next value is 0 on every clk_host edge, and the
+       internal host reset lasts at least eight edges.
+   * - ferdinand_nfc
+     - 97 (control)
+     - bit 1 of channel 3's read-buffer flush counter inverted
+     - equivalent
+     - host_abort is the OR of both buffers' NAND-side flushes, and the
+       write buffer's, which is unchanged, never ends before the read
+       buffer's original end. The read buffer's host side leaving early shows
+       nothing, since no word can arrive before host_abort falls.
+   * - nfc_channel
+     - 108 (control)
+     - t_ch_one's '~|value' stuck at 0
+     - caught
+     - ``chip_hold``, in ``smoke``. With tCH of 0 or 1, phy_ce_n rose 257
+       cycles after the last bus cycle, where the specification gives one.
+   * - nfc_channel
+     - 5
+     - other_ack_last stuck at 1 in the read buffer's host-side flush
+     - caught
+     - ``restart``, in ``handshake``. After rst_host_n of four clk_host
+       cycles the first completion came 492.4 ns after the rise, against the
+       clarified bound of 419.9 ns. Without the mutant it came at 394.7 ns.
+   * - nfc_channel
+     - 1
+     - the gearbox's byte_in stuck at 1
+     - equivalent
+     - The extra loads change a waiting word only if three more bytes arrive
+       while it waits. Bytes come at most one per clk_half cycle and a word
+       waits at most two, because the engine keeps 18 words of the read
+       buffer free.
+   * - nfc_channel
+     - 13
+     - fbuf_avail inverted in ST_DISCARD
+     - equivalent
+     - As mutant 14 of release 1.2.
+   * - nfc_channel
+     - 102 (control)
+     - training's beat_take condition stuck at 1
+     - equivalent under the PHY's contract
+     - As mutant 106 of release 1.2. A PHY beat outside a training burst
+       would show it, and the specification's PHY sends none.
+   * - nfc_channel
+     - 107 (control)
+     - bit 6 of the TIMEOUTS upper-half increment stuck at 1
+     - not reached in the bench's time
+     - A run of 65,600 timeouts on channel 0 read 0x00410040 where
+       0x00010040 is due. It needs 11.9 ms of simulated time, 229 s in the
+       simulator, against 40 s for all runs together, so it is not in the
+       bench.
+
+With these, the mutants check of each level, run alone on the RTL
+(``--only lock,design,bench,coverage,mutants`` with an output folder of its
+own), catches 28 of 30 over all modules and 18 of 20 in control logic in the
+channel (93.3% and 90%), and 27 of 30 and 18 of 20 at the top (90% and 90%).
+The draw did not move. Coverage stays at 99.1% of lines and 98.7% of
+branches in the channel and 99.3% and 99.0% at the top. The whole runs of
+runs/20 give the counts that the release stands on.
