@@ -4,12 +4,12 @@ ferdinand-nfc: integration notes
 
 ferdinand-nfc is handed to chip integration as one hard block, ferdinand_nfc,
 with four placements of the hardened channel nfc_channel inside it. It is
-6,912 um wide and 975.24 um tall, runs from the chip's 166 MHz core clock and
+6,912 um wide and 960.12 um tall, runs from the chip's 166 MHz core clock and
 a 133 MHz host clock, and connects to the NAND PHYs on its south edge, the
 host on its north edge and an AXI4-Lite master on its west edge. The ports
 and their behaviour are in the specification (doc/interface.rst), and the
-floorplan and clocking in the plan (doc/plan.rst). The run records in runs/
-give every figure below with the run that made it.
+floorplan and clocking in the plan (doc/plan.rst). The figures below are
+those of release 1.3, and each names the run record in runs/ that made it.
 
 Pins and power
 ==============
@@ -39,7 +39,7 @@ VDD inside the block.
 The chip's grid must land on the top's TopMetal2 straps. Static IR drop may
 be 3% per rail in all. The top takes 1.5% from its straps to the channel pins
 and its own rows, and each channel 1.5% from its own pins. Signed off, the
-top drops 0.10% and a channel 0.095% at the workload's activity (runs/09).
+top drops 0.111% and a channel 0.078% at the workload's activity (runs/18).
 The drop in the chip's grid up to the block's straps is outside this budget.
 
 Clocks
@@ -57,7 +57,7 @@ clk_host (7.518 ns) is asynchronous to clk_core and may have any phase
 against it. It clocks only the host streams and the logic behind them.
 
 The insertion delay inside the block is at most 5.1 ns from either clock pin
-(measured 3.3 ns at slow, flat). Port budgets count from the mean clock
+(3.937 ns at slow, flat, runs/18). Port budgets count from the mean clock
 arrival at the block's own registers of the port's clock, as the
 specification's Port timing section states. The block's Liberty model carries
 the clock insertion, and the chip's clock tree balances the block's clock
@@ -68,18 +68,20 @@ Forwarded clock and the AXI4-Lite master
 
 The AXI4-Lite master must be clocked from clk_half_out and not from a divider
 of its own, because only clk_half_out carries the phase of the block's
-clk_half. clk_half_out reaches its pin 0.3 ns after the mean clock arrival at
-the axil_* registers. The axil_* ports have 5.4 ns outside the block in each
-direction, counted from the clk_half_out pin, and the master's own clock
+clk_half. clk_half_out reaches its pin 0.29 ns after the mean clock arrival
+at the axil_* registers at slow, and 0.12 ns after it at fast (the top's
+sign-off timing, runs/18). The axil_* ports have 5.4 ns outside the block in
+each direction, counted from the clk_half_out pin, and the master's own clock
 insertion counts into them. The block is timed against clk_half at its
 registers and against clk_half_out at its pin, and both must hold.
 
 What the master may add: its inputs, the block's axil_* outputs, change no
-earlier than 0.11 ns after the clk_half_out pin edge at the fast corner (hold
-slack +0.064 ns with 0.05 ns of uncertainty, runs/09). The master's clock
-insertion plus its registers' hold time must stay under that, or the master
-delays its own inputs. Its outputs must reach the block's pins within 5.4 ns
-of the pin edge, its insertion included, and may change as early as the edge.
+earlier than 0.15 ns after the clk_half_out pin edge at the fast corner (hold
+slack +0.101 ns at axil_rdata[31] with 0.05 ns of uncertainty, runs/18). The
+master's clock insertion plus its registers' hold time must stay under that,
+or the master delays its own inputs. Its outputs must reach the block's pins
+within 5.4 ns of the pin edge, its insertion included, and may change as
+early as the edge.
 
 clk_half_out keeps running while rst_nand_n is low, and its period never
 comes out short, including across a reset. Its phase is set at the first
@@ -152,9 +154,10 @@ tree of the flop ahead of it.
      - 7
 
 The scan shift simulation of both routed netlists (make scan-shift-sim)
-passes every chain. Scan inputs and outputs are bounded at 10 ns with no
-budget against a clock. In shift mode the tester's 0 ns counts from the mean
-clock arrival over all the top's registers.
+passes every chain (runs/18). In shift mode scan_en opens every register
+bank's clock gate through its test enable. Scan inputs and outputs are
+bounded at 10 ns with no budget against a clock. In shift mode the tester's
+0 ns counts from the mean clock arrival over all the top's registers.
 
 Hand-off views
 ==============
@@ -256,12 +259,13 @@ without derates, for the reading level to apply, and setup and hold with
 them.
 
 The top's output pins carry the wire of their net inside the block as pin
-capacitance, up to 0.15 pF at slow (host_rd_data[30]), and the load axis of
-their clock-to-output tables starts there. A timer that adds the driving
-pin's own capacitance to the load of the net, as OpenSTA does, reads the
-tables right. One that counts only the load outside would read those
-outputs early, phy0_dq_delay[11] with its 64 fF by 0.29 ns, so it is worth
-checking once in the chip's timer.
+capacitance, up to 0.15 pF at slow (host_rd_valid, with host_rd_data[31] at
+0.141 pF next), and the load axis of their clock-to-output tables starts
+there. A timer that adds the driving pin's own capacitance to the load of
+the net, as OpenSTA does, reads the tables right. One that counts only the
+load outside would read those outputs early, host_rd_valid by 0.19 ns at
+slow by the slow view's own table, so it is worth checking once in the
+chip's timer.
 
 Comparison with the timing they stand for
 -----------------------------------------
@@ -278,14 +282,11 @@ more than 20 ps, and it is seen to fail on the bad views of
 tests/cases/view_compare (``make test-compare-views``). The table in
 runs/view_comparison.rst gives every class at every corner.
 
-On the release 1.0 layouts, with the views as the flow now writes them, no
-arc is optimistic by more than 13 ps. On release 1.2's layouts the same
-holds (runs/view_comparison.rst, and the summary in the README), with the
-channel's register bus inputs up to 15 ps pessimistic for setup where the
-table below gives 8. The margins below are taken over all
-three corners, in ps, as the view less the timer for a maximum, setup or
-hold, and the timer less the view for a minimum, so that a positive margin
-is pessimism.
+On release 1.3's layouts no arc is optimistic by more than 13 ps
+(runs/view_comparison.rst, from the layouts of runs/18). The margins below
+are taken over all three corners, in ps, as the view less the timer for a
+maximum, setup or hold, and the timer less the view for a minimum, so that a
+positive margin is pessimism.
 
 .. list-table::
    :header-rows: 1
@@ -301,31 +302,25 @@ is pessimism.
      - clock-to-output
      - 0 to 1
      - 0
-     - 1
-   * - channel
-     - host side inputs
-     - setup
-     - 0
-     - -1
-     - 3
-   * - channel
-     - register bus inputs
-     - setup
-     - 0
-     - -1
-     - 8
-   * - channel
-     - resets
-     - setup
-     - 1
-     - 0
      - 2
    * - channel
-     - PHY inputs, and every input's hold
+     - PHY and host side inputs, and every input's hold
      - setup, hold
      - 0
      - 0
      - 0
+   * - channel
+     - register bus inputs
+     - setup
+     - 0
+     - 0
+     - 8
+   * - channel
+     - resets
+     - setup
+     - 1 to 2
+     - 0
+     - 2
    * - channel
      - clocks
      - insertion
@@ -335,21 +330,21 @@ is pessimism.
    * - top
      - AXI4-Lite outputs
      - clock-to-output
-     - 0 to 1
+     - 1 to 2
      - 0
      - 6
    * - top
      - PHY outputs
      - clock-to-output
      - 1 to 2
-     - -2
-     - 6
+     - 0
+     - 5
    * - top
      - host outputs
      - clock-to-output
-     - 0 to 3
+     - 1 to 3
      - -1
-     - 6
+     - 7
    * - top
      - clk_half_out
      - clock to pin
@@ -357,23 +352,17 @@ is pessimism.
      - 0
      - 1
    * - top
-     - AXI4-Lite inputs
-     - setup
-     - -1
-     - -2
-     - 0
-   * - top
-     - PHY inputs
+     - AXI4-Lite and PHY inputs
      - setup
      - 0
-     - -3
+     - 0
      - 0
    * - top
      - host inputs
      - setup
      - -2
      - -13
-     - 3
+     - 0
    * - top
      - every input
      - hold
@@ -389,12 +378,11 @@ is pessimism.
 
 What remains is the timing model's own, since the same figures come out
 against the timer on the views' own netlists and SPEF files. The largest
-part is at the top's host inputs whose pins carry more than 0.1 pF of wire
-inside the block (host_wr_data[13], [16] and [21], host_desc_data[20] and
-their neighbours). Their setup comes out 10 to 13 ps short, against at most
-2 ps at inputs with short wires, so a chip that times the host inputs by the
-model should keep 15 ps of setup margin there. Elsewhere the views are at
-most 3 ps optimistic and 8 ps pessimistic.
+part is at the top's host inputs whose pins carry the most wire inside the
+block (host_wr_data[16] and host_desc_data[45] among them). Their setup comes
+out up to 13 ps short, and 2 ps on the typical host input, so a chip that
+times the host inputs by the model should keep 15 ps of setup margin there.
+Elsewhere the views are at most 1 ps optimistic and 8 ps pessimistic.
 
 Port bounds
 -----------
@@ -448,11 +436,13 @@ adds in that mode.
 
 The bounds on R/B# and the resets hold inside the block and are signed off
 there. Of their 3.0 ns, the paths from the pins to the synchronizers take at
-most 0.49 ns for R/B# and 1.51 ns for the resets at slow. A bound on the
+most 0.284 ns for R/B# and 1.461 ns for the resets at slow
+(runs/view_comparison.rst, Exceptions and the views). A bound on the
 chip's own wire to these pins must end ahead of them, because the view's
 setup arc at such a pin counts the block's clock insertion against the data
-(it is -2.16 ns at slow at phy0_rb_n[0]), and a maximum delay ending at the
-pin would be widened by that much.
+(it is -2.59 ns at slow at phy0_rb_n[0], read at 0.0966 ns of slew on
+both pins), and a maximum delay ending at the pin would be widened by that
+much.
 
 In shift mode no view is written. test_mode and scan_en are 1, scan_clk on
 clk_core reaches every register through the gates' test enables and the
@@ -473,25 +463,58 @@ registers. runs/phy_timing_view.rst lists, for every PHY pin at the slow and
 fast corners, the port register, the clock arrival at it and at the
 reference, the data arrival or required time at the pin and the slack. It is
 generated by make phy-timing-view from flat timing on the signed-off layouts.
-The worst slacks are +0.166 ns for setup at slow (phy0), +0.097 ns for hold
-at fast (phy0) and +2.044 ns against the R/B# bound (phy3).
+On release 1.3's layouts the reference lies 3.483 ns after the clk_core
+pin at slow and 1.510 ns at fast, and the worst slacks are +0.342 ns for
+setup at slow (phy3), +0.131 ns for hold at fast (phy1) and +2.430 ns
+against the R/B# bound (every channel).
+
+Conditions on the PHY
+---------------------
+
+Every PHY budget has a minimum delay of 0 ns (specification, Port timing),
+and the layout meets hold against exactly that bound at the fast corner. The
+chip must therefore hold two conditions on the PHY, counted from the clk_core
+edge at the reference:
+
+* For the block's inputs (phy<n>_dq_in and phy<n>_dq_in_valid), the PHY's
+  least clock-to-output plus its least wire delay to the block's pin must be
+  at least 0 ns. The data must not change before the reference edge.
+* For the block's outputs, the PHY's greatest hold time at its capturing
+  register, plus its clock's arrival there after the reference, less the
+  least wire delay from the block's pin, must be at most 0 ns.
+
+The block gives nothing beyond this bound. Its own margin is the slack of
+the view above (+0.131 ns at fast), which is mostly the channel's
+clock-to-output. To meet the bound, the channel's PHY inputs pass
+hold-delay cells of about 0.62 ns at slow, which bind the channel's setup
+(+0.558 ns at slow, runs/18), and some of the top's PHY outputs pass
+hold-delay cells as well. A PHY that cannot hold these conditions needs a
+minimum bound of its own in the budgets, and the block's hold repair is then
+run again against it.
 
 What is open
 ============
 
-Nothing is on the pending list: both levels pass their whole sign-off runs
-and every own check passes. These weaknesses are known and listed where
-they are measured:
+These weaknesses of release 1.3 are known and listed where they are
+measured:
 
 * The Liberty views carry none of the port bounds, which a chip adds around
   them (Port bounds). The top's model gives setup up to 13 ps optimistic at
   host inputs with long wires inside the block (Comparison with the timing
   they stand for).
-* Hold margins are thin at the fast corner: +0.064 ns on the AXI4-Lite
-  outputs against clk_half_out, and +0.077 ns in each channel on a burst
-  SRAM's read address (runs/09).
-* One mutant of the top survives, the carry of a 16-bit operation counter,
-  which no short run reaches, and the bounds of the handshake test are
-  measured latencies, not figures of the specification (doc/mutants.rst).
-* The route and ECO stages' checks for router markers have no test input of
-  their own. They were seen to fail on the databases of run r8 (runs/07).
+* Hold margins are thin at the fast corner: +0.101 ns on the AXI4-Lite
+  outputs against clk_half_out, and +0.091 ns in each channel from the
+  timing engine's read byte to the randomizer (runs/18). In shift mode the
+  worst hold is +0.042 ns in the channel and +0.047 ns at the top.
+* The PHY ports meet hold against a minimum bound of 0 ns through
+  hold-delay cells, which the chip must match (Conditions on the PHY).
+  They cost the channel 257 ps of setup at slow against release 1.2
+  (runs/18).
+* Mutants that no run catches: three of 30 over all modules at the top and
+  two in the channel, each argued equivalent at the ports or, for the carry
+  into the upper half of TIMEOUTS, beyond the bench's time (doc/mutants.rst,
+  Bench round of release 1.3).
+* The kit's extra DRC rules are not part of a release run at this size. Run
+  alone, they passed on both levels' release 1.3 layouts, the channel in
+  3,048 s (runs/19) and the top in 3,860 s (runs/20), the top with each
+  channel as a black box that its own runs passed.
