@@ -408,3 +408,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 361,318 (channel), 236,890 (top)
+   * - `20 <20-bench-round-1.3.rst>`_
+     - 39e288f
+     - both, release 1.3
+     - bench round (three tests, two output checks, two clarifications of the specification): mutants channel 28/30 and 18/20, top 27/30 and 18/20; the top's extra DRC rules passed (3,860 s); whole runs with --record: SIGNOFF PASS at both levels on runs/18's layouts, every own check passes
+     - +0.558 (channel), +0.337 (top); flat +0.334
+     - 0
+     - +0.091 (channel), +0.101 (top), fast; shift +0.042, +0.047
+     -
+     - 0
+     - 361,318 (channel), 236,890 (top)
