@@ -510,10 +510,11 @@ measured:
   hold-delay cells, which the chip must match (Conditions on the PHY).
   They cost the channel 257 ps of setup at slow against release 1.2
   (runs/18).
-* Mutants that no run catches: three of 30 over all modules at the top and
-  two in the channel, each argued equivalent at the ports or, for the carry
-  into the upper half of TIMEOUTS, beyond the bench's time (doc/mutants.rst,
-  Bench round of release 1.3).
+* Mutants that no run catches: at the top three of 30 over all modules and
+  two of 20 in control logic, in the channel two and two, each argued
+  equivalent at the ports (one in the channel under the PHY's contract) or,
+  for the carry into the upper half of TIMEOUTS, beyond the bench's time
+  (doc/mutants.rst, Bench round of release 1.3).
 * The kit's extra DRC rules are not part of a release run at this size. Run
   alone, they passed on both levels' release 1.3 layouts, the channel in
   3,048 s (runs/19) and the top in 3,860 s (runs/20), the top with each

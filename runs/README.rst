@@ -418,3 +418,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 361,318 (channel), 236,890 (top)
+   * - `21 <21-release-1.3-bench.rst>`_
+     - 44d0daf
+     - both, release 1.3
+     - release run from a clean checkout beside the lock, on the bench of runs/20: layouts byte for byte those of runs/18, lock and record checks passed at both levels, every own check passes, both hand-off folders made; SIGNOFF PASS at both levels
+     - +0.558 (channel), +0.337 (top); flat +0.334
+     - 0
+     - +0.091 (channel), +0.101 (top), fast; shift +0.042, +0.047
+     -
+     - 0
+     - 361,318 (channel), 236,890 (top)

@@ -18,17 +18,16 @@ power on the workload with every target of the specification held. The
 channel takes 7.94 mW (release 1.2: 21.65 mW, target 17.3) and the top with
 its four channels 43.90 mW (103.05 mW, target 82.4), by sign-off's power
 check in the whole runs (runs/18). The RTL is frozen again as of commit
-7a28870. The channel ends in SIGNOFF PASS; the top ends in SIGNOFF OPEN with
-one item open, its mutant check (25 of 30 caught against 26), which the
-locked testbench cannot answer (signoff/pending, runs/17). The release run
-from a clean checkout of 7976f9f (runs/19) rebuilt both layouts byte for byte,
-passed the lock and record checks at both levels and every own check, and
-ends in SIGNOFF PASS for the channel and SIGNOFF FAIL for the top, on that
-mutant bar alone, since a release allows nothing open.
+7a28870. **Both levels end in SIGNOFF PASS** in the release run from a clean
+checkout of 44d0daf (runs/21): it rebuilt both layouts byte for byte those of
+runs/18, passed the lock and record checks at both levels and every own
+check, and made both hand-off folders. The bench round of runs/20 lifted the
+top's mutant check from 25 to 27 of 30 caught (26 needed), and
+signoff/pending is empty.
 
 | release | commit | how it is built |
 |---|---|---|
-| 1.3 (channel signed off, top open) | 7976f9f | `git checkout 7976f9f && make signoff` |
+| 1.3 | 44d0daf | `git checkout 44d0daf && make signoff` |
 | 1.2 | e080c62 | `git checkout e080c62 && make signoff-revision-02` (revision 02 as a metal-only ECO on 1.1) |
 | 1.1 | 262949c | `git checkout 262949c && make signoff` |
 | 1.0 | b1a1f70 | `git checkout b1a1f70 && make signoff` |
@@ -41,7 +40,10 @@ repository's history (eco/README.rst).
 
 Every figure comes from the whole runs of release 1.3 (runs/18: the sign-off
 command's runs with `--record` at commit d7640e5 and the project's own
-checks), beside release 1.2's (runs/14).
+checks), beside release 1.2's (runs/14), except the mutant and coverage
+figures, which come from the whole runs on the new bench (runs/20, commit
+39e288f, the same layouts and every other figure equal). The release run
+(runs/21, commit 44d0daf) gave the same figures.
 
 | target | specification | release 1.3 | release 1.2 |
 |---|---|---|---|
@@ -64,7 +66,7 @@ checks), beside release 1.2's (runs/14).
 | training loop | 5 clk_core cycles | 3 cycles, from the sign-off run's own bench log | not measured |
 | static IR drop | 1.5% each level | channel 0.078%, top 0.111% | 0.074% / 0.118% |
 | DRC and LVS | clean | clean at both levels | the same |
-| mutants caught, all / control | 85% / 70% | channel 90.0 / 85.0%; top 83.3 / 85.0% (open) | 90 / 90% both |
+| mutants caught, all / control | 85% / 70% | channel 93.3 / 90.0%; top 90.0 / 90.0% (runs/20) | 90 / 90% both |
 | coverage, lines / branches | 90% / 90% | channel 99.1 / 98.7%, top 99.3 / 99.0% | 98.8 / 98.5%, 99.1 / 98.8% |
 
 Power by class (mW, sign-off's power check on the workload; runs/16 and
@@ -104,55 +106,65 @@ pessimism; runs/view_comparison.rst):
 | level | class | least | most |
 |---|---|---|---|
 | channel | PHY inputs, clocks | 0 | 0 |
-| channel | PHY outputs | -1 | +1 |
-| channel | host side inputs / outputs | -1 / 0 | 0 / +1 |
-| channel | register bus inputs / outputs | -1 / 0 | +15 / +1 |
+| channel | PHY outputs | 0 | +2 |
+| channel | host side inputs / outputs | 0 / 0 | 0 / +1 |
+| channel | register bus inputs / outputs | 0 / 0 | +8 / +1 |
 | channel | resets | 0 | +2 |
-| top | AXI4-Lite inputs / outputs | -4 / 0 | 0 / +6 |
-| top | PHY inputs / outputs | -2 / -1 | 0 / +5 |
-| top | host inputs / outputs | -13 / -2 | +4 / +7 |
+| top | AXI4-Lite inputs / outputs | 0 / 0 | 0 / +6 |
+| top | PHY inputs / outputs | 0 / 0 | 0 / +5 |
+| top | host inputs / outputs | -13 / -1 | 0 / +7 |
 | top | clocks, forwarded clock | 0 | +1 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst) at revision 02, held in rtl/,
-tb/ and model/, with tb/ and model/ equal to the locked bench; the plan
-(doc/plan.rst) with its Power section and the metal-only ECO stage; the
-review table (doc/design_review.rst), the power review's seven faults
-included, each row with its covering test or run; the full RTL at NUM_CE = 8
-with its register-bank clock gates, frozen as of 7a28870; the self-checking
-testbench (twelve runs in sign-off, also at gate level, and counter_carry and
-the second random seed outside it); the lockstep comparison of the RTL
-against revision 02 before the gates, cycle for cycle at every output
-(make lockstep); constraints for both levels and both modes; the flow from
+Closed: the specification (doc/interface.rst) at revision 02 with two
+clarifications of release 1.3 (data outputs between beats, the first
+completion after a reset; design and ID unchanged), held in rtl/, tb/ and
+model/; the plan (doc/plan.rst) with its Power section and the metal-only
+ECO stage; the review table (doc/design_review.rst), the power review's seven
+faults included, each row with its covering test or run; the full RTL at
+NUM_CE = 8 with its register-bank clock gates, frozen as of 7a28870; the
+self-checking testbench (twelve runs in sign-off, also at gate level, with
+the tests chip_hold, restart and completions and the checks of the host data
+and AXI4-Lite response outputs added in runs/20, and counter_carry and the
+second random seed outside it); the lockstep comparison of the RTL against
+revision 02 before the gates, cycle for cycle at every output (make
+lockstep); constraints for both levels and both modes; the flow from
 synthesis through scan stitching, spare cells, the gated clock trees,
 routing, an ECO stage on sign-off's extraction, fill and GDS at both levels;
-the channel's whole run (SIGNOFF PASS) and the top's (SIGNOFF OPEN, below);
-the project's own checks (flat timing, clock-pair tables, targets with skew
-over every sink and the training loop from the judged run's log, four-state
-simulation, scan shift of all 24 chains, the spare check, the views'
-comparison), each seen to fail on a bad input; the PHY-port timing view;
-`make handoff`; the general metal-only ECO stage, shown by rebuilding release
-1.2 from history (runs/17 names the run).
+both levels' whole runs (SIGNOFF PASS, runs/20) and the release run (SIGNOFF
+PASS at both levels, runs/21); the kit's extra DRC rules
+(signoff/LEVEL_extra_rules.toml, `--only drc`), passed on both levels'
+release 1.3 layouts (channel 3 of 3 in 3,048 s, runs/19; top 3 of 3 in
+3,860 s, runs/20); the project's own checks (flat timing, clock-pair tables,
+targets with skew over every sink and the training loop from the judged
+run's log, four-state simulation, scan shift of all 24 chains, the spare
+check, the views' comparison), each seen to fail on a bad input; the
+PHY-port timing view; `make handoff`; the general metal-only ECO stage, shown
+by rebuilding release 1.2 from history (runs/17 names the run).
 
-Open:
+Open (signoff/pending is empty; these are weaknesses, not failed checks):
 
-* The top's mutant check: 25 of 30 caught, 26 needed (signoff/pending). None
-  of the five survivors fails any test of the locked testbench, whatever its
-  random seed, so only a better bench answers them; the release run cannot
-  sign the top off while it stands.
-* The PHY outputs' hold-delay cells at the top (runs/12). The bound they
-  meet is the output's minimum bound at fast, with only the channel's
-  clock-to-output as margin; three fixes went in (the top's clk_core
-  registers balanced to the channels at fast, the budgets' reference picked
-  again after each balance, the PHY outputs repaired without the hold margin),
-  and the repair on the global routes still sizes their port buffers into
-  delay cells, so the setup at slow was not given back (+0.337 ns).
-* The channel's PHY inputs keep their hold-delay cells, which bind its setup
-  (+0.558 ns at slow, -257 ps against release 1.2).
-* The kit's extra DRC rules (signoff/LEVEL_extra_rules.toml, `--only drc`):
-  passed on release 1.3's channel (3 of 3, 3,048 s); the top's run had not
-  ended after an hour, so its extra rules remain unchecked (runs/19).
+* Surviving mutants, each with its test attempt and reason in
+  doc/mutants.rst (Bench round of release 1.3): at the top three of 30 over
+  all modules and two of 20 in control logic, each argued equivalent at the
+  ports; in the channel two of 30, argued equivalent, and two of 20 in
+  control logic, one equivalent under the PHY's contract and one that only
+  a run of about 65,600 time-outs would show (229 s of simulation, beyond
+  sign-off's bench time). The equivalence arguments are reasoning backed by
+  scratch runs, not proofs.
+* The clarified Flush latency bound leaves little room: after rst_host_n of
+  four clk_host cycles the first completion came 394.7 ns after its rise,
+  against the bound of 419.9 ns (doc/mutants.rst, mutant 5 of the channel).
+* The PHY outputs' hold-delay cells at the top (runs/12) and the channel's
+  PHY inputs' hold-delay cells (0.62 ns at slow), which bind the channel's
+  setup (+0.558 ns at slow, -257 ps against release 1.2). Both follow from
+  the PHY budgets' 0 ns minimum bound at fast; doc/integration.rst gives
+  that bound to the chip as conditions on the PHY.
+* The kit's extra DRC rules are not part of the release run (runs/21); they
+  ran on the same layouts in runs/19 and runs/20. On the top, four Metal4
+  markers in sign-off's clipped copy of the channel were not counted by the
+  check; the channel's own GDS passes that rule there (runs/20).
 * Known weaknesses kept from release 1.2: the ECO of revision 02 touched nine
   masks; three findings of revision 02's review are rules for software and
   the chip with no test (doc/design_review.rst, R2, R5, R6); the top's host
