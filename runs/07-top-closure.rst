@@ -63,8 +63,8 @@ a few minutes each. All runs on this machine, four or eight threads.
      - pass
      - pass
 
-r1: the rebuilt top as the first session's flow left it
--------------------------------------------------------
+r1: the rebuilt top with the flow of 2154781
+--------------------------------------------
 
 Sign-off::
 
