@@ -428,3 +428,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 361,318 (channel), 236,890 (top)
+   * - `22 <22-strict-antenna.rst>`_
+     - 98f2e12
+     - both, release 1.3
+     - strict antenna check on the release run's GDS (diodes counted only on their own net): 0 markers at both levels (channel 490 s, top 1,000 s); its test fails a wire without a diode
+     -
+     -
+     -
+     -
+     - 0
+     -

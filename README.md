@@ -136,7 +136,9 @@ both levels' whole runs (SIGNOFF PASS, runs/20) and the release run (SIGNOFF
 PASS at both levels, runs/21); the kit's extra DRC rules
 (signoff/LEVEL_extra_rules.toml, `--only drc`), passed on both levels'
 release 1.3 layouts (channel 3 of 3 in 3,048 s, runs/19; top 3 of 3 in
-3,860 s, runs/20); the project's own checks (flat timing, clock-pair tables,
+3,860 s, runs/20); the strict antenna check (make strict-antenna: the kit's
+antenna deck with a diode counted only on its own net), 0 markers at both
+levels on the release run's GDS (runs/22); the project's own checks (flat timing, clock-pair tables,
 targets with skew over every sink and the training loop from the judged
 run's log, four-state simulation, scan shift of all 24 chains, the spare
 check, the views' comparison), each seen to fail on a bad input; the
@@ -161,8 +163,9 @@ Open (signoff/pending is empty; these are weaknesses, not failed checks):
   setup (+0.558 ns at slow, -257 ps against release 1.2). Both follow from
   the PHY budgets' 0 ns minimum bound at fast; doc/integration.rst gives
   that bound to the chip as conditions on the PHY.
-* The kit's extra DRC rules are not part of the release run (runs/21); they
-  ran on the same layouts in runs/19 and runs/20. On the top, four Metal4
+* The kit's extra DRC rules and the strict antenna check are not part of the
+  release run (runs/21); they ran alone on the same layouts in runs/19,
+  runs/20 and runs/22. On the top, four Metal4
   markers in sign-off's clipped copy of the channel were not counted by the
   check; the channel's own GDS passes that rule there (runs/20).
 * Known weaknesses kept from release 1.2: the ECO of revision 02 touched nine
@@ -185,6 +188,7 @@ Everything is rebuilt from committed files by make; results go to build/
     make ci-flow equivalence-channel        # what CI runs of the flow
     make own-checks scan-shift-sim          # the project's own sign-off scripts
     make lockstep test-lockstep             # the RTL against revision 02's, cycle for cycle (tests/lockstep)
+    make strict-antenna test-strict-antenna # the strict antenna deck on both levels' GDS, and its test
 
 `make signoff` and `make signoff-eco` take about 45 and 90 minutes
 on 15 cores; each fails when either level's run does not end in SIGNOFF PASS
@@ -198,7 +202,7 @@ fault, the ECO base step's stop on a commit missing from the history, the
 channel's flow through global placement with its floorplan, scan,
 spare and constraint checks, the scan shift simulation of the channel's
 chains, the equivalence check of that netlist, the tests of the router-marker
-checks and the views' comparison, and the early constraint checks at both
+checks and the views' comparison, the strict antenna check's test, and the early constraint checks at both
 levels.
 
 ## Tools
