@@ -519,3 +519,7 @@ measured:
   alone, they passed on both levels' release 1.3 layouts, the channel in
   3,048 s (runs/19) and the top in 3,860 s (runs/20), the top with each
   channel as a black box that its own runs passed.
+* The strict antenna check (make strict-antenna, a diode counted only on its
+  own net) is not part of a release run either; on the release run's GDS it
+  found no marker at either level, the top's nets across each channel's edge
+  included (runs/22).
