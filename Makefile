@@ -27,7 +27,6 @@ include scripts/spares.mk
 include scripts/eco.mk
 include scripts/power.mk
 include scripts/lockstep.mk
-include scripts/antenna.mk
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

@@ -42,6 +42,61 @@ and its own rows, and each channel 1.5% from its own pins. Signed off, the
 top drops 0.111% and a channel 0.078% at the workload's activity (runs/18).
 The drop in the chip's grid up to the block's straps is outside this budget.
 
+Power on the workload
+---------------------
+
+Sign-off's power check gives, in mW on the workload, release 1.3's figures
+(runs/18) beside release 1.2's (runs/16) and release 1.3's targets. The
+top's figures count its four channels, in its macros class. The activity
+comes from a run without cell delays, so glitch power is left out
+(runs/16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - channel 1.2
+     - channel 1.3
+     - top with channels 1.2
+     - top with channels 1.3
+   * - clock
+     - 5.675
+     - 3.230
+     - 7.250
+     - 7.290
+   * - sequential
+     - 15.196
+     - 3.985
+     - 7.758
+     - 3.509
+   * - combinational
+     - 0.554
+     - 0.502
+     - 1.456
+     - 1.353
+   * - macros
+     - 0.220
+     - 0.220
+     - 86.582
+     - 31.746
+   * - total
+     - 21.645
+     - 7.936
+     - 103.046
+     - 43.898
+   * - target
+     - 17.3
+     - 17.3
+     - 82.4
+     - 82.4
+
+By unit (make power-tables, the tables of runs/16 and runs/18), the
+channel's timing-parameter sets and registers fell from 3.31 to 0.20 mW,
+the operation queue from 2.25 to 0.06 mW, training from 2.22 to 0.77 mW,
+the timing engine from 4.16 to 1.42 mW and its clock tree from 5.68 to
+3.23 mW. The top's own logic fell from 16.46 to 12.15 mW; its clock trees,
+mostly the H-trees to the channels' clock pins, stay at 7.1 mW (runs/18).
+
 Clocks
 ======
 
@@ -505,21 +560,29 @@ measured:
 * Hold margins are thin at the fast corner: +0.101 ns on the AXI4-Lite
   outputs against clk_half_out, and +0.091 ns in each channel from the
   timing engine's read byte to the randomizer (runs/18). In shift mode the
-  worst hold is +0.042 ns in the channel and +0.047 ns at the top.
+  worst hold is +0.042 ns in the channel and +0.047 ns at the top, 26 and
+  53 ps below release 1.2's, since scan chains now pass between gated and
+  free branches of one tree (runs/18).
 * The PHY ports meet hold against a minimum bound of 0 ns through
   hold-delay cells, which the chip must match (Conditions on the PHY).
-  They cost the channel 257 ps of setup at slow against release 1.2
-  (runs/18).
+  They cost the channel 257 ps of setup at slow against release 1.2, since
+  the gated trees' wider spread made its PHY inputs' cells larger, and the
+  top 32 ps, where PHY outputs still pass such cells (runs/18).
 * Mutants that no run catches: at the top three of 30 over all modules and
   two of 20 in control logic, in the channel two and two, each argued
   equivalent at the ports (one in the channel under the PHY's contract) or,
   for the carry into the upper half of TIMEOUTS, beyond the bench's time
   (doc/mutants.rst, Bench round of release 1.3).
+* The clarified Flush latency bound leaves little room: after rst_host_n of
+  four clk_host cycles the first completion came 394.7 ns after its rise,
+  against the bound of 419.9 ns (doc/mutants.rst, mutant 5 of the channel).
+* Three findings of revision 02's review are rules for software and the
+  chip with no test (doc/design_review.rst, R2, R5 and R6). R2 binds the
+  chip: test_mode falls only while rst_nand_n is low, and the chip holds
+  WP# low by its own means while test_mode is high.
 * The kit's extra DRC rules are not part of a release run at this size. Run
   alone, they passed on both levels' release 1.3 layouts, the channel in
   3,048 s (runs/19) and the top in 3,860 s (runs/20), the top with each
-  channel as a black box that its own runs passed.
-* The strict antenna check (make strict-antenna, a diode counted only on its
-  own net) is not part of a release run either; on the release run's GDS it
-  found no marker at either level, the top's nets across each channel's edge
-  included (runs/22).
+  channel as a black box that its own runs passed. Four Metal4 markers in
+  sign-off's clipped copy of the channel were not counted by the check; the
+  channel's own GDS passes that rule there (runs/20).

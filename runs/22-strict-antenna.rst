@@ -31,3 +31,16 @@ The top's GDS holds the channel's GDS, so the nets across the channel's edge
 were judged with the gates and wires on both sides. The top's final DEF has
 1,476 sg13g2_antennanp cells, the channel's none. The check is not part of
 ``make signoff`` or of the release run; it was run alone on these layouts.
+
+Withdrawn after release 1.3
+---------------------------
+
+The review of release 1.3 withdrew the check. It judged, with a deck edited
+from the kit's, what sign-off's own antenna check judges, and the sign-off
+command is the project's only sign-off: no own check may judge one of its
+checks again. ``make strict-antenna``, its test (``make
+test-strict-antenna``, which left the test command), scripts/antenna.mk,
+scripts/antenna_report.py and tests/cases/antenna/ were deleted. The antenna
+diodes that the flow places at the partition's edges are part of the design
+and stay, and the layouts are unchanged. The figures above are kept as a
+record of what was run then.

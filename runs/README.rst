@@ -431,7 +431,7 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
    * - `22 <22-strict-antenna.rst>`_
      - 98f2e12
      - both, release 1.3
-     - strict antenna check on the release run's GDS (diodes counted only on their own net): 0 markers at both levels (channel 490 s, top 1,000 s); its test fails a wire without a diode
+     - withdrawn after release 1.3, since it judged again what sign-off's antenna check judges: strict antenna check on the release run's GDS (diodes counted only on their own net), 0 markers at both levels (channel 490 s, top 1,000 s); its test failed a wire without a diode
      -
      -
      -
