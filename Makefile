@@ -346,8 +346,17 @@ pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
 	    || { tail -20 $(BUILD)/$$level/picture.log; exit 1; }; \
 	done
 
+# Design files of the 166 MHz grade for its sign-off runs: the committed
+# ones with the NAND-side clocks at 6.024, 12.048 and 24.096 ns. The folder
+# stays build/grades whatever BUILD is, since the configurations name it.
+GRADE_DESIGNS := build/grades
+.PHONY: grade-designs
+grade-designs:
+	$(PYTHON) scripts/grade_designs.py --grade 166 --out $(GRADE_DESIGNS) design.json designs/$(CHANNEL).json
+
 # Sign-off: both levels rebuilt to GDS with their views, the sign-off
-# command's whole run on each level, then the project's own checks, the
+# command's whole runs on each level at the 200 MHz grade and then, on the
+# same layouts, at the 166 MHz grade, then the project's own checks, the
 # PHY-port timing view and the views' comparison on what those runs
 # extracted, and the hand-off folders. Every part runs even when an earlier one fails; the target fails
 # when any part does. SIGNOFF_RECORD=--record writes the runs' figures to
@@ -356,15 +365,16 @@ pictures: $(BUILD)/$(CHANNEL)/3_place.def $(BUILD)/$(TOP)/3_place.def
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
+SIGNOFF_CONFIGS := $(CHANNEL) $(TOP) $(CHANNEL)_166 $(TOP)_166
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory gds-channel views-channel gds-top views-top
+	$(MAKE) --no-print-directory gds-channel views-channel gds-top views-top grade-designs
 	@status=0; \
-	for level in $(CHANNEL) $(TOP); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
-	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(BUILD)/signoff_$$level.log 2>&1; \
-	  tail -n 30 $(BUILD)/signoff_$$level.log; \
-	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(BUILD)/signoff_$$config.log 2>&1; \
+	  tail -n 30 $(BUILD)/signoff_$$config.log; \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks scan-shift-sim phy-timing-view compare-views \
 	  bench-long test-bench-long test-eco-base-history lockstep test-lockstep SCAN_STAGE=final || status=1; \

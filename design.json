@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 6.024,
-      "target_ns": 6.024
+      "period_ns": 5.0,
+      "target_ns": 5.0
     },
     {
       "port": "clk_host",

@@ -1,9 +1,10 @@
 # ferdinand_nfc clocks in functional mode
 
 source [file join [file dirname [info script]] derates.sdc]
+source [file join [file dirname [info script]] grade.sdc]
 
 # Input clocks
-create_clock -name clk_core -period 6.024 -waveform {0 3.012} [get_ports clk_core]
+create_clock -name clk_core -period $::nfc_core_period -waveform [list 0 $::nfc_core_high] [get_ports clk_core]
 create_clock -name clk_host -period 7.518 [get_ports clk_host]
 
 # Divided clocks

@@ -24,7 +24,7 @@ set_false_path -hold -to $first_stages
 # write pointer has passed a four-stage synchronizer, so one clk_half period
 # bounds the path.
 set entries [get_cells {u_desc_crossing*entry[*}]
-set_max_delay 12.048 -ignore_clock_latency -from $entries -to $register_inputs
+set_max_delay $::nfc_half_period -ignore_clock_latency -from $entries -to $register_inputs
 set_false_path -hold -from $entries -to $register_inputs
 
 # Completion crossing data, clk_half to clk_host, bounded the same way by one

@@ -1,14 +1,15 @@
 # nfc_channel clocks in functional mode
 
 source [file join [file dirname [info script]] derates.sdc]
+source [file join [file dirname [info script]] grade.sdc]
 
 # NAND-side clocks
 # The top makes all three with identical gates from clk_core. They rise
 # together on every fourth clk_core edge and stay high for one clk_core high
 # phase, so the channel's ports see them in phase.
-create_clock -name clk_core -period 6.024 -waveform {0 3.012} [get_ports clk_core]
-create_clock -name clk_half -period 12.048 -waveform {0 3.012} [get_ports clk_half]
-create_clock -name clk_quarter -period 24.096 -waveform {0 3.012} [get_ports clk_quarter]
+create_clock -name clk_core -period $::nfc_core_period -waveform [list 0 $::nfc_core_high] [get_ports clk_core]
+create_clock -name clk_half -period $::nfc_half_period -waveform [list 0 $::nfc_core_high] [get_ports clk_half]
+create_clock -name clk_quarter -period $::nfc_quarter_period -waveform [list 0 $::nfc_core_high] [get_ports clk_quarter]
 
 # Host clock, asynchronous to the NAND side
 create_clock -name clk_host -period 7.518 [get_ports clk_host]

@@ -7,13 +7,21 @@ source /opt/signoff/sdc.tcl
 
 set_load 0.010 [all_outputs]
 
+# Budgets outside the channel by grade: PHY inputs, PHY outputs, the top's
+# clk_half ports. At 200 MHz the channel keeps 0.8 ns of the PHY's 5 ns for its
+# inputs and 1.0 ns for its outputs, whose clock-to-output is the longer part.
+set budgets [dict get {
+  166 {phy_in 4.2 phy_out 4.2 top 6.0}
+  200 {phy_in 4.2 phy_out 4.0 top 5.0}
+} $::nfc_grade]
+
 # PHY, south edge, clk_core
 set outside [at_mean_arrival clk_core]
 set phy_inputs [get_ports {phy_dq_in* phy_dq_in_valid}]
 set phy_outputs [get_ports -filter "direction == output" phy_*]
-set_input_delay {*}$outside -max 4.2 $phy_inputs
+set_input_delay {*}$outside -max [dict get $budgets phy_in] $phy_inputs
 set_input_delay {*}$outside -min 0.0 $phy_inputs
-set_output_delay {*}$outside -max 4.2 $phy_outputs
+set_output_delay {*}$outside -max [dict get $budgets phy_out] $phy_outputs
 set_output_delay {*}$outside -min 0.0 $phy_outputs
 
 # R/B# is asynchronous and goes straight into two-stage synchronizers beside
@@ -30,9 +38,9 @@ set_input_delay {*}$outside -min 0.0 $nand_resets
 set outside [at_mean_arrival clk_half]
 set top_inputs [get_ports -filter "direction == input" {op_* cpl_* cfg_*}]
 set top_outputs [get_ports -filter "direction == output" {op_* cpl_* cfg_*}]
-set_input_delay {*}$outside -max 6.0 $top_inputs
+set_input_delay {*}$outside -max [dict get $budgets top] $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
-set_output_delay {*}$outside -max 6.0 $top_outputs
+set_output_delay {*}$outside -max [dict get $budgets top] $top_outputs
 set_output_delay {*}$outside -min 0.0 $top_outputs
 
 # Burst data and host reset, north edge, clk_host

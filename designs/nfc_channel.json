@@ -19,18 +19,18 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 6.024,
-      "target_ns": 6.024
+      "period_ns": 5.0,
+      "target_ns": 5.0
     },
     {
       "port": "clk_half",
-      "period_ns": 12.048,
-      "target_ns": 12.048
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "clk_quarter",
-      "period_ns": 24.096,
-      "target_ns": 24.096
+      "period_ns": 20.0,
+      "target_ns": 20.0
     },
     {
       "port": "clk_host",

@@ -45,16 +45,21 @@ test-phy-timing-view:
 
 # Hand-off folders, one a level, each with its MANIFEST.tsv. Both levels are
 # assembled even when the first fails; a level with a fault gets no folder.
+# Each level carries the constraints of both speed grades, from the sign-off
+# runs of each, the 200 MHz grade's first.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS ?= $(CHANNEL) $(TOP)
 HANDOFF_SIGNOFF_$(CHANNEL) ?= $(BUILD)/signoff/$(CHANNEL)
 HANDOFF_SIGNOFF_$(TOP) ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF_166_$(CHANNEL) ?= $(BUILD)/signoff/$(CHANNEL)_166
+HANDOFF_SIGNOFF_166_$(TOP) ?= $(BUILD)/signoff/$(TOP)_166
 HANDOFF_TARGET_$(CHANNEL) := channel
 HANDOFF_TARGET_$(TOP) := top
 HANDOFF_TABLES_$(TOP) = $(OWN_TABLES) $(PHY_VIEW_TABLE) $(VIEW_COMPARE_TABLE)
 
 # $(call handoff_level,level)
-handoff_level = tclsh scripts/handoff.tcl $(1) $(HANDOFF_TARGET_$(1)) $(BUILD) $(HANDOFF_SIGNOFF_$(1)) \
+handoff_level = tclsh scripts/handoff.tcl $(1) $(HANDOFF_TARGET_$(1)) $(BUILD) \
+  "200 $(HANDOFF_SIGNOFF_$(1)) 166 $(HANDOFF_SIGNOFF_166_$(1))" \
   $(HANDOFF)/$(1) "$$(git rev-parse --short HEAD)" $(HANDOFF_TABLES_$(1)) || status=1;
 
 HANDOFF_ASSEMBLY = status=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(level))) exit $$status

@@ -1,6 +1,9 @@
-# Settings that the top's configurations share: the released layout
-# (ferdinand_nfc.toml), a metal-only ECO on it (ferdinand_nfc_eco.toml) and the kit's extra
-# DRC rules (ferdinand_nfc_extra_rules.toml)
+# Settings that the top's configurations share: the released layout at the
+# 200 MHz grade (ferdinand_nfc.toml) and at the 166 MHz grade
+# (ferdinand_nfc_166.toml), a metal-only ECO on it (ferdinand_nfc_eco.toml) and
+# the kit's extra DRC rules (ferdinand_nfc_extra_rules.toml). The timing modes
+# stand in each configuration, because an included file can't be overridden
+# and each grade sets its own NFC_GRADE in them.
 
 # The divided clocks, the forwarded clock and the phase counters' clock all
 # come from clk_core through the clock generators and keep a fixed phase
@@ -26,14 +29,6 @@ name = ["clk_phase"]
 modes = ["func"]
 period_ns = 6.024
 uncertainty_ns = [0.05, 0.181]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ferdinand_nfc.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ferdinand_nfc.shift.sdc"]
 
 # Scan chains, stitched after global placement
 [[inserted]]

@@ -20,6 +20,17 @@ gds = "build/eco/nfc_channel/final.gds"
 lib = { slow = "build/eco/nfc_channel/views/nfc_channel_slow.lib", typical = "build/eco/nfc_channel/views/nfc_channel_typ.lib", fast = "build/eco/nfc_channel/views/nfc_channel_fast.lib" }
 report = "build/eco/signoff/nfc_channel/report.json"
 
+# Timing modes at the 200 MHz grade, as in ferdinand_nfc.toml
+[[mode]]
+name = "func"
+sdc = ["constraints/ferdinand_nfc.func.sdc"]
+vars = { NFC_GRADE = "200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ferdinand_nfc.shift.sdc"]
+vars = { NFC_GRADE = "200" }
+
 # The patch wires in spare gates of the base's islands
 # (build/eco/ferdinand_nfc/patch.txt), which keep their cells and places, so
 # base_layers sees no change in them and except lists none. The spare check

@@ -14,5 +14,16 @@ lef = "build/nfc_channel/views/nfc_channel.lef"
 gds = "build/nfc_channel/final.gds"
 lib = { slow = "build/nfc_channel/views/nfc_channel_slow.lib", typical = "build/nfc_channel/views/nfc_channel_typ.lib", fast = "build/nfc_channel/views/nfc_channel_fast.lib" }
 
+# Timing modes at the 200 MHz grade, as in ferdinand_nfc.toml
+[[mode]]
+name = "func"
+sdc = ["constraints/ferdinand_nfc.func.sdc"]
+vars = { NFC_GRADE = "200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ferdinand_nfc.shift.sdc"]
+vars = { NFC_GRADE = "200" }
+
 [decks]
 extra_rules = true

@@ -1,6 +1,9 @@
-# Settings that the channel's configurations share: the released layout
-# (nfc_channel.toml), a metal-only ECO on it (nfc_channel_eco.toml) and the kit's extra
-# DRC rules (nfc_channel_extra_rules.toml)
+# Settings that the channel's configurations share: the released layout at the
+# 200 MHz grade (nfc_channel.toml) and at the 166 MHz grade
+# (nfc_channel_166.toml), a metal-only ECO on it (nfc_channel_eco.toml) and
+# the kit's extra DRC rules (nfc_channel_extra_rules.toml). The timing modes
+# stand in each configuration, because an included file can't be overridden
+# and each grade sets its own NFC_GRADE in them.
 
 # clk_half and clk_quarter are gated from clk_core at the top and rise with it
 related_clocks = [["clk_core", "clk_half", "clk_quarter"]]
@@ -46,14 +49,6 @@ output_ns = [0.0, 12.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[[mode]]
-name = "func"
-sdc = ["constraints/nfc_channel.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nfc_channel.shift.sdc"]
 
 # Scan chains, stitched after global placement
 [[inserted]]

@@ -12,6 +12,17 @@ synth = "build/eco/nfc_channel/1_synth.v"
 def = "build/eco/nfc_channel/final.def"
 gds = "build/eco/nfc_channel/final.gds"
 
+# Timing modes at the 200 MHz grade, as in nfc_channel.toml
+[[mode]]
+name = "func"
+sdc = ["constraints/nfc_channel.func.sdc"]
+vars = { NFC_GRADE = "200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfc_channel.shift.sdc"]
+vars = { NFC_GRADE = "200" }
+
 # The patch wires in spare cells of the base (build/eco/nfc_channel/patch.txt),
 # which keep their cells and places, so base_layers sees no change in them
 # and except lists none. The spare check names them.

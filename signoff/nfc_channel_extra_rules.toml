@@ -8,6 +8,17 @@ synth = "build/nfc_channel/1_synth.v"
 def = "build/nfc_channel/final.def"
 gds = "build/nfc_channel/final.gds"
 
+# Timing modes at the 200 MHz grade, as in nfc_channel.toml
+[[mode]]
+name = "func"
+sdc = ["constraints/nfc_channel.func.sdc"]
+vars = { NFC_GRADE = "200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfc_channel.shift.sdc"]
+vars = { NFC_GRADE = "200" }
+
 # The kit's extra DRC rules run on one core for over half an hour on a
 # channel, and a release above 10,000 cells leaves them out. The whole runs
 # do the same; the main rules run every time.
