@@ -25,7 +25,7 @@ create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 
 # The counters are clocked from the clk_core net ahead of the gates and are
 # kept out of tree balancing. On the balanced branch a counter would be clocked
 # up to 5.1 ns late while its gates sit near the root, which leaves its enable
-# about 1 ns against the gates' setup. The gates' own enable checks from the
+# no time against the gates' setup at 5 ns. The gates' own enable checks from the
 # Liberty time it. Once the tree is built the counters get a copy of clk_core
 # of their own, so that the mean arrival of clk_core, which the port budgets
 # count from, is that of the balanced registers alone. The tree builder never

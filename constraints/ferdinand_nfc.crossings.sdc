@@ -11,7 +11,8 @@ set register_inputs [get_pins -of_objects [all_registers -edge_triggered] -filte
 
 # Flags and Gray pointers
 # Every bit enters a first synchronizer stage from a register of the other
-# side. 3.0 ns is half a clk_core cycle, so the bits of a pointer and the flush
+# side. Each pair joins clk_host to clk_half or clk_quarter, and 3.0 ns is
+# under half a clk_host cycle (3.76 ns), so the bits of a pointer and the flush
 # flag beside them land within half a cycle of the faster clock of each pair,
 # and a flush request stays two receiving cycles ahead of the pointer change
 # that a reset causes.

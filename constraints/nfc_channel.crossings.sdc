@@ -10,8 +10,9 @@ set register_inputs [get_pins -of_objects [all_registers -edge_triggered] -filte
 
 # Burst buffer synchronizers
 # Gray pointer bits, flush flags and acks of both buffers, from the other
-# side's registers into a first synchronizer stage. 3.0 ns is half a clk_core
-# cycle, so every bit of a pointer and the flush flag beside it land within
+# side's registers into a first synchronizer stage. Each pair joins clk_host
+# to clk_quarter, and 3.0 ns is under half a clk_host cycle (3.76 ns), so
+# every bit of a pointer and the flush flag beside it land within
 # half a cycle of the faster clock of either pair, and a flush request stays
 # two receiving cycles ahead of the pointer change that a reset causes.
 set buffer_first_stages [get_pins {*_buffer*stage[0]*/D}]

@@ -7,8 +7,9 @@ independently of its writing. The review worked concrete cases through it
 (normal traffic, resets and mode changes, and the budgets recomputed) and
 found twelve faults, each with a failing case. A second review found five
 more cases, the review of revision 02's change request eight, and the review
-of the power change seven. The plan and the specification carry every fix
-except where a row says otherwise.
+of the power change seven, and the review of the 200 MHz grade eleven. The
+plan and the specification carry every fix except where a row says
+otherwise.
 
 Each row names the testbench run (``+test=NAME``, listed in tb/README.rst) or
 the physical run that covers it.
@@ -395,3 +396,128 @@ and found seven faults. The plan was fixed before the RTL.
      - Plan, Power: the counts and figures are taken from runs/16 for both
        levels, and the estimate is compared with the measured result.
      - runs/16, runs/17
+
+200 MHz grade review
+====================
+
+The plan's section on the 200 MHz grade was reviewed against the
+requirements and the grade's request. The review worked the PHY window at
+both corners, the crossings at the new ratios, a counter at its largest
+value, a reset of each side alone and scan shift on the changed trees, and
+found these faults. It found the crossings, the counters' widths, the reset
+sequence and the training loop sound at 5.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The PHY window does not close with the plan's three fixes. The
+       slow-corner setup slacks of a channel's worst input and output add
+       up to 0.850 ns less the port register's clock-to-output and both
+       port paths, whatever the reference's balance, so balancing only
+       moves slack between inputs and outputs. With the mandatory port
+       buffers at both levels (0.32 ns out, 0.28 ns in) and release 1.3's
+       0.433 ns clock-to-output the sum is -0.187 ns.
+     - high
+     - Plan, The 200 MHz grade: the window is worked as the sum and its
+       split. The layout attempts cut the channel's output buffer (buf_8
+       in place of buf_1), the delay cells and the derated insertion, and
+       measure each channel's four slacks. The sum stays negative, so the
+       PHY classes stay open with their best figures.
+     - runs/24, flat timing by class and by port in each attempt
+   * - G2
+     - The input window was computed with credit for the shared root and
+       drop of the tree, which input paths do not get. Without it the
+       window is about 0.01 ns wide, and two port buffers already exceed
+       its upper edge.
+     - high
+     - Plan, PHY window: the derates are taken without credit (0.347 ns
+       slow, 0.15 ns fast), the arithmetic is redone, and the window's
+       width is stated as measured.
+     - runs/23, runs/24
+   * - G3
+     - The channel's sign-off would fail its own constraint check at 200
+       MHz: the shared configuration held the PHY outputs at 4.2 ns and
+       the clk_half ports at 6.0 ns outside, and the 200 MHz constraints
+       set 4.0 and 5.0 ns.
+     - high
+     - The PHY and clk_half port entries moved out of the shared file into
+       each configuration, with the 200 MHz grade's 4.2 / 4.0 / 5.0 ns and
+       the 166 MHz grade's 4.2 / 4.2 / 6.0 ns.
+     - signoff validate on every configuration; the channel's sign-off at
+       each grade
+   * - G4
+     - The split of the PHY budgets gives the top 0.1 ns for its outputs,
+       less than its own port buffer, and leaves out about 0.18 ns of
+       derates that only flat timing sees; the channel's PHY inputs at 4.2
+       ns outside are about -0.47 ns at slow on release 1.3's channel.
+     - high
+     - The split is derived again from the flat window once the layout
+       attempts show what the channel's paths take (Plan, Split of the PHY
+       budgets between the levels). Flat timing by class judges the PHY,
+       not the channel's share alone.
+     - runs/24
+   * - G5
+     - If the restart register were clocked ahead of the gates it would
+       stay a clk_core register and move the PHY reference's mean by 0.087
+       ns.
+     - medium
+     - Not used: the restart paths meet 200 MHz after repair at 5 ns
+       (0.023 ns at worst in runs/24), so the register stays where it is.
+     - runs/24, clock generator classes
+   * - G6
+     - Hold repair without margin at the PHY ports misses shift mode,
+       where the inputs are held against the scan clock's mean over all
+       registers, and the 56 ps that routing took from the repair's margin
+       at the AXI4-Lite outputs.
+     - medium
+     - Open: shift-mode hold of the PHY inputs is read from sign-off's
+       timing check on the chosen layout before any hold margin is dropped
+       in a release.
+     - sign-off timing, shift mode, on the layout of runs/24
+   * - G7
+     - Nothing held the outline to release 1.3's: the channel's rows
+       follow its synthesized area, and a 0.5% change in area moves a row
+       and with it the top's height and pins.
+     - medium
+     - The outline is checked against release 1.3's (channel 1,653.6 x
+       642.6 um, top 6,912 x 960.12 um) in every attempt, and the plan's
+       Floorplan figures are those of release 1.3.
+     - runs/24, DEF outlines
+   * - G8
+     - The specification and plan were tied to 6.024 ns: Conventions, the
+       clocks table, the clk_core port and the Flush latency example.
+     - low
+     - Specification revision 02 for release 1.4, documents only: both
+       grades' periods, cycles as the unit, the example's figures named by
+       grade.
+     - document change
+   * - G9
+     - Constraint comments still spoke of 6 ns (a 3.0 ns bound as half a
+       clk_core cycle, the counters' margin of about 1 ns).
+     - low
+     - Comments corrected where the constraints change; the bounds
+       themselves hold in both grades.
+     - constraint review
+   * - G10
+     - The counters' table gave the busy timeout's cycles at 6.024 ns
+       wrongly, took tWH as 30 ns where SDR mode 0's 100 ns cycle makes it
+       50 ns, and left out tPRE and tPOST.
+     - low
+     - Table corrected; every field still fits with at least three times
+       its largest value.
+     - Plan, Timing-parameter counters
+   * - G11
+     - The plan did not state the 200 MHz power, the bench run at 5.0 ns,
+       or that the clock-pair tables and the PHY-port view are made for
+       each grade.
+     - low
+     - The bench runs at 5.0 ns in every sign-off and CI run (400.0 MB/s);
+       power and the tables come from the whole runs of each grade.
+     - bench +test=workload at 5.0 ns

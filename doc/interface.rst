@@ -20,7 +20,8 @@ its ID register read 0x4E46_4301.
 Conventions
 ===========
 
-All times are in clk_core cycles (6.024 ns) unless stated. A "cycle of clk_X"
+All times are in clk_core cycles unless stated. A cycle is 5.000 ns in the
+200 MHz grade and 6.024 ns in the 166 MHz grade (Clocks). A "cycle of clk_X"
 is one period of that clock. Multi-byte fields are little-endian: byte 0 is
 bits 7:0. A stream transfer (a beat) happens on a rising edge of the stream's
 clock where valid and ready are both high. Every stream follows the usual rules:
@@ -42,21 +43,21 @@ Clocks and resets
 
    * - clock
      - source
-     - period (ns)
+     - period, 200 / 166 MHz grade (ns)
      - domain
    * - clk_core
      - top port
-     - 6.024
+     - 5.000 / 6.024
      - timing engines, training, PHY port registers, R/B# synchronizers,
        phase counters, reset release
    * - clk_half
      - clk_core / 2, gated
-     - 12.048
+     - 10.000 / 12.048
      - AXI4-Lite slave, registers, dispatch, completion collector,
        operation queues, randomizer, gearbox byte side
    * - clk_quarter
      - clk_core / 4, gated
-     - 24.096
+     - 20.000 / 24.096
      - channel-side ports of the burst SRAMs, gearbox word side
    * - clk_host
      - top port, asynchronous
@@ -64,7 +65,7 @@ Clocks and resets
      - host streams, top SRAMs, host side of every burst buffer
    * - clk_half_out
      - top output, a copy of clk_half
-     - 12.048
+     - 10.000 / 12.048
      - the AXI4-Lite master outside
 
 clk_half and clk_quarter are made by clock gates from clk_core. Each is high for
@@ -396,9 +397,10 @@ of phy_ce_n at the end of that operation to its host_cpl beat. A descriptor
 that reaches its channel during the flush has passed the descriptor queue and
 crossing already, so the restart does not count them again.
 
-For example, after a host reset of five clk_host cycles the NAND sides of the
-burst buffers set ack about 217 ns after rst_host_n falls, and that decides
-the end, so host_wr_room returns about 214 ns after rst_host_n rises. After a
+For example, in the 166 MHz grade, after a host reset of five clk_host cycles
+the NAND sides of the burst buffers set ack about 217 ns after rst_host_n
+falls, and that decides the end, so host_wr_room returns about 214 ns after
+rst_host_n rises (about 181 ns and 178 ns in the 200 MHz grade). After a
 host reset of 100 clk_host cycles the host side decides it, and host_wr_room
 returns on clk_host edge 17, about 124 ns after the rise.
 
@@ -459,7 +461,7 @@ Clocks, resets and test (north edge)
    * - clk_core
      - in
      - 1
-     - 166 MHz core clock; the scan clock in shift mode
+     - 200 or 166 MHz core clock, by grade; the scan clock in shift mode
    * - clk_host
      - in
      - 1
@@ -1199,3 +1201,10 @@ Revision history
        through a reset is bounded by its channel's restart as well as by its
        own path (Flush latency). The design is unchanged and ID still reads
        0x4E46_4302.
+   * - 02
+     - 1.4, documents only
+     - Two speed grades: clk_core at 200 MHz (5.000 ns) or 166 MHz
+       (6.024 ns), with clk_half and clk_quarter divided from it as before.
+       Times given in cycles hold in both grades, and times given in ns are
+       those of the 166 MHz grade where the text says so. The design is
+       unchanged and ID still reads 0x4E46_4302.

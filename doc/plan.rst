@@ -503,7 +503,9 @@ resets (4) and test and scan (10). With the gap at 240 um, each vertical layer
 pin across the two layers. The core is 2 x 702.83 + 240 = 1,645.92 um wide,
 and 1,067,196 / 1,645.92 = 648.4 um tall, rounded up to 172 rows of 3.78 um
 (650.16 um). With 3.84 um and 3.78 um of margin on each side the die is
-1,653.6 x 657.72 um, 1,087,606 um2.
+1,653.6 x 657.72 um, 1,087,606 um2. Release 1.3, with its clock gates, came
+to 168 rows (635.04 um) and a die of 1,653.6 x 642.6 um, 1,062,603 um2
+(runs/18), and the 200 MHz grade keeps that outline (runs/24).
 
 One row of 3.78 um changes the utilization by 53% / 172 = 0.31 points, so
 the outline can hold the target no closer than that. The project's own
@@ -588,7 +590,8 @@ SRAMs carried few of these wires (40 to 100 at any cut), and is not counted.
    * - core, rounded up to 256 rows
      - 967.68
 
-With the margins the die is 6,912 x 975.24 um. In r7, at 1,000 um with the
+With the margins the die is 6,912 x 975.24 um; release 1.3's shorter channels
+give 6,912 x 960.12 um, which the 200 MHz grade keeps. In r7, at 1,000 um with the
 taller channel, the band under the SRAMs was 117.18 um, and its global route
 overflowed what global routing may use by 5,986 tracks. At the derived height
 the first global route overflows it by 2,501 tracks, none of them short of
@@ -983,6 +986,250 @@ the second gate's enable is timed to its own clock pin.
 
 A gated register keeps its asynchronous reset, which needs no clock edge. A
 bank that is also cleared synchronously has that condition in its enable.
+
+The 200 MHz grade
+=================
+
+The chip's second product bin runs the NAND side at 200 MHz in the same
+outline and from the same GDS, so one layout is signed off at both grades.
+The PHY and the chip's wiring are the same, so the PHY budgets stay 3.9 ns in
+and out, and only what is left inside the block shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 166 MHz grade (ns)
+     - 200 MHz grade (ns)
+     - setup uncertainty (ns)
+   * - clk_core
+     - 6.024
+     - 5.000
+     - 0.181
+   * - clk_half, clk_half_out
+     - 12.048
+     - 10.000
+     - 0.362
+   * - clk_quarter
+     - 24.096
+     - 20.000
+     - 0.723
+   * - clk_host
+     - 7.518
+     - 7.518
+     - 0.226
+   * - scan_clk
+     - 40.0
+     - 40.0
+     - 1.2
+
+The uncertainties are those of the 166 MHz grade, the least that the limits
+accept (3.6% of the new periods), and hold uncertainty stays 50 ps. A channel
+moves one byte per clk_half cycle, 100 MB/s, so the testbench's goal is
+400 MB/s. The layout is built and repaired at 200 MHz. The constraints take
+the grade from ``NFC_GRADE`` (constraints/grade.sdc), so the 166 MHz sign-off
+reads the same files with the slower clocks.
+
+Where 200 MHz fails
+-------------------
+
+Release 1.3's layouts timed at 200 MHz (runs/23) fail setup at 357 endpoints
+and meet hold everywhere. Almost all of the failures are the PHY's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack at 200 MHz (ns)
+     - cause
+     - fix
+   * - PHY inputs
+     - -0.682
+     - three hold-delay cells (0.81 ns at slow), the derates on 3.5 ns of
+       clock insertion, the scan flop's 0.33 ns setup
+     - PHY window below
+   * - PHY outputs
+     - -0.632
+     - a 0.73 ns hold-delay cell at the top's output buffer, the same derates
+     - PHY window below
+   * - restart to the phase counters
+     - -0.373
+     - the restart register sits on the balanced tree, 2 ns after the
+       counters' early clock, and its net crosses the die
+     - repair at 5 ns, which meets it (0.163 ns at worst, runs/24)
+   * - reset recovery, clk_core to clk_half
+     - -0.071
+     - the top's rst_half_n net, repaired for 6 ns
+     - repair at 5 ns (0.478 ns, runs/24)
+   * - the channel's own budgets
+     - -0.547
+     - the clk_half budget of 6.0 ns outside leaves 4.0 ns of a 10 ns cycle
+       inside, where the path needs 4.55
+     - budgets split again (below)
+
+The timing engine (0.236 ns), the training unit's compare and window update
+(0.479 ns), the crossings among the NAND-side clocks (0.156 ns at worst) and
+the host and AXI4-Lite ports meet 200 MHz as they stand, so no RTL change is
+planned.
+
+PHY window
+----------
+
+At 200 MHz the PHY leaves 5.0 - 3.9 = 1.1 ns of each cycle inside the block,
+against 2.1 ns at 166 MHz. Setup is judged at slow against that 1.1 ns, less
+0.181 ns of uncertainty. Hold is judged at fast against the 0.0 ns minimum,
+plus 50 ps. Both count from the mean arrival of the top's own clk_core
+registers, and the 5% derates apply to the whole clock path of the port
+register and of that reference. Output paths get credit for the shared root
+and drop of the tree (about 0.04 ns at slow); input paths get none.
+
+Take a channel's worst input and worst output. If the port registers are
+clocked s later than the reference at slow, the input gains s and the output
+loses it, so their sum does not depend on the balance (runs/23's two worst
+paths)::
+
+    input   0.240 + s - D_in
+    output  0.610 - s - clock-to-output - D_out
+    sum     0.850 - clock-to-output - D_in - D_out
+
+Sign-off wants a buffer at every port that switches, at both levels, so
+D_in is at least two buffers and D_out at least the channel's and the
+top's port buffers. With the smallest of them and release 1.3's 0.433 ns
+clock-to-output the sum is -0.19 ns, and it is -0.12 to -0.17 ns at every
+channel of the best layout so far (runs/24, attempt 2).
+
+Hold binds the inputs from the other side. Without credit, the input needs
+D at least -0.105 + 0.05 + 0.15 = 0.095 ns at fast, about 0.23 ns at slow,
+while setup allows at most 0.240 ns at slow with the reference balanced. The
+window is about 0.01 ns wide, and two port buffers fill it.
+
+Each nanosecond of insertion ahead of the port registers and the reference
+costs the sum about 0.2 ns (the derates at slow on both paths). What the
+layout can do, in order:
+
+#. Hold repair held to the bound. The PHY ports, inputs and outputs at both
+   levels, are repaired for hold only where they miss, with no margin.
+#. Port buffers that drive the wire: the channel's PHY outputs take buf_8
+   (buf_1 cost 0.22 ns at slow into the wire to the top).
+#. Less and better matched insertion. The clk_core H-tree takes hops of
+   1,000 um, its taps are not padded on estimates, and its centre leaf takes
+   the same wire as the others, so that the reference scales from slow to
+   fast as the channels' registers do (runs/24: 2.36 against 2.26, 0.105 ns
+   at slow).
+
+These recover about 0.2 ns at most, which is what the sum lacks, so the grade
+has no margin at the PHY without a change that the review has to see first
+(runs/24, Result).
+
+Split of the PHY budgets between the levels
+-------------------------------------------
+
+The channel's own budgets (its constraints) leave the top's strip about
+0.3 ns. At 200 MHz the channel keeps 0.8 ns for its inputs (4.2 ns outside)
+and 1.0 ns for its outputs (4.0 ns outside), since a clock-to-output is longer
+than a setup. Its ports to the top on clk_half get 5.0 ns outside of 10 ns,
+half the cycle as before, and the host ports keep 3.5 ns of clk_host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel ports
+     - 166 MHz: outside (ns)
+     - 200 MHz: outside (ns)
+   * - phy_dq_in, phy_dq_in_valid
+     - 4.2
+     - 4.2
+   * - PHY outputs
+     - 4.2
+     - 4.0
+   * - op_*, cpl_*, cfg_* (clk_half)
+     - 6.0
+     - 5.0
+   * - wbuf_*, rbuf_*, rst_host_n (clk_host)
+     - 3.5
+     - 3.5
+   * - rst_core_n, rst_half_n, rst_quarter_n
+     - 1.0
+     - 1.0
+
+Training loop
+-------------
+
+The loop keeps its four cycles (Training loop above), 20 ns at 200 MHz,
+within the bound of five. The compare and window update keeps its one cycle
+and meets 5 ns with 0.479 ns to spare on release 1.3's layout.
+
+Timing-parameter counters
+-------------------------
+
+Each timing parameter is an 8-bit field of TSET_k counted in clk_core cycles
+by the timing engine's one down-counter (a value N gives N cycles, 0 acts as
+1), and the busy timeout is a 24-bit field in units of 16 cycles. The
+specification gives no largest value, so the table takes the largest among
+the timing modes of the Open NAND Flash Interface Specification, revision
+4.0, section Timing Parameters, which are those of SDR timing mode 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - largest value (ns)
+     - cycles at 6.024 ns
+     - cycles at 5.0 ns
+     - largest count
+   * - tADL
+     - 400
+     - 67
+     - 80
+     - 255
+   * - tWB
+     - 200
+     - 34
+     - 40
+     - 255
+   * - tWHR
+     - 120
+     - 20
+     - 24
+     - 255
+   * - tCS
+     - 70
+     - 12
+     - 14
+     - 255
+   * - tWP
+     - 50
+     - 9
+     - 10
+     - 255
+   * - tWH
+     - 50
+     - 9
+     - 10
+     - 255
+   * - tCH
+     - 20
+     - 4
+     - 4
+     - 255
+   * - busy timeout (tRST)
+     - 250,000,000
+     - 41,500,664
+     - 50,000,000
+     - 268,435,440
+
+tWH is 50 ns because SDR timing mode 0's 100 ns write and read cycle is
+tWP + tWH here. tPRE and tPOST count the DDR preambles and postambles, one
+to two periods of the bus clock (30 ns for NV-DDR's 20 ns CLK), far below 255
+cycles. Every field therefore fits at 5.0 ns with at least three times its
+largest value to spare. Two things do change at
+200 MHz. The reset values of TSET_k are cycles, so they stand for 17% shorter
+times (tADL 12 cycles is 60 ns), and software programs the timing sets for
+the grade before it enables them. The NV-DDR clock is four clk_core cycles,
+20 ns at 200 MHz, which is exactly timing mode 2's shortest period, so that
+mode has nothing left for the clock's jitter. At 166 MHz (24.1 ns) it was
+already past mode 1's 30 ns.
+
 
 Risks
 =====

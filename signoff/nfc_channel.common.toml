@@ -11,19 +11,9 @@ related_clocks = [["clk_core", "clk_half", "clk_quarter"]]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Channel port budgets, derived from the top's (constraints/README.rst)
-[[timing.port]]
-name = ["phy_*"]
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["op_*", "cpl_*", "cfg_*"]
-modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-
+# Channel port budgets, derived from the top's (constraints/README.rst). The
+# PHY and clk_half budgets depend on the grade and stand in each
+# configuration.
 [[timing.port]]
 name = ["wbuf_*", "rbuf_*", "rst_host_n"]
 modes = ["func"]

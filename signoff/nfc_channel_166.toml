@@ -9,6 +9,19 @@ synth = "build/nfc_channel/1_synth.v"
 def = "build/nfc_channel/final.def"
 gds = "build/nfc_channel/final.gds"
 
+# Port budgets of the 166 MHz grade
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["op_*", "cpl_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
 # Timing modes at the 166 MHz grade
 [[mode]]
 name = "func"

@@ -8,6 +8,20 @@ synth = "build/nfc_channel/1_synth.v"
 def = "build/nfc_channel/final.def"
 gds = "build/nfc_channel/final.gds"
 
+# Port budgets of the 200 MHz grade (doc/plan.rst, Split of the PHY budgets
+# between the levels)
+[[timing.port]]
+name = ["phy_*"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["op_*", "cpl_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Timing modes at the 200 MHz grade, as in nfc_channel.toml
 [[mode]]
 name = "func"
