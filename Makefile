@@ -386,19 +386,21 @@ signoff:
 # own Makefile into build/eco/base, and makes the working tree's RTL on them
 # with spare cells (scripts/eco.mk). The ECO'd levels then get the same whole
 # runs, own checks and hand-off folders as in signoff, all in build/eco, and
-# the frozen check holds them to the base. A release that was itself an ECO
+# the frozen check holds them to the base, at both grades. A release that was itself an ECO
 # is built from its own commit with its own target (release 1.2: git checkout
 # e080c62 && make signoff-revision-02).
 .PHONY: signoff-eco
 signoff-eco:
 	$(MAKE) --no-print-directory eco-base
-	$(MAKE) --no-print-directory gds-eco-channel views-eco-channel gds-eco-top views-eco-top
+	$(MAKE) --no-print-directory gds-eco-channel views-eco-channel gds-eco-top views-eco-top grade-designs
 	@status=0; \
-	for level in $(CHANNEL) $(TOP); do \
-	  signoff run signoff/$${level}_eco.toml --out $(ECO)/signoff/$$level -j $(SIGNOFF_JOBS) \
-	    -D base=$(ECO_BASE_FOLDER) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(ECO)/signoff_$$level.log 2>&1; \
-	  tail -n 30 $(ECO)/signoff_$$level.log; \
-	  tail -n 1 $(ECO)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	for run in $(CHANNEL):$(CHANNEL)_eco $(TOP):$(TOP)_eco $(CHANNEL)_166:$(CHANNEL)_eco_166 \
+	           $(TOP)_166:$(TOP)_eco_166; do \
+	  name=$${run%%:*}; config=$${run#*:}; \
+	  signoff run signoff/$$config.toml --out $(ECO)/signoff/$$name -j $(SIGNOFF_JOBS) \
+	    -D base=$(ECO_BASE_FOLDER) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(ECO)/signoff_$$name.log 2>&1; \
+	  tail -n 30 $(ECO)/signoff_$$name.log; \
+	  tail -n 1 $(ECO)/signoff_$$name.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(ECO_OWN_MAKE) own-checks scan-shift-sim phy-timing-view compare-views bench-long SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k check-spares-eco test-eco-checks test-eco-base || status=1; \

@@ -64,8 +64,15 @@ set paths [find_timing_paths -path_delay $delay -group_path_count 10000000 -endp
 foreach path $paths {
   set from [get_full_name [get_property $path startpoint]]
   set to [get_full_name [get_property $path endpoint]]
-  set launch [get_full_name [get_property $path startpoint_clock]]
-  set capture [get_full_name [get_property $path endpoint_clock]]
+  # Paths bounded by set_max_delay alone have no clock at one end
+  set launch none
+  set capture none
+  if {[llength [get_property $path startpoint_clock]]} {
+    set launch [get_full_name [get_property $path startpoint_clock]]
+  }
+  if {[llength [get_property $path endpoint_clock]]} {
+    set capture [get_full_name [get_property $path endpoint_clock]]
+  }
   set slack [$path slack]
   set class [class_of $from $to $launch $capture]
   if {![dict exists $classes $class]} {
