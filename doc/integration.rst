@@ -11,6 +11,19 @@ and their behaviour are in the specification (doc/interface.rst), and the
 floorplan and clocking in the plan (doc/plan.rst). The figures below are
 those of release 1.3, and each names the run record in runs/ that made it.
 
+Speed grades
+============
+
+Release 1.3 runs at 166 MHz. The next release adds a 200 MHz grade in the
+same outline and from the same GDS. Its constraints read the grade from the
+environment variable ``NFC_GRADE`` (constraints/grade.sdc, 200 by default),
+and the hand-off carries both grades' constraints for both modes, written
+from each grade's sign-off run: ``LEVEL.MODE.CORNER.sdc`` for 200 MHz and
+``LEVEL.MODE.166.CORNER.sdc`` for 166 MHz. The Liberty, SPEF and netlist views
+serve both grades, since they carry arcs and parasitics and no period. At
+200 MHz the PHY ports do not yet close (runs/24, and What is open); until they
+do, a chip integrates release 1.3 at 166 MHz.
+
 Pins and power
 ==============
 
@@ -552,6 +565,12 @@ What is open
 
 These weaknesses of release 1.3 are known and listed where they are
 measured:
+
+* The 200 MHz grade does not close at the PHY ports. With the port
+  registers in the channels behind about 2.6 ns of clock insertion, the sum of
+  a channel's worst input and output setup slack at slow is 0.12 to 0.17 ns
+  short in the best layout so far, and the inputs' hold at fast leaves no
+  delay to take off (runs/24). Every other class closes at 200 MHz.
 
 * The Liberty views carry none of the port bounds, which a chip adds around
   them (Port bounds). The top's model gives setup up to 13 ps optimistic at

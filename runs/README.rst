@@ -438,3 +438,23 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      -
+   * - `23 <23-baseline-200mhz.rst>`_
+     - 44d0daf (layouts), 133387d (record)
+     - both, release 1.3's layouts at 200 MHz
+     - flat timing by class at 200 MHz: the PHY inputs and outputs, the restart paths and one reset recovery fail; hold met everywhere
+     - -0.682 (flat)
+     - -156.9
+     - +0.095 (flat, fast)
+     -
+     -
+     - 361,318 (channel), 236,890 (top)
+   * - `24 <24-closure-200mhz.rst>`_
+     - see record
+     - both, 200 MHz
+     - four layout attempts: hold repair held to the bound at the PHY ports, H-tree hops, taps and centre leaf, port buffers; every class but the PHY ports closes; the PHY sum of input and output slack stays 0.12 to 0.17 ns short
+     - -0.219 (flat, PHY outputs, attempt 2)
+     -
+     - -0.059 (flat, PHY inputs, fast, attempt 2)
+     - 4,000 to 12,300 tracks (top)
+     -
+     -

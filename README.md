@@ -16,6 +16,14 @@ every register bank that has a load enable** (runs/17), for less power with
 every target held; RTL frozen as of 7a28870. **Both levels end in SIGNOFF
 PASS** in the release run from a clean checkout of 44d0daf (runs/21).
 
+**Release 1.4, a 200 MHz grade in the same outline and GDS, is under way
+and not signed off.** The constraints take either grade (200 MHz by default,
+166 MHz with `NFC_GRADE=166`), the bench runs at 5.0 ns (400.0 MB/s) and
+every timing class closes at 200 MHz but the PHY ports, whose input and
+output setup slack at slow add up to 0.12 to 0.17 ns short in the best
+layout so far (runs/23, runs/24, [doc/plan.rst](doc/plan.rst), The 200 MHz
+grade). The release stays 1.3 until they close.
+
 | release | commit | how it is built |
 |---|---|---|
 | 1.3 | 44d0daf | `git checkout 44d0daf && make signoff` |
@@ -57,14 +65,16 @@ margins' reasons and the views' comparison:
 ## What is closed and what is open
 
 Closed: the specification ([doc/interface.rst](doc/interface.rst)), plan
-and review table; the RTL with its clock gates, testbench and lockstep
+and review tables, with the 200 MHz grade's plan and review; the RTL with its clock gates, testbench and lockstep
 comparison against revision 02; constraints; the flow to GDS with its ECO
 stage (eco/README.rst); the whole and release runs (runs/20, runs/21); the
 kit's extra DRC rules, run alone (runs/19, runs/20); the own checks, each
 seen to fail on a bad input; `make handoff`.
 
-Open (signoff/pending is empty; weaknesses, not failed checks, each in
-doc/integration.rst, What is open): surviving
+Open: the 200 MHz grade's PHY inputs and outputs (signoff/pending, runs/24),
+and so release 1.4 with its whole and release runs at both grades.
+Weaknesses of release 1.3, not failed checks, each in doc/integration.rst,
+What is open: surviving
 mutants ([doc/mutants.rst](doc/mutants.rst)); little room under the Flush
 latency bound; the PHY ports' hold-delay cells, which bind the channel's
 setup; the extra DRC rules outside the release run; review findings R2, R5
@@ -78,7 +88,7 @@ committed; it may be a link to a cache folder).
     make synth-channel place-channel    # the channel through placement
     make gds-channel views-channel      # routed, GDS and views
     make gds-top views-top              # the top on the channel's views
-    make signoff                        # both levels' whole runs, own checks, hand-off
+    make signoff                        # both levels' whole runs at both grades, own checks, hand-off
     make signoff-eco ECO_BASE=<commit>  # rtl/ as a metal-only ECO on that release
     make handoff                        # both levels' hand-off views
     make phy-timing-view                # the PHY-port timing view
@@ -86,8 +96,10 @@ committed; it may be a link to a cache folder).
     make own-checks scan-shift-sim      # the project's own checks
     make lockstep test-lockstep         # the RTL against revision 02's
 
-`make signoff` (45 minutes on 15 cores) and `make signoff-eco` (90) fail
-unless both levels end in SIGNOFF PASS and every own check passes. With
+`make signoff` and `make signoff-eco` (90 minutes) fail unless every run
+ends in SIGNOFF PASS and every own check passes; `make signoff` runs each
+level at the 200 MHz grade and again, on the same layouts, at 166 MHz
+(`make grade-designs` writes the 166 MHz design files into build/grades). With
 `SIGNOFF_RELEASE=--release`, from a clean checkout, either is a release run,
 checked against runs/signoff.csv (written with SIGNOFF_RECORD=--record).
 
