@@ -20,3 +20,12 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # clk_host tree as data. It only picks the clock between tests, so that arc is
 # cut too.
 set_disable_timing -from S -to X [get_cells -filter "ref_name == sg13g2_mux2_2" *u_clock_mux*]
+
+# PHY ports in layout
+# The PHY's window at 200 MHz is closed by the port buffers, the hold repair
+# and the trees, never by repair on these paths: its rebuffering put inverter
+# pairs and repeaters into the south strip, which crowded it and made the
+# paths longer. Layout therefore gives the PHY ports 0.3 ns more than sign-off.
+set outside [port_clock_reference clk_core]
+set_input_delay {*}$outside -max 3.6 $phy_inputs
+set_output_delay {*}$outside -max 3.6 $phy_outputs

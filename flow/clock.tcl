@@ -130,12 +130,21 @@ proc build_htree {name source_net source_x source_y leaves y hop cell {centre_st
     incr index
   }
 
-  # Centre leaf
-  if {$centre_steps eq ""} {
-    set centre_steps [expr {$trunk_steps + $branch_steps}]
-  }
+  # Centre leaf. Without centre_steps it takes the same wire as the other
+  # ways, out along the band and back, so that its delay scales from slow to
+  # fast as theirs does: a chain of buffers side by side is all cell delay,
+  # and left the top's registers behind it 0.1 ns late at slow against the
+  # channels' when balanced at fast.
   lassign $centre_leaf leaf_name x sinks
-  set tap [clock_line ${name}_$leaf_name $centre $x $y $centre_steps $cell]
+  if {$centre_steps eq ""} {
+    set steps [expr {$trunk_steps + $branch_steps}]
+    set out_steps [expr {($steps + 1) / 2}]
+    set turn [clock_line ${name}_${leaf_name}_out $centre [expr {$x - ($trunk + $branch) / 2.0}] $y \
+      $out_steps $cell]
+    set tap [clock_line ${name}_$leaf_name $turn $x $y [expr {$steps - $out_steps}] $cell]
+  } else {
+    set tap [clock_line ${name}_$leaf_name $centre $x $y $centre_steps $cell]
+  }
   move_sinks $sinks [clock_output $tap]
   dict set taps $leaf_name [clock_output $tap]
 

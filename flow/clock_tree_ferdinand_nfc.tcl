@@ -249,11 +249,12 @@ proc balance_clock_trees {} {
   global channel_pattern centre_generator forward_gate_pattern
   set channels [channel_instances]
 
-  # The channels' clk_core taps are evened out. The top generator's tap is
-  # left early, because the forwarded clock has a long way behind it.
-  foreach {tree leaves} [list htree_core [lmap channel $channels {
-                             string map {u_channel u_clock_gen} [$channel getName]}] \
-                           htree_host [lmap channel $channels {$channel getName}]] {
+  # The channels' clk_host taps are evened out. The clk_core taps are not:
+  # their H-tree is symmetric, and pads that the estimates asked for at two
+  # of the four generators came out 0.15 ns late on the extracted wires, which
+  # the PHY window at 200 MHz cannot carry. The top generator's tap is left
+  # early, because the forwarded clock has a long way behind it.
+  foreach {tree leaves} [list htree_host [lmap channel $channels {$channel getName}]] {
     set means {}
     foreach leaf $leaves {
       set old [get_cells -quiet ${leaf}_tap*]

@@ -105,10 +105,12 @@ set balance_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16 sg13g2
 # their pins: clk_core's are the PHY ports' reference, whose hold is judged
 # at fast
 set balance_corner {clk_core fast clk_half slow}
-# Outputs whose hold is repaired only where it misses, not to the margin
-# (stage.tcl, hold_exempt_relax): every PHY output, against clk_core
+# PHY ports whose hold is repaired only where it misses, not to the margin
+# (stage.tcl, hold_exempt_relax). At 200 MHz every 0.1 ns of hold surplus at
+# fast costs about 0.25 ns of the PHY's window at slow.
 set hold_exempt_clock clk_core
 set hold_exempt_outputs {phy*_ce_n* phy*_cle phy*_ale phy*_we_n phy*_re_n phy*_wp_n phy*_dq_out* phy*_dq_oe phy*_dqs_out phy*_dqs_oe phy*_dq_delay* phy*_delay_load}
+set hold_exempt_inputs {phy*_dq_in*}
 # SRAM clock pins within this of their registers' mean arrival keep no padding
 set sram_clock_tolerance 0.1
 # The top's nets run millimetres between the channels and the shared logic.
@@ -160,13 +162,16 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # H-trees: the clk_core taps sit at the clock generators, the clk_host taps at
 # the channels' clk_host pins. Both run along the band just above the
-# channels, with a repeater at least every 400 um.
+# channels, with a repeater at least every 1,000 um. Every stage of the
+# clk_core tree ahead of the port registers costs the PHY window its 5% derates
+# twice, once on the reference and once on the port register, so the tree
+# takes long hops of buf_16.
 set clock_gen_gates {u_clock_gen*.u_gate_*}
 set centre_generator u_clock_gen_top
 set forward_gate_pattern {u_clock_gen_top.g_forward.u_gate_forward.u_gate}
 set clock_mux_pattern {u_clock_mux.u_mux}
 set htree_buffer sg13g2_buf_16
-set htree_hop 400.0
+set htree_hop 1000.0
 set core_htree_height 30.0
 set host_htree_height 45.0
 # The forwarded clock's line to the west pin. With steps of 1,800 um it

@@ -90,10 +90,10 @@ proc router_marker_count {drc_report} {
 }
 
 # An incremental route can leave a few markers where the first rounds did
-# not close; the router is run again on them, up to two more times.
+# not close; the router is run again on them, up to four more times.
 proc route_again_on_markers {drc_report label} {
   set round 0
-  while {[router_marker_count $drc_report] > 0 && $round < 2} {
+  while {[router_marker_count $drc_report] > 0 && $round < 4} {
     incr round
     puts "Router markers before round $round again: [router_marker_count $drc_report]"
     route_detailed $drc_report "$label, again"
@@ -274,22 +274,35 @@ proc write_timing_reports {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${stage}_electrical.txt
 }
 
-# Output ports whose hold is repaired only where it misses, not to the
-# repairs' margin. The PHY outputs' minimum bound leaves them only their
+# Ports whose hold is repaired only where it misses, not to the repairs'
+# margin. The PHY outputs' minimum bound leaves them only their
 # clock-to-output, about 0.1 ns at fast, which is inside the hold margin, and
 # the repair turned their port buffers into delay cells of 0.3 ns at fast and
-# 0.8 ns at slow, where sign-off needed none. While a margin applies, their
-# minimum output delay is raised by it, which lowers their hold requirement
-# by as much, and read_tree_constraints restores it.
+# 0.8 ns at slow, where sign-off needed none; at 200 MHz the PHY inputs cannot
+# carry such cells either. While a margin applies, their minimum input or
+# output delay is raised by it, which lowers their hold requirement by as
+# much, and read_tree_constraints restores it.
 proc hold_exempt_relax {margin} {
-  if {![info exists ::hold_exempt_outputs]} {
+  if {![info exists ::hold_exempt_clock]} {
     return
   }
-  set ports [get_ports -quiet $::hold_exempt_outputs]
-  if {[llength $ports] == 0} {
-    flow_fail "no port matches the hold-exempt outputs"
+  if {[info commands port_clock_reference] ne ""} {
+    set reference [port_clock_reference $::hold_exempt_clock]
+  } else {
+    set reference [at_mean_arrival $::hold_exempt_clock]
   }
-  unset_output_delay -min $ports
-  set_output_delay {*}[port_clock_reference $::hold_exempt_clock] -min $margin $ports
-  puts "Hold repair keeps no margin at [llength $ports] exempt outputs"
+  foreach {kind patterns} [list outputs $::hold_exempt_outputs inputs $::hold_exempt_inputs] {
+    set ports [get_ports -quiet $patterns]
+    if {[llength $ports] == 0} {
+      flow_fail "no port matches the hold-exempt $kind"
+    }
+    if {$kind eq "outputs"} {
+      unset_output_delay -min $ports
+      set_output_delay {*}$reference -min $margin $ports
+    } else {
+      unset_input_delay -min $ports
+      set_input_delay {*}$reference -min $margin $ports
+    }
+    puts "Hold repair keeps no margin at [llength $ports] exempt $kind"
+  }
 }
