@@ -7,6 +7,10 @@
 # the same exceptions serve the shift mode, where scan_en selects the scan
 # inputs and the functional paths below carry nothing.
 
+# The shift mode reads this file without the clocks file, so the grade is
+# read here as well
+source [file join [file dirname [info script]] grade.sdc]
+
 set register_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
 
 # Flags and Gray pointers

@@ -97,8 +97,6 @@ set hold_margin 0.1
 set hold_exempt_clock clk_core
 set hold_exempt_outputs {phy_ce_n* phy_cle phy_ale phy_we_n phy_re_n phy_wp_n phy_dq_out* phy_dq_oe phy_dqs_out phy_dqs_oe phy_dq_delay* phy_delay_load}
 set hold_exempt_inputs {phy_dq_in*}
-set port_output_buffer sg13g2_buf_8
-set port_output_buffer_ports $hold_exempt_outputs
 set max_wire_length 0
 set scan_input_pattern scan_in*
 set scan_input_delay sg13g2_dlygate4sd1_1

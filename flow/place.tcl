@@ -41,16 +41,6 @@ insert_spares
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
-# Port buffers that the level names take a stronger cell: the PHY outputs
-# drive the wire to the top's own port buffer, where the smallest buffer
-# cost 0.1 ns of the PHY's window at 200 MHz
-if {[info exists port_output_buffer]} {
-  foreach port [get_ports $port_output_buffer_ports] {
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
-      replace_cell [get_cells -of_objects $pin] $port_output_buffer
-    }
-  }
-}
 repair_design
 
 # Detailed placement
