@@ -468,19 +468,22 @@ sequence and the training loop sound at 5.0 ns.
        stay a clk_core register and move the PHY reference's mean by 0.087
        ns.
      - medium
-     - Not used: the restart paths meet 200 MHz after repair at 5 ns
-       (0.023 ns at worst in runs/24), so the register stays where it is.
-     - runs/24, clock generator classes
+     - Not used. Repair at 5 ns met the restart paths on the flow's
+       extraction, but sign-off's reads -0.405 ns (runs/24); the plan's fix
+       is a restart register in each generator clocked with its counters,
+       which leaves the mean alone, and is not made yet.
+     - runs/24, Sign-off of attempt 8
    * - G6
      - Hold repair without margin at the PHY ports misses shift mode,
        where the inputs are held against the scan clock's mean over all
        registers, and the 56 ps that routing took from the repair's margin
        at the AXI4-Lite outputs.
      - medium
-     - Open: shift-mode hold of the PHY inputs is read from sign-off's
-       timing check on the chosen layout before any hold margin is dropped
-       in a release.
-     - sign-off timing, shift mode, on the layout of runs/24
+     - Read from sign-off on the committed layout: every hold check passes
+       at every corner in both modes. The PHY inputs are the thinnest, at
+       +0.011 ns (functional) and +0.013 ns (shift) at the channel's pins and
+       +0.044 ns at the top's.
+     - runs/24, Sign-off of attempt 8
    * - G7
      - Nothing held the outline to release 1.3's: the channel's rows
        follow its synthesized area, and a 0.5% change in area moves a row

@@ -1056,7 +1056,10 @@ and meet hold everywhere. Almost all of the failures are the PHY's.
      - -0.373
      - the restart register sits on the balanced tree, 2 ns after the
        counters' early clock, and its net crosses the die
-     - repair at 5 ns, which meets it (0.163 ns at worst, runs/24)
+     - repair at 5 ns met it on the flow's extraction but not on sign-off's
+       (-0.405 ns, runs/24); a restart register in each generator, clocked
+       with its counters, keeps the cycle and makes the long path end on the
+       generators' early clock
    * - reset recovery, clk_core to clk_half
      - -0.071
      - the top's rst_half_n net, repaired for 6 ns
