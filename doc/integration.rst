@@ -570,7 +570,9 @@ measured:
   registers in the channels behind about 2.6 ns of clock insertion, the sum of
   a channel's worst input and output setup slack at slow is 0.12 to 0.17 ns
   short in the best layout so far, and the inputs' hold at fast leaves no
-  delay to take off (runs/24). Every other class closes at 200 MHz.
+  delay to take off (runs/24). At sign-off the restart net to the five
+  clock generators misses too (-0.405 ns), where the flow's extraction read
+  it as met; every other class closes at 200 MHz, hold included.
 
 * The Liberty views carry none of the port bounds, which a chip adds around
   them (Port bounds). The top's model gives setup up to 13 ps optimistic at

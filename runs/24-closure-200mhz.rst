@@ -79,7 +79,7 @@ Attempts
 Attempt 6's H-tree on Metal5 came out 0.5 ns slower to the generators than
 on TopMetal1 (the port's net alone took 0.2 ns more and the root 0.3 ns), and
 its derates cost the PHY more than attempt 5 saved. In attempt 7 every class
-but the PHY meets 200 MHz by 0.129 ns at least at slow and 0.126 ns in hold at
+but the PHY meets 200 MHz on the flow's extraction by 0.129 ns at least at slow and 0.126 ns in hold at
 fast; its PHY figures are worse than attempt 2's, since repair no longer works
 on those paths and the inputs keep 0.055 to 0.087 ns of hold at fast from the
 channel's own 0 ns bound at its pins.
@@ -179,9 +179,10 @@ Hold is thinnest at the PHY inputs: +0.011 ns (functional) and +0.013 ns
 The restart paths read +0.27 to +0.58 ns on the flow's own extraction and
 -0.405 ns on sign-off's: the restart register drives the generators over
 about 2.5 mm through buf_4 repeaters that each carry 170 to 200 fF, where the
-two extractions differ most. The fix that the plan holds for this class, a
-restart register in each generator clocked with its counters (the same
-cycle), is not made yet. The PHY figures are sign-off's against the channel's
+two extractions differ most. The fix left open is a tree of buf_16 for that
+net along the band, like the clock's H-tree to the same five generators
+(about 1.2 ns at slow); a register in each generator would only move the
+long wire ahead of it, onto the path from nand_up on the same late clock. The PHY figures are sign-off's against the channel's
 timing views; on the flow's extraction, flat, they read -0.272 and -0.327 ns.
 
 Result
@@ -190,8 +191,9 @@ Result
 The PHY inputs and outputs stay open at 200 MHz after these attempts, with
 attempt 2's figures as the best. Attempt 8 is the committed flow: it
 completes cleanly, holds the outline and the channel's utilization, and meets
-200 MHz in every other class, at the cost of the PHY's repair, which crowded
-the top when it was let work on those paths. The remaining classes close. With the port
+200 MHz in every other class on the flow's extraction, at the cost of the
+PHY's repair, which crowded the top when it was let work on those paths.
+Sign-off adds the restart net to what is open. With the port
 buffers at their smallest and the port registers where they are, the sum of
 input and output slack at slow needs about 0.2 ns more than this clock
 structure gives. Two changes of the flow are left untried: the channel's PHY bounds at its

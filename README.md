@@ -18,11 +18,13 @@ PASS** in the release run from a clean checkout of 44d0daf (runs/21).
 
 **Release 1.4, a 200 MHz grade in the same outline and GDS, is under way
 and not signed off.** The constraints take either grade (200 MHz by default,
-166 MHz with `NFC_GRADE=166`), the bench runs at 5.0 ns (400.0 MB/s) and
-every timing class closes at 200 MHz but the PHY ports, whose input and
-output setup slack at slow add up to 0.12 to 0.17 ns short in the best
-layout so far (runs/23, runs/24, [doc/plan.rst](doc/plan.rst), The 200 MHz
-grade). The release stays 1.3 until they close.
+166 MHz with `NFC_GRADE=166`) and the bench runs at 5.0 ns (400.0 MB/s).
+On the committed flow's layouts the channel ends in SIGNOFF PASS at 200 MHz;
+the top fails only setup at slow: the PHY inputs (-0.228 ns) and outputs
+(-0.183 ns), whose slacks add up to 0.12 to 0.17 ns short even in the best
+layout so far, and the restart net to the clock generators (-0.405 ns)
+(runs/23, runs/24, [doc/plan.rst](doc/plan.rst), The 200 MHz grade). The
+release stays 1.3 until they close.
 
 | release | commit | how it is built |
 |---|---|---|
