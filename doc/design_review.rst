@@ -469,9 +469,9 @@ sequence and the training loop sound at 5.0 ns.
        ns.
      - medium
      - Not used. Repair at 5 ns met the restart paths on the flow's
-       extraction, but sign-off's reads -0.405 ns (runs/24). The fix left
-       open is a buf_16 tree for the restart net along the band, which moves
-       no register.
+       extraction, but sign-off's reads -0.405 ns (runs/24). A buf_16 tree
+       for the restart net along the band, which moves no register, meets it
+       (attempt 9) and is not committed yet.
      - runs/24, Sign-off of attempt 8
    * - G6
      - Hold repair without margin at the PHY ports misses shift mode,

@@ -1,10 +1,12 @@
 24: closure attempts at 200 MHz
 ===============================
 
-Eight layouts of both levels were made at the 200 MHz constraints, each from
-release 1.3's flow with one set of changes, and timed flat by class
-(``scripts/timing_classes.tcl``) on the flow's own final extraction, which
-uses sign-off's extraction rules and corner scaling. Each attempt ran the
+Nine layouts were made at the 200 MHz constraints (the ninth of the top
+alone), each from release 1.3's flow with one set of changes, and timed flat
+by class (``scripts/timing_classes.tcl``) on the flow's own final
+extraction. That extraction reads the top's long buffered nets faster than
+sign-off's does (Sign-off of attempt 8), so sign-off's figures, where given,
+stand above the flat ones. Each attempt ran the
 whole flow with 6 or 8 threads in a build folder of its own; a level takes
 three minutes (channel) to eight (top). Outlines stayed those of release 1.3
 in every attempt (channel 1,653.6 x 642.6 um, top 6,912 x 960.12 um, read from
@@ -75,6 +77,14 @@ Attempts
      - GDS and views at both levels, no marker; channel 363,268 um2, 53.2%
      - -0.272 / +0.068
      - -0.327 / +0.118
+   * - 9
+     - attempt 8 with the restart net on an H-tree of buf_16 to the five
+       generators, 30 um above clk_core's, in place of its repeaters; top
+       only
+     - GDS and views; sign-off's slack only: the restart paths meet, but the
+       shift mode's hold at 36 AXI4-Lite inputs misses by 0.047 ns at fast
+     - sign-off -0.244 / met
+     - sign-off -0.095 / met
 
 Attempt 6's H-tree on Metal5 came out 0.5 ns slower to the generators than
 on TopMetal1 (the port's net alone took 0.2 ns more and the root 0.3 ns), and
@@ -179,10 +189,15 @@ Hold is thinnest at the PHY inputs: +0.011 ns (functional) and +0.013 ns
 The restart paths read +0.27 to +0.58 ns on the flow's own extraction and
 -0.405 ns on sign-off's: the restart register drives the generators over
 about 2.5 mm through buf_4 repeaters that each carry 170 to 200 fF, where the
-two extractions differ most. The fix left open is a tree of buf_16 for that
-net along the band, like the clock's H-tree to the same five generators
-(about 1.2 ns at slow); a register in each generator would only move the
-long wire ahead of it, onto the path from nand_up on the same late clock. The PHY figures are sign-off's against the channel's
+two extractions differ most. A register in each generator would only move
+the long wire ahead of it, onto the path from nand_up on the same late clock.
+Attempt 9 gave the net a tree of buf_16 along the band, like the clock's
+H-tree to the same five generators, and sign-off's slack check then found the
+restart paths met. Its layout missed hold in the shift mode at 36 AXI4-Lite
+inputs (axil_bready to u_axil_slave.axil_bvalid, -0.047 ns at fast), which
+the flow repairs in the functional mode only and which release 1.3 met by
+0.047 ns, so attempt 9 is not in the committed flow: the tree goes in with a
+repair of that hold. The PHY figures are sign-off's against the channel's
 timing views; on the flow's extraction, flat, they read -0.272 and -0.327 ns.
 
 Result
