@@ -29,3 +29,11 @@ set_disable_timing -from S -to X [get_cells -filter "ref_name == sg13g2_mux2_2" 
 set outside [port_clock_reference clk_core]
 set_input_delay {*}$outside -max 3.6 $phy_inputs
 set_output_delay {*}$outside -max 3.6 $phy_outputs
+
+# Lockup latches in layout
+# Sign-off's extraction read one latch's way to its scan input 4 ps over the
+# 3.0 ns bound, where the flow's extraction had it met (runs/24), so layout
+# holds the latches' paths to 2.7 ns.
+if {[llength $lockups]} {
+  set_max_delay 2.7 -ignore_clock_latency -from $lockups
+}
