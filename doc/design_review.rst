@@ -468,11 +468,11 @@ sequence and the training loop sound at 5.0 ns.
        stay a clk_core register and move the PHY reference's mean by 0.087
        ns.
      - medium
-     - Not used. Repair at 5 ns met the restart paths on the flow's
-       extraction, but sign-off's reads -0.405 ns (runs/24). A buf_16 tree
-       for the restart net along the band, which moves no register, meets it
-       (attempt 9) and is not committed yet.
-     - runs/24, Sign-off of attempt 8
+     - Not used. Repair at 5 ns meets the restart paths at sign-off on the
+       committed layout (+0.372 ns) but missed them by 0.405 ns on another; a
+       buf_16 tree for the net along the band, which moves no register, also
+       meets them (attempt 9) and is not committed yet.
+     - runs/24, Sign-off of attempt 10
    * - G6
      - Hold repair without margin at the PHY ports misses shift mode,
        where the inputs are held against the scan clock's mean over all

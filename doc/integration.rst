@@ -570,9 +570,11 @@ measured:
   registers in the channels behind about 2.6 ns of clock insertion, the sum of
   a channel's worst input and output setup slack at slow is 0.12 to 0.17 ns
   short in the best layout so far, and the inputs' hold at fast leaves no
-  delay to take off (runs/24). At sign-off the restart net to the five
-  clock generators misses too (-0.405 ns), where the flow's extraction read
-  it as met; every other class closes at 200 MHz, hold included.
+  delay to take off (runs/24). On the committed layout sign-off leaves the
+  PHY inputs 0.157 ns and the PHY outputs 0.026 ns short at slow, and every
+  other class closes at 200 MHz, hold included. The restart net to the five
+  clock generators meets by 0.372 ns there but missed by 0.405 ns on an
+  earlier layout, so it has no margin of design yet.
 
 * The Liberty views carry none of the port bounds, which a chip adds around
   them (Port bounds). The top's model gives setup up to 13 ps optimistic at

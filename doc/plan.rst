@@ -1056,12 +1056,13 @@ and meet hold everywhere. Almost all of the failures are the PHY's.
      - -0.373
      - the restart register sits on the balanced tree, 2 ns after the
        counters' early clock, and its net crosses the die
-     - repair at 5 ns met it on the flow's extraction but not on sign-off's
-       (-0.405 ns, runs/24). A tree of buf_16 along the band like the
-       clock's H-tree meets it at sign-off (runs/24, attempt 9), and goes in
-       once that layout's shift-mode hold at the AXI4-Lite inputs is
-       repaired. A register in each generator would not help, since the long
-       wire would then run from nand_up, on the same late clock.
+     - repair at 5 ns, which sign-off finds met on the committed layout
+       (+0.372 ns) but missed by 0.405 ns on another (runs/24), so the net
+       has no margin of design. A tree of buf_16 along the band like the
+       clock's H-tree meets it too (attempt 9) and goes in once the shift
+       mode's hold at the AXI4-Lite inputs is repaired with it. A register in
+       each generator would not help, since the long wire would then run
+       from nand_up, on the same late clock.
    * - reset recovery, clk_core to clk_half
      - -0.071
      - the top's rst_half_n net, repaired for 6 ns

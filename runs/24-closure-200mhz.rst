@@ -1,7 +1,7 @@
 24: closure attempts at 200 MHz
 ===============================
 
-Nine layouts were made at the 200 MHz constraints (the ninth of the top
+Ten layouts were made at the 200 MHz constraints (the last two of the top
 alone), each from release 1.3's flow with one set of changes, and timed flat
 by class (``scripts/timing_classes.tcl``) on the flow's own final
 extraction. That extraction reads the top's long buffered nets faster than
@@ -85,6 +85,13 @@ Attempts
        shift mode's hold at 36 AXI4-Lite inputs misses by 0.047 ns at fast
      - sign-off -0.244 / met
      - sign-off -0.095 / met
+   * - 10
+     - attempt 8 with the top's lockup latch paths held to 2.7 ns in layout
+       (3.0 ns at sign-off), since sign-off read one of them 4 ps over; top
+       only; the committed flow (ba76aa7)
+     - GDS and views; whole sign-off runs at both grades (below)
+     - sign-off -0.157 / met
+     - sign-off -0.026 / met
 
 Attempt 6's H-tree on Metal5 came out 0.5 ns slower to the generators than
 on TopMetal1 (the port's net alone took 0.2 ns more and the root 0.3 ns), and
@@ -200,15 +207,69 @@ the flow repairs in the functional mode only and which release 1.3 met by
 repair of that hold. The PHY figures are sign-off's against the channel's
 timing views; on the flow's extraction, flat, they read -0.272 and -0.327 ns.
 
+Sign-off of attempt 10
+----------------------
+
+Attempt 10 is the committed flow. Its channel is attempt 8's, whose whole
+runs stand (SIGNOFF PASS at both grades), and the top was signed off whole
+at both grades with --record (build of ba76aa7, DEF md5 463ccfcc for the
+top and 91672df1 for the channel).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - power (mW)
+   * - nfc_channel, 200 MHz
+     - SIGNOFF PASS, 29 checks
+     - +0.045
+     - +0.011
+     - 9.34
+   * - nfc_channel_166
+     - SIGNOFF PASS, 29 checks
+     - +1.069
+     - +0.011
+     - 8.05
+   * - ferdinand_nfc, 200 MHz
+     - SIGNOFF OPEN, 29 checks; slack open (signoff/pending)
+     - -0.157 (PHY inputs, 36), -0.026 (PHY outputs, 14)
+     - +0.016 (functional), +0.035 (shift)
+     - 44.08
+   * - ferdinand_nfc_166
+     - SIGNOFF PASS, 30 checks
+     - +0.603
+     - +0.016 (functional), +0.035 (shift)
+     - 43.01
+
+At 166 MHz both levels sign off on these layouts, which were built and
+repaired at 200 MHz. The project's own checks ran on the 200 MHz runs'
+extraction: flat timing fails at slow on the same PHY paths (-0.167 ns, 327
+endpoints across the channels' boundaries) and passes at fast (hold
++0.017 ns); at 166 MHz it passes at both corners (setup +0.603 ns, hold
++0.017 ns). The clock-pair tables, the PHY-port timing view and the views'
+comparison were made again at 200 MHz (runs/clock_pairs.rst,
+runs/phy_timing_view.rst, runs/view_comparison.rst), and the targets check
+(skew, insertion, the training loop), the four-state run and both levels'
+scan shift pass. The channel's hand-off folder was made; the top's was not,
+since its 200 MHz verdict is OPEN. At 200 MHz every setup path of the top other than the
+PHY ports meets by
+0.372 ns at least, the restart net included, which attempt 8 missed by
+0.405 ns: the lockup bound moved the placement enough for the repair's
+repeaters on that net to land differently, so the restart net keeps no
+margin of design and its buf_16 tree (attempt 9) stays the fix to make.
+
 Result
 ------
 
-The PHY inputs and outputs stay open at 200 MHz after these attempts, with
-attempt 2's figures as the best. Attempt 8 is the committed flow: it
-completes cleanly, holds the outline and the channel's utilization, and meets
-200 MHz in every other class on the flow's extraction, at the cost of the
-PHY's repair, which crowded the top when it was let work on those paths.
-Sign-off adds the restart net to what is open. With the port
+The PHY inputs and outputs stay open at 200 MHz after these attempts. The
+committed flow (attempt 10) completes cleanly, holds the outline and the
+channel's utilization, and meets 200 MHz at sign-off in every class but the
+PHY ports, at the cost of the PHY's repair, which crowded the top when it was
+let work on those paths. Its PHY figures at sign-off are the best reached:
+inputs -0.157 ns, outputs -0.026 ns. With the port
 buffers at their smallest and the port registers where they are, the sum of
 input and output slack at slow needs about 0.2 ns more than this clock
 structure gives. Two changes of the flow are left untried: the channel's PHY bounds at its

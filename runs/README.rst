@@ -451,8 +451,8 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
    * - `24 <24-closure-200mhz.rst>`_
      - see record
      - both, 200 MHz
-     - nine layout attempts: hold repair held to the bound at the PHY ports, H-tree hops, taps and centre leaf, port buffers, the PHY left out of the top's repair, markers ripped up; the PHY sum of input and output slack stays 0.12 to 0.17 ns short; sign-off of the committed flow: channel SIGNOFF PASS at 200 MHz, the top misses the PHY and the restart net at slow
-     - -0.405 (top, sign-off, restart net); PHY -0.228 in, -0.183 out
+     - ten layout attempts: hold repair held to the bound at the PHY ports, H-tree hops, taps and centre leaf, port buffers, the PHY left out of the top's repair, markers ripped up, lockup bound in layout; the committed flow's layouts: SIGNOFF PASS at both levels at 166 MHz, at 200 MHz channel PASS and top OPEN with only the PHY inputs and outputs short
+     - -0.157 (top, PHY inputs, 200 MHz); PHY outputs -0.026
      -
      - +0.011 (channel), +0.044 (top), fast
      - 2,811 to 12,300 tracks (top)

@@ -19,12 +19,13 @@ PASS** in the release run from a clean checkout of 44d0daf (runs/21).
 **Release 1.4, a 200 MHz grade in the same outline and GDS, is under way
 and not signed off.** The constraints take either grade (200 MHz by default,
 166 MHz with `NFC_GRADE=166`) and the bench runs at 5.0 ns (400.0 MB/s).
-On the committed flow's layouts the channel ends in SIGNOFF PASS at 200 MHz;
-the top fails only setup at slow: the PHY inputs (-0.228 ns) and outputs
-(-0.183 ns), whose slacks add up to 0.12 to 0.17 ns short even in the best
-layout so far, and the restart net to the clock generators (-0.405 ns)
-(runs/23, runs/24, [doc/plan.rst](doc/plan.rst), The 200 MHz grade). The
-release stays 1.3 until they close.
+On the committed flow's layouts, built at 200 MHz, both levels end in
+SIGNOFF PASS at 166 MHz; at 200 MHz the channel ends in SIGNOFF PASS and the
+top in SIGNOFF OPEN, with only the PHY inputs (-0.157 ns) and outputs
+(-0.026 ns) open at slow (signoff/pending; runs/23, runs/24,
+[doc/plan.rst](doc/plan.rst), The 200 MHz grade). Power at 200 MHz is
+9.34 mW a channel and 44.08 mW in all. The release stays 1.3 until the PHY
+closes.
 
 | release | commit | how it is built |
 |---|---|---|
@@ -74,7 +75,8 @@ kit's extra DRC rules, run alone (runs/19, runs/20); the own checks, each
 seen to fail on a bad input; `make handoff`.
 
 Open: the 200 MHz grade's PHY inputs and outputs (signoff/pending, runs/24),
-and so release 1.4 with its whole and release runs at both grades.
+and so release 1.4, its release run and the top's 200 MHz hand-off folder.
+The own flat timing at 200 MHz fails on the same PHY paths.
 Weaknesses of release 1.3, not failed checks, each in doc/integration.rst,
 What is open: surviving
 mutants ([doc/mutants.rst](doc/mutants.rst)); little room under the Flush
