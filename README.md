@@ -19,7 +19,7 @@ PASS** in the release run from a clean checkout of 44d0daf (runs/21).
 **Release 1.4, a 200 MHz grade in the same outline and GDS, is under way
 and not signed off.** The constraints take either grade (200 MHz by default,
 166 MHz with `NFC_GRADE=166`) and the bench runs at 5.0 ns (400.0 MB/s).
-On the committed flow's layouts, built at 200 MHz, both levels end in
+On the layouts of ba76aa7's flow, built at 200 MHz, both levels end in
 SIGNOFF PASS at 166 MHz; at 200 MHz the channel ends in SIGNOFF PASS and the
 top in SIGNOFF OPEN, with only the PHY inputs (-0.157 ns) and outputs
 (-0.026 ns) open at slow (signoff/pending; runs/23, runs/24,
