@@ -90,13 +90,38 @@ proc router_marker_count {drc_report} {
 }
 
 # An incremental route can leave a few markers where the first rounds did
-# not close; the router is run again on them, up to four more times.
+# not close; the router is run again on them, up to two more times. Markers
+# that outlast those rounds stay on the same few nets (the clk_core H-tree's
+# drop beside the descriptor SRAMs on TopMetal1 in runs/24), so those nets
+# then lose their wires and are routed again from their guides, up to twice.
 proc route_again_on_markers {drc_report label} {
   set round 0
-  while {[router_marker_count $drc_report] > 0 && $round < 4} {
+  while {[router_marker_count $drc_report] > 0 && $round < 2} {
     incr round
     puts "Router markers before round $round again: [router_marker_count $drc_report]"
     route_detailed $drc_report "$label, again"
+  }
+  set round 0
+  while {[router_marker_count $drc_report] > 0 && $round < 2} {
+    incr round
+    set report [open $drc_report]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $report]] {
+      lappend names $name
+    }
+    close $report
+    set ripped 0
+    foreach name [lsort -unique $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    if {$ripped == 0} {
+      break
+    }
+    route_detailed $drc_report "$label, after $ripped nets ripped up"
   }
 }
 
