@@ -10,10 +10,11 @@ failing into a class) was run on the parasitics that the release run's
 sign-off extracted, at slow for setup and at fast for hold. The channel was
 also timed alone by sign-off (``--only timing``) with its own budgets.
 
-Commands, on a copy of the release run's build folder::
+Commands, on a copy of the release run's build folder (``make
+timing-classes`` runs ``scripts/timing_classes.tcl`` at both corners)::
 
     NFC_GRADE=200 make flat-timing OWN=build/baseline200/own
-    NFC_GRADE=200 OWN_CORNER=slow ... laypnr ... scripts/timing_classes.tcl
+    NFC_GRADE=200 make timing-classes OWN=build/baseline200
     NFC_GRADE=200 signoff run signoff/nfc_channel.toml --only timing \
       --out build/baseline200/channel
 

@@ -15,7 +15,7 @@ OWN_BLOCK_SIGNOFF ?= $(BUILD)/signoff/$(CHANNEL)
 OWN_UNANNOTATED_LIMIT ?= 4
 OWN_CASES := tests/cases/own
 
-.PHONY: flat-timing clock-pair-tables check-targets four-state-sim test-own-checks own-checks
+.PHONY: flat-timing timing-classes clock-pair-tables check-targets four-state-sim test-own-checks own-checks
 
 own-checks: flat-timing clock-pair-tables check-targets four-state-sim check-spares
 
@@ -38,6 +38,19 @@ flat-timing:
 	  grep -E '^(OWN FAIL|FLAT TIMING|clock|reference|boundary (setup|hold) failing|annotation|unclocked_registers|unclocked_spare_flops)' $(OWN)/flat_$$corner/flat_timing.log \
 	    || { echo "flat timing ($$corner) ended without a verdict"; tail -5 $(OWN)/flat_$$corner/flat_timing.log; status=1; }; \
 	  grep -q "^FLAT TIMING PASS ($$corner)" $(OWN)/flat_$$corner/flat_timing.log || status=1; \
+	done; exit $$status
+
+# Flat timing by path class (the PHY ports, each unit's clk_core paths, the
+# crossings, host and AXI4-Lite), setup at slow and hold at fast, for the
+# grade's records in runs/; a report, not a check
+timing-classes:
+	@mkdir -p $(OWN)
+	@status=0; for corner in $(OWN_CORNERS); do \
+	  mkdir -p $(OWN)/classes_$$corner; \
+	  log=$(OWN)/classes_$$corner/timing_classes.log; \
+	  if $(call run_own_timing,scripts/timing_classes.tcl,$$log,$(call own_environment,$$corner,$(OWN)/classes_$$corner)); then :; else status=1; fi; \
+	  grep -E '^(OWN FAIL|class|TIMING CLASSES)' $$log || { echo "timing classes ($$corner) ended without a table"; tail -5 $$log; status=1; }; \
+	  grep -q "^TIMING CLASSES DONE ($$corner)" $$log || status=1; \
 	done; exit $$status
 
 # Clock-pair tables: measured at each corner, then written into runs/
