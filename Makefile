@@ -326,12 +326,14 @@ clean:
 
 FORCE:
 
-# Pictures of the finished levels
+# Pictures of the finished levels. PICTURE_NAME names them apart from the
+# released ones that the README shows (make pictures-final PICTURE_NAME=_200mhz).
+PICTURE_NAME ?=
 .PHONY: pictures-final
 pictures-final: $(BUILD)/$(CHANNEL)/final.def $(BUILD)/$(TOP)/final.def
 	for level in $(CHANNEL) $(TOP); do \
 	  QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$$level FLOW_BUILD_ROOT=$(BUILD) \
-	    PICTURE_DEF=$(BUILD)/$$level/final.def PICTURE_FILE=doc/images/$${level}_final.png \
+	    PICTURE_DEF=$(BUILD)/$$level/final.def PICTURE_FILE=doc/images/$${level}$(PICTURE_NAME)_final.png \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$$level/picture_final.log 2>&1 \
 	    || { tail -20 $(BUILD)/$$level/picture_final.log; exit 1; }; \
 	done

@@ -244,6 +244,21 @@ top and 91672df1 for the channel).
      - +0.016 (functional), +0.035 (shift)
      - 43.01
 
+From the top's 200 MHz run and the 166 MHz runs::
+
+    OPEN  slack        40 of 42 items passed, 127 s
+          fail setup/func/slow_1p08V_125C: -0.15725 ns (at least 0), phy0_dq_in[3] to
+            u_channel0/phy_dq_in[3]; 36 of 4004 endpoints miss, by 4.041 ns in all [open: ...]
+          fail output_setup/func/slow_1p08V_125C: -0.026383 ns (at least 0),
+            u_channel3/phy_dq_delay[1] to phy3_dq_delay[1]; 14 of 429 endpoints miss [open: ...]
+    SIGNOFF OPEN ferdinand_nfc (not signed off): 29 passed; open: slack; ...
+    SIGNOFF PASS nfc_channel_166: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ferdinand_nfc_166: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The routed top of attempt 10 (``make pictures-final PICTURE_NAME=_200mhz``):
+
+.. image:: ../doc/images/ferdinand_nfc_200mhz_final.png
+
 At 166 MHz both levels sign off on these layouts, which were built and
 repaired at 200 MHz. The project's own checks ran on the 200 MHz runs'
 extraction: flat timing fails at slow on the same PHY paths (-0.167 ns, 327
@@ -253,7 +268,12 @@ endpoints across the channels' boundaries) and passes at fast (hold
 comparison were made again at 200 MHz (runs/clock_pairs.rst,
 runs/phy_timing_view.rst, runs/view_comparison.rst), and the targets check
 (skew, insertion, the training loop), the four-state run and both levels'
-scan shift pass. The channel's hand-off folder was made; the top's was not,
+scan shift pass. By class on the same extraction (``make timing-classes``),
+flat, the PHY inputs read -0.157 ns (36) and the PHY outputs -0.167 ns (291)
+at slow, every other class meets, and hold at fast is +0.017 ns at worst; the
+top's sign-off, which sees the channels through their timing views, reads the
+PHY outputs at -0.026 ns, so the outputs' figure that closure must reach is
+the flat one. The channel's hand-off folder was made; the top's was not,
 since its 200 MHz verdict is OPEN. At 200 MHz every setup path of the top other than the
 PHY ports meets by
 0.372 ns at least, the restart net included, which attempt 8 missed by
