@@ -210,7 +210,9 @@ timing views; on the flow's extraction, flat, they read -0.272 and -0.327 ns.
 Sign-off of attempt 10
 ----------------------
 
-Attempt 10 is the committed flow. Its channel is attempt 8's, whose whole
+Attempt 10 is the committed flow. The flow at 8505d05, whose marker rounds
+were merged into one procedure, rebuilt both levels from the floorplan to
+the same DEFs. Its channel is attempt 8's, whose whole
 runs stand (SIGNOFF PASS at both grades), and the top was signed off whole
 at both grades with --record (build of ba76aa7, DEF md5 463ccfcc for the
 top and 91672df1 for the channel).

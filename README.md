@@ -22,7 +22,8 @@ and not signed off.** The constraints take either grade (200 MHz by default,
 On the layouts of ba76aa7's flow, built at 200 MHz, both levels end in
 SIGNOFF PASS at 166 MHz; at 200 MHz the channel ends in SIGNOFF PASS and the
 top in SIGNOFF OPEN, with only the PHY inputs (-0.157 ns) and outputs
-(-0.026 ns) open at slow (signoff/pending; runs/23, runs/24,
+(-0.026 ns through the channel's views, -0.167 ns in flat timing) open at
+slow (signoff/pending; runs/23, runs/24,
 [doc/plan.rst](doc/plan.rst), The 200 MHz grade). Power at 200 MHz is
 9.34 mW a channel and 44.08 mW in all. The release stays 1.3 until the PHY
 closes.
