@@ -123,6 +123,10 @@ hold_exempt_relax $hold_margin_extracted
 repair_timing -hold -hold_margin $hold_margin_extracted
 read_tree_constraints
 repair_timing -hold -hold_margin 0.0
+if {[info exists port_fit_inputs]} {
+  source [file dirname [info script]]/port_fit.tcl
+  fit_port_buffers
+}
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal after the ECO: $message"

@@ -111,6 +111,12 @@ set balance_corner {clk_core fast clk_half slow}
 set hold_exempt_clock clk_core
 set hold_exempt_outputs {phy*_ce_n* phy*_cle phy*_ale phy*_we_n phy*_re_n phy*_wp_n phy*_dq_out* phy*_dq_oe phy*_dqs_out phy*_dqs_oe phy*_dq_delay* phy*_delay_load}
 set hold_exempt_inputs {phy*_dq_in*}
+# PHY port buffers sized on the extracted routes in the ECO (flow/port_fit.tcl):
+# the cells that leave the most setup at slow with this hold kept at fast
+set port_fit_inputs $hold_exempt_inputs
+set port_fit_outputs $hold_exempt_outputs
+set port_fit_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set port_fit_hold_floor 0.01
 # SRAM clock pins within this of their registers' mean arrival keep no padding
 set sram_clock_tolerance 0.1
 # The top's nets run millimetres between the channels and the shared logic.
