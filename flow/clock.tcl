@@ -135,11 +135,21 @@ proc build_htree {name source_net source_x source_y leaves y hop cell {centre_st
   # fast as theirs does: a chain of buffers side by side is all cell delay,
   # and left the top's registers behind it 0.1 ns late at slow against the
   # channels' when balanced at fast.
+  # Where htree_centre_from_root names the tree, the centre leaf starts at
+  # the root with the drop's steps and wire added to its own, so that the
+  # drop drives the two trunks alone.
   lassign $centre_leaf leaf_name x sinks
   if {$centre_steps eq ""} {
     set steps [expr {$trunk_steps + $branch_steps}]
+    set start $centre
+    set way [expr {$trunk + $branch}]
+    if {[info exists ::htree_centre_from_root] && $name in $::htree_centre_from_root} {
+      set steps [expr {$steps + $drop_steps}]
+      set start $root
+      set way [expr {$way + abs($source_y - $y) + abs($source_x - $centre_x)}]
+    }
     set out_steps [expr {($steps + 1) / 2}]
-    set turn [clock_line ${name}_${leaf_name}_out $centre [expr {$x - ($trunk + $branch) / 2.0}] $y \
+    set turn [clock_line ${name}_${leaf_name}_out $start [expr {$x - $way / 2.0}] $y \
       $out_steps $cell]
     set tap [clock_line ${name}_$leaf_name $turn $x $y [expr {$steps - $out_steps}] $cell]
   } else {

@@ -187,6 +187,11 @@ set forward_gate_pattern {u_clock_gen_top.g_forward.u_gate_forward.u_gate}
 set clock_mux_pattern {u_clock_mux.u_mux}
 set htree_buffer sg13g2_buf_16
 set htree_hop 1000.0
+# The centre leaf from the root: with the drop also driving the centre leaf's
+# first hop, the east trunk's way to channels 2 and 3 came out 0.10 ns (fast)
+# to 0.14 ns (slow) after the west one's, and the PHY inputs of those
+# channels missed by 0.105 ns (runs/25)
+set htree_centre_from_root {htree_core}
 set core_htree_height 30.0
 set host_htree_height 45.0
 # The forwarded clock's line to the west pin. With steps of 1,800 um it
