@@ -60,8 +60,9 @@ if {[llength $hardened_blocks] > 0} {
       [expr {[channel_pin_arrival $clock $corner] + [channel_insertion $clock $corner]}] $corner
   }
   set host_net [clock_output [[ord::get_db_block] findInst [tap_driver htree_host host]]]
+  set host_offset [expr {[info exists host_eco_offset] ? $host_eco_offset : 0.0}]
   lappend groups clk_host_eco_balance $host_net [register_clock_pins [clock_sinks $host_net]] \
-    [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow]}] slow
+    [expr {[channel_pin_arrival clk_host slow] + [channel_insertion clk_host slow] + $host_offset}] slow
 
   foreach {name net pins target corner} $groups {
     set mean [mean_arrival $pins $corner]

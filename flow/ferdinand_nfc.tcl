@@ -116,16 +116,16 @@ set hold_exempt_inputs {phy*_dq_in*}
 # fast, one more buffer where only a delay cell would reach the floor, and
 # the repairs' buffers gone where hold keeps the floor without them. The PHY
 # nets are tens of micrometres long, so the smallest buffers serve here. The
-# inputs keep 0.03 ns in functional mode because shift mode's budgets count
-# from the mean of every register, which stood 0.020 to 0.022 ns earlier at
-# fast (runs/25).
+# floor is read on the ECO's own timing, where the nets that the fit joins or
+# adds carry no wire yet; sign-off read the inputs' hold up to 0.015 ns below
+# it (runs/25).
 set port_fit_inputs $hold_exempt_inputs
 set port_fit_outputs $hold_exempt_outputs
 set port_fit_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set port_fit_extra_cells {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set port_fit_removal_gain 0.03
-set port_fit_hold_floor {input 0.03 output 0.01}
+set port_fit_hold_floor {input 0.02 output 0.01}
 # SRAM clock pins within this of their registers' mean arrival keep no padding
 set sram_clock_tolerance 0.1
 # The top's nets run millimetres between the channels and the shared logic.
@@ -166,6 +166,15 @@ set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 
 # Detailed route
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+
+# The ECO balances the host logic's registers behind the clk_host centre tap
+# this far after the channels' clk_host registers at slow, on the extracted
+# wires. In shift mode the PHY inputs' budgets count from the mean of every
+# register, most of them the host logic's; balanced to the channels alone,
+# that mean stood 0.020 to 0.022 ns before the functional reference at fast,
+# and holding shift mode cost the PHY inputs about 0.06 ns of setup at slow
+# (runs/25). The tree stage balances them on estimates, without the offset.
+set host_eco_offset 0.10
 
 # ECO on the routed database (flow/eco.tcl): the share of each electrical
 # limit, in percent, kept in hand on the extracted wires for the nets that
