@@ -524,3 +524,100 @@ sequence and the training loop sound at 5.0 ns.
      - The bench runs at 5.0 ns in every sign-off and CI run (400.0 MB/s);
        power and the tables come from the whole runs of each grade.
      - bench +test=workload at 5.0 ns
+
+200 MHz grade review, second round
+==================================
+
+The plan's two later steps for the PHY window (port buffers fitted on the
+extracted routes, and a drop that drives the trunks alone) were reviewed
+against the requirements, runs/25, the fit (flow/port_fit.tcl), the tree
+builder and the PHY constraints of both modes, by a reviewer who had no part
+in them and ran no tool. The review was made when attempt 17 was the
+committed flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G12
+     - The inputs' miss in attempt 17 came from the 0.03 ns hold floor, not
+       from the spread of the channels: attempt 13, on the same routed
+       database with a 0.01 ns floor, met every input in functional mode,
+       and each unit of hold that the floor added cost channels 1 and 3
+       about five units of setup.
+     - high
+     - The plan and runs/25 say so. Attempts 18 to 20 moved the shift
+       mode's reference after the functional one (the host logic balanced
+       0.1 ns after the channels' clk_host registers in the ECO) and lowered
+       the floor to 0.02 ns.
+     - runs/25, attempts 13 and 17 to 20; sign-off's hold in both modes
+   * - G13
+     - The shift mode's margin rested on one measurement of the offset
+       between the two modes' references (0.020 to 0.022 ns), and nothing
+       in the flow holds it: the fit and the repairs time functional mode
+       only, and tree changes alone had moved shift-mode hold at the
+       AXI4-Lite inputs by up to 0.29 ns.
+     - high
+     - With the host offset the shift reference stands after the
+       functional one (the inputs' hold is +0.005 ns functional and
+       +0.011 ns in shift mode in attempt 20). A fit that times both modes
+       is not built; sign-off's shift-mode check judges each layout, and the
+       weakness is listed in doc/integration.rst, What is open.
+     - sign-off hold/shift at fast in every whole run
+   * - G14
+     - The committed flow had been judged by the slack check alone, with
+       no whole sign-off, flat timing, skew or 166 MHz run of its layout.
+     - high
+     - Whole runs with --record at both grades on attempt 20's layouts,
+       with every own check (runs/25, Whole runs).
+     - runs/25; runs/signoff.csv
+   * - G15
+     - The fit reads setup optimistically where it joins or adds a net,
+       which carries no wire until the ECO routes it, and compares an
+       added buffer with the extracted chain without a threshold; the ECO's
+       own clock pads are unannotated too, so the reference it reads may
+       stand early.
+     - medium
+     - None in the fit. Its figures and sign-off's stand side by side in
+       runs/25 (sign-off's hold up to 0.015 ns below the fit's floor), and
+       the floor was set from sign-off's reading. Timing the fitted ports
+       again after the ECO's extraction, and failing below the floor, is
+       not built and is listed.
+     - runs/25, attempts 18 to 20
+   * - G16
+     - With buf_1 and buf_2 at the PHY ports, about 17 fF more load than
+       extracted would take the outputs' +0.06 to +0.08 ns of setup, and
+       the ECO prints its slew and capacitance counts without failing on
+       them.
+     - low
+     - Sign-off's electrical check judges the routed loads; the port loads
+       are the constraints' 20 fF (doc/integration.rst, Port bounds).
+     - sign-off electrical in each whole run
+   * - G17
+     - With the centre leaf starting at the root, the reference shares
+       only the root with the channels' registers, so the plan's credit
+       for "the shared root and drop" is stale; the leaf's out leg also
+       starts above the band, which makes its wire longer than the other
+       ways' by about the drop's length.
+     - medium
+     - The plan's PHY window now credits the part of the tree that the
+       reference and the port register share. The leaf stays as built; its
+       effect is inside the skew and insertion measured over every sink.
+     - check-targets (skew, insertion) in the whole runs
+   * - G18
+     - Plan statements that runs/25 does not show: the 0.04 ns grouping is
+       of the channels' windows, not of pin arrivals; it is one routing
+       outcome, since attempt 14 on the same tree spread again; and
+       attempt 17's late channels sit one on each trunk.
+     - medium
+     - The plan says windows, names attempt 14, and no longer ties the
+       late channels to the east trunk. runs/25's statement that the
+       reference is picked anew at each corner stands: sign-off times each
+       corner in a session of its own, and attempt 11b's reference was
+       u_clock_gen2.rst_half_n at slow and u_clock_gen1.rst_core_n at fast.
+     - runs/25

@@ -21,8 +21,10 @@ and the hand-off carries both grades' constraints for both modes, written
 from each grade's sign-off run: ``LEVEL.MODE.CORNER.sdc`` for 200 MHz and
 ``LEVEL.MODE.166.CORNER.sdc`` for 166 MHz. The Liberty, SPEF and netlist views
 serve both grades, since they carry arcs and parasitics and no period. At
-200 MHz the PHY ports do not yet close (runs/24, and What is open); until they
-do, a chip integrates release 1.3 at 166 MHz.
+200 MHz both levels pass sign-off, the PHY ports with a few picoseconds to
+spare, but the PHY outputs miss by 0.205 ns at slow when their budgets'
+reference is taken on the derates' pessimistic side (runs/25, and What is
+open); until that closes, a chip integrates release 1.3 at 166 MHz.
 
 Pins and power
 ==============
@@ -566,15 +568,27 @@ What is open
 These weaknesses of release 1.3 are known and listed where they are
 measured:
 
-* The 200 MHz grade does not close at the PHY ports. With the port
-  registers in the channels behind about 2.6 ns of clock insertion, the sum of
-  a channel's worst input and output setup slack at slow is 0.12 to 0.17 ns
-  short in the best layout so far, and the inputs' hold at fast leaves no
-  delay to take off (runs/24). On the committed layout sign-off leaves the
-  PHY inputs 0.157 ns and the PHY outputs 0.026 ns short at slow, and every
-  other class closes at 200 MHz, hold included. The restart net to the five
-  clock generators meets by 0.372 ns there but missed by 0.405 ns on an
-  earlier layout, so it has no margin of design yet.
+* At 200 MHz the PHY outputs meet sign-off only on its reading of their
+  budgets' reference pin: it takes the pin's late arrival for the outputs'
+  setup at slow and its early arrival for their hold at fast, 0.288 ns and
+  0.134 ns kinder than the derates' pessimistic side. The project's flat
+  timing takes that side and finds the PHY outputs 0.205 ns short at slow
+  (+0.041 ns of hold at fast). The row stands in signoff/pending as a
+  'tool:' item (runs/25), and a chip that times the outputs on the
+  pessimistic side needs that much more room at the PHY or a 166 MHz part.
+* The 200 MHz grade's PHY inputs meet with a few picoseconds to
+  spare: setup +0.009 ns at slow and hold +0.005 ns (functional) and
+  +0.011 ns (shift) at fast, at the PHY inputs (runs/25). The window is what
+  the 5% derates leave on about 2.9 ns of clock insertion at both ends of
+  each PHY path, and the spread of the four channels' clock pins on the
+  routed H-tree moves with the routing. The ECO's port fit times functional
+  mode only and reads the nets it joins or adds without wire; sign-off's
+  whole runs judge both modes on the extracted layout, and re-timing the
+  fitted ports in both modes after the ECO's extraction is not built
+  (doc/design_review.rst, G13 and G15).
+* The restart net to the five clock generators meets at 200 MHz on the
+  committed layout (flat, +0.201 ns at slow) but missed by 0.405 ns on an
+  earlier one (runs/24), so it has no margin of design yet.
 
 * The Liberty views carry none of the port bounds, which a chip adds around
   them (Port bounds). The top's model gives setup up to 13 ps optimistic at

@@ -1086,8 +1086,10 @@ against 2.1 ns at 166 MHz. Setup is judged at slow against that 1.1 ns, less
 0.181 ns of uncertainty. Hold is judged at fast against the 0.0 ns minimum,
 plus 50 ps. Both count from the mean arrival of the top's own clk_core
 registers, and the 5% derates apply to the whole clock path of the port
-register and of that reference. Output paths get credit for the shared root
-and drop of the tree (about 0.04 ns at slow); input paths get none.
+register and of that reference. Output paths get credit for the part of the
+tree that the reference and the port register share (the root and drop, about
+0.04 ns at slow, while the reference's registers stood behind the drop);
+input paths get none.
 
 Take a channel's worst input and worst output. If the port registers are
 clocked s later than the reference at slow, the input gains s and the output
@@ -1126,6 +1128,39 @@ layout can do, in order:
 These recover about 0.2 ns at most, which is what the sum lacks, so the grade
 has no margin at the PHY without a change that the review has to see first
 (runs/24, Result).
+
+Two more steps stand in the flow since (runs/25):
+
+#. Port buffers fitted on the extracted routes. The repairs on the global
+   routes' estimates leave delay cells and extra buffers on PHY ports that
+   the extracted wires do not need, and a delay cell costs about three
+   times its hold at fast in setup at slow. The top's ECO sizes each PHY
+   port's chain of buffers for the most setup at slow with a floor of hold
+   at fast, removes the repairs' buffers where the floor holds without them,
+   and adds one small buffer where only a delay cell would reach it. The
+   inputs' floor is 0.02 ns as the fit reads it; sign-off read 0.005 ns or
+   more, since the nets that the fit joins or adds carry no wire until the
+   ECO routes them.
+#. A drop that drives the trunks alone. The centre leaf of the clk_core
+   H-tree starts at the root, with the drop's steps and wire added. A
+   channel whose clock pin is late by wire delay, which grows less from
+   fast to slow than a cell's, loses more hold at fast than it gains setup
+   at slow, and one reference serves all four channels, so the four pins
+   have to arrive together. With the drop also driving the centre leaf,
+   channels 2 and 3 came 0.10 to 0.14 ns after channels 0 and 1 (attempt
+   10); with the drop driving the trunks alone, the four channels' windows
+   came within about 0.04 ns of one another (attempt 13). That is one
+   routing outcome: attempt 14, on the same tree with other repairs, spread
+   again.
+#. The shift mode's reference after the functional one. In shift mode the
+   PHY inputs' budgets count from the mean of every register, most of them
+   the host logic's behind the clk_host centre tap. The ECO balances that
+   group 0.1 ns after the channels' clk_host registers at slow, which puts
+   the mean of every register after the functional reference at fast, so
+   that the fit's hold floor serves both modes.
+
+On the committed layout every PHY path meets at sign-off with a few
+picoseconds to spare (runs/25, attempt 20).
 
 Split of the PHY budgets between the levels
 -------------------------------------------

@@ -257,7 +257,8 @@ From the top's 200 MHz run and the 166 MHz runs::
     SIGNOFF PASS nfc_channel_166: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ferdinand_nfc_166: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The routed top of attempt 10 (``make pictures-final PICTURE_NAME=_200mhz``):
+The routed top at 200 MHz (``make pictures-final PICTURE_NAME=_200mhz``; made
+from attempt 10's layout here, and from attempt 20's since runs/25):
 
 .. image:: ../doc/images/ferdinand_nfc_200mhz_final.png
 

@@ -458,3 +458,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - 2,811 to 12,300 tracks (top)
      -
      -
+   * - `25 <25-phy-window-200mhz.rst>`_
+     - 7a8d453
+     - ferdinand_nfc, 200 MHz
+     - ten more layout attempts: PHY port buffers fitted in the ECO, the H-tree's centre leaf from the root, the shift mode's reference moved in the ECO; whole runs: SIGNOFF PASS at both grades; flat timing finds the PHY outputs short on the derates' pessimistic side of their reference pin ('tool:' row)
+     - +0.009 (sign-off); -0.205 (flat, PHY outputs)
+     - 0 (sign-off); -30.5 (flat)
+     - +0.005 (fast)
+     -
+     - 0
+     - 264,877 (top)

@@ -2,35 +2,35 @@ name,figure,value
 ferdinand_nfc,bench_cycles,34056
 ferdinand_nfc,bench_throughput_mb_s,400
 ferdinand_nfc,bench_workload_mb_s,385
-ferdinand_nfc,cell_area_um2,235282
+ferdinand_nfc,cell_area_um2,264877
 ferdinand_nfc,core_area_um2,6.57678e+06
 ferdinand_nfc,die_area_um2,6.63635e+06
-ferdinand_nfc,excepted_endpoints,880
+ferdinand_nfc,excepted_endpoints,878
 ferdinand_nfc,exceptions,21
-ferdinand_nfc,hold_slack_ns,0.016285
+ferdinand_nfc,hold_slack_ns,0.005486
 ferdinand_nfc,max_delays_ns,20.518
 ferdinand_nfc,period_ns,5
-ferdinand_nfc,power_mw,44.0786
-ferdinand_nfc,setup_slack_ns,-0.157252
+ferdinand_nfc,power_mw,44.4019
+ferdinand_nfc,setup_slack_ns,0.008594
 ferdinand_nfc,synth_cells,3989
-ferdinand_nfc,timed_endpoints,9993
-ferdinand_nfc,wire_length_um,2.74641e+06
+ferdinand_nfc,timed_endpoints,9992
+ferdinand_nfc,wire_length_um,2.95641e+06
 ferdinand_nfc_166,bench_cycles,34056
 ferdinand_nfc_166,bench_throughput_mb_s,332
 ferdinand_nfc_166,bench_workload_mb_s,319.5
-ferdinand_nfc_166,cell_area_um2,235282
+ferdinand_nfc_166,cell_area_um2,264877
 ferdinand_nfc_166,core_area_um2,6.57678e+06
 ferdinand_nfc_166,die_area_um2,6.63635e+06
-ferdinand_nfc_166,excepted_endpoints,880
+ferdinand_nfc_166,excepted_endpoints,878
 ferdinand_nfc_166,exceptions,21
-ferdinand_nfc_166,hold_slack_ns,0.016285
+ferdinand_nfc_166,hold_slack_ns,0.005486
 ferdinand_nfc_166,max_delays_ns,32.566
 ferdinand_nfc_166,period_ns,6.024
-ferdinand_nfc_166,power_mw,43.0142
-ferdinand_nfc_166,setup_slack_ns,0.603221
+ferdinand_nfc_166,power_mw,43.2733
+ferdinand_nfc_166,setup_slack_ns,0.409671
 ferdinand_nfc_166,synth_cells,3989
-ferdinand_nfc_166,timed_endpoints,9993
-ferdinand_nfc_166,wire_length_um,2.74641e+06
+ferdinand_nfc_166,timed_endpoints,9992
+ferdinand_nfc_166,wire_length_um,2.95641e+06
 ferdinand_nfc_eco,bench_cycles,34056
 ferdinand_nfc_eco,bench_throughput_mb_s,332
 ferdinand_nfc_eco,bench_workload_mb_s,319.5

@@ -16,17 +16,17 @@ every register bank that has a load enable** (runs/17), for less power with
 every target held; RTL frozen as of 7a28870. **Both levels end in SIGNOFF
 PASS** in the release run from a clean checkout of 44d0daf (runs/21).
 
-**Release 1.4, a 200 MHz grade in the same outline and GDS, is under way
-and not signed off.** The constraints take either grade (200 MHz by default,
-166 MHz with `NFC_GRADE=166`) and the bench runs at 5.0 ns (400.0 MB/s).
-On the layouts of ba76aa7's flow, built at 200 MHz, both levels end in
-SIGNOFF PASS at 166 MHz; at 200 MHz the channel ends in SIGNOFF PASS and the
-top in SIGNOFF OPEN, with only the PHY inputs (-0.157 ns) and outputs
-(-0.026 ns through the channel's views, -0.167 ns in flat timing) open at
-slow (signoff/pending; runs/23, runs/24,
-[doc/plan.rst](doc/plan.rst), The 200 MHz grade). Power at 200 MHz is
-9.34 mW a channel and 44.08 mW in all. The release stays 1.3 until the PHY
-closes.
+**Release 1.4, a 200 MHz grade in the same outline and GDS, passes sign-off
+but is not released.** The constraints take either grade (200 MHz by
+default, 166 MHz with `NFC_GRADE=166`), and the bench runs at 5.0 ns
+(400.0 MB/s). On the layouts of 7a8d453's flow, built at 200 MHz, both
+levels end in SIGNOFF PASS at both grades in whole runs with --record
+(channel: runs/24; top: runs/25), with a few picoseconds to spare at the
+top's PHY inputs. The PHY outputs meet there only on the sign-off command's
+reading of their budgets' reference pin: on the derates' pessimistic side,
+which the project's flat timing takes, they miss by 0.205 ns at slow. That
+row stands in signoff/pending as a 'tool:' item, so there is no release run,
+and the release stays 1.3.
 
 | release | commit | how it is built |
 |---|---|---|
@@ -37,53 +37,53 @@ closes.
 
 ## Targets and results
 
-Release 1.3's figures come from its whole runs (runs/18, commit d7640e5),
-mutants and coverage from those on the new bench (runs/20); the release run
-(runs/21) gave the same. Release 1.2's come from runs/14. Power by unit, the
-margins' reasons and the views' comparison:
-[doc/integration.rst](doc/integration.rst), [runs/18](runs/18-whole-runs-1.3.rst).
+Release 1.4's figures at 200 MHz come from its whole runs: the top's from
+runs/25 (7a8d453's layouts), the channel's from runs/24 (its layout has not
+changed since). Release 1.3's come from runs/18 and runs/20. Power by unit,
+margins and the views' comparison: [doc/integration.rst](doc/integration.rst).
 
-| target | specification | 1.3 | 1.2 |
+| target | specification | 1.4, 200 MHz | 1.3, 166 MHz |
 |---|---|---|---|
-| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 7.94 / 43.90 mW | 21.65 / 103.05 |
-| throughput, four channels | 332 MB/s | 332.0 MB/s (workload 319.5) | the same |
-| channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,741 / 17,524 | 16,312 / 19,836 |
-| top's own cells | about 6,000 | 3,987 / 12,564 | 5,941 / 13,909 |
-| channel die | 1,088,000 um2 at most | 1,653.6 x 642.6 um, 1,062,603 um2 | 1,653.6 x 657.72, 1,087,606 |
-| channel utilization, spares included | 53% in one row | 52.99% (361,318 um2 routed) | 52.72% (371,620) |
-| top die | derived (plan) | 6,912 x 960.12 um | 6,912 x 975.24 |
-| spare cells | plan | channel 98 in 7 islands, top 126 in 9; every register within 500 um | the same; 2 and 7 used |
-| channel setup, slow / typ / fast | >= 0 | +0.558 / +0.963 / +1.196 ns (shift +1.781) | +0.815 / +1.137 / +1.315 |
-| channel hold | >= 0 | +0.245 / +0.164 / +0.091 ns (shift +0.042) | +0.124 / +0.158 / +0.068 |
-| top setup | >= 0 | +0.337 / +1.012 / +1.336 ns (shift +1.808) | +0.369 / +0.980 / +1.339 |
-| top hold | >= 0 | +0.259 / +0.204 / +0.101 ns (shift +0.047) | +0.284 / +0.204 / +0.102 |
-| flat setup / hold, slow; fast | >= 0 | +0.334 / +0.246; +1.246 / +0.095 ns | +0.140 / +0.124; +1.238 / +0.068 |
-| skew in a domain, SRAM pins included | 0.6 ns | 0.356 ns (clk_host, slow), divided clocks 0.316 | flip-flops only: 0.296 / 0.311 |
-| insertion, channel port / block pin | 2.7 / 5.1 ns | 1.732 / 3.937 ns (slow, flat) | 1.341 / 3.291 |
-| training loop | 5 cycles | 3 (sign-off's bench log) | not measured |
-| IR drop, channel / top | 1.5% each | 0.078 / 0.111% | 0.074 / 0.118% |
+| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.34 / 44.40 mW | 7.94 / 43.90 mW |
+| throughput, four channels | 400 MB/s (200 MHz), 332 MB/s (166 MHz) | 400.0 MB/s (workload 385.0) | 332.0 MB/s (workload 319.5) |
+| channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,881 / 17,702 | 12,741 / 17,524 |
+| top's own cells | about 6,000 | 3,989 / 14,255 | 3,987 / 12,564 |
+| channel die | 1,088,000 um2 at most | 1,653.6 x 642.6 um, 1,062,603 um2 | the same |
+| channel utilization, spares included | 53% in one row | 53.18% (363,268 um2 routed) | 52.99% (361,318) |
+| top die | derived (plan) | 6,912 x 960.12 um | the same |
+| channel setup, slow / typ / fast | >= 0 | +0.045 / +0.257 / +0.390 ns (shift +1.930) | +0.558 / +0.963 / +1.196 |
+| channel hold | >= 0 | +0.107 / +0.054 / +0.011 ns (shift +0.013) | +0.245 / +0.164 / +0.091 |
+| top setup | >= 0 | +0.009 / +0.332 / +0.524 ns (shift +1.841) | +0.337 / +1.012 / +1.336 |
+| top hold | >= 0 | +0.073 / +0.021 / +0.005 ns (shift +0.011) | +0.259 / +0.204 / +0.101 |
+| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.069, top +0.410 ns setup) | not applicable |
+| flat setup / hold, slow; fast | >= 0 | -0.205 (PHY outputs; inputs +0.007) / +0.074; +0.465 / +0.009 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
+| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.290 ns; 1.521 / 3.201 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
+| training loop | 5 cycles | 3 (sign-off's bench log) | 3 |
+| IR drop, channel / top | 1.5% each | 0.091 / 0.123% | 0.078 / 0.111% |
 | DRC and LVS | clean | clean | clean |
-| mutants caught, all / control | 85 / 70% | channel 93.3 / 90.0, top 90.0 / 90.0% | 90 / 90% both |
-| coverage, lines / branches | 90 / 90% | channel 99.1 / 98.7, top 99.3 / 99.0% | 98.8 / 98.5%, 99.1 / 98.8% |
+| mutants caught, all / control | 85 / 70% | channel 93.3 / 90.0, top 90.0 / 90.0% | the same |
+| coverage, lines / branches | 90 / 90% | channel 99.3 / 98.9, top 99.1 / 98.4% | channel 99.1 / 98.7, top 99.3 / 99.0% |
 
 ## What is closed and what is open
 
-Closed: the specification ([doc/interface.rst](doc/interface.rst)), plan
-and review tables, with the 200 MHz grade's plan and review; the RTL with its clock gates, testbench and lockstep
-comparison against revision 02; constraints; the flow to GDS with its ECO
-stage (eco/README.rst); the whole and release runs (runs/20, runs/21); the
-kit's extra DRC rules, run alone (runs/19, runs/20); the own checks, each
-seen to fail on a bad input; `make handoff`.
+Closed: sign-off of the 200 MHz grade at both levels, with the 166 MHz grade
+on the same layouts (runs/24, runs/25); the specification
+([doc/interface.rst](doc/interface.rst)), plan and review tables, with the
+200 MHz grade's plan and its two reviews; the RTL with its clock gates,
+testbench and lockstep comparison against revision 02; constraints; the flow
+to GDS with its ECO stage (eco/README.rst); release 1.3's whole and release
+runs (runs/20, runs/21); the kit's extra DRC rules, run alone (runs/19,
+runs/20); the own checks, each seen to fail on a bad input; `make handoff`.
 
-Open: the 200 MHz grade's PHY inputs and outputs (signoff/pending, runs/24),
-and so release 1.4, its release run and the top's 200 MHz hand-off folder.
-The own flat timing at 200 MHz fails on the same PHY paths.
-Weaknesses of release 1.3, not failed checks, each in doc/integration.rst,
-What is open: surviving
-mutants ([doc/mutants.rst](doc/mutants.rst)); little room under the Flush
-latency bound; the PHY ports' hold-delay cells, which bind the channel's
-setup; the extra DRC rules outside the release run; review findings R2, R5
-and R6 without a test; host inputs' views up to 13 ps optimistic.
+Open: the PHY outputs at 200 MHz under the derates' pessimistic side
+(flat timing -0.205 ns at slow; signoff/pending, 'tool:'), and so release
+1.4 and its release run. Weaknesses, not failed checks, each in
+doc/integration.rst, What is open: the 200 MHz PHY inputs' margins of a few
+picoseconds, and the ECO's port fit, which times functional mode only; the
+restart net's margin; surviving mutants ([doc/mutants.rst](doc/mutants.rst));
+little room under the Flush latency bound; the extra DRC rules outside the
+release run; review findings R2, R5, R6, G13 and G15 without a test; host
+inputs' views up to 13 ps optimistic.
 
 ## Building
 
