@@ -266,6 +266,11 @@ Flat timing passes at fast (hold) and fails at slow: the PHY outputs miss by
 0.205 ns (291 endpoints); the PHY inputs meet (+0.007 ns, ``make
 timing-classes``), and every other class meets.
 
+The rest of ``make signoff`` passed: the PHY-port timing view, the views'
+comparison (no arc optimistic by more than 20 ps), the long bench runs and
+the lockstep comparison, and both levels' hand-off folders were made (the
+top's with its 200 MHz verdict PASS). The target failed on flat timing alone.
+
 The flat figure and sign-off's differ by the reading of the output budgets'
 reference. Both count the PHY budgets from the clock pin of one top
 register (u_reset_ctrl.release_2 at slow), whose clock arrives at 2.74 ns
