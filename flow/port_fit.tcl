@@ -38,25 +38,22 @@ proc port_slacks {port direction} {
   set slacks {}
   foreach corner {slow fast} delay {max min} {
     set path [find_timing_paths -corner $corner -path_delay $delay $side $port]
-    lappend slacks [expr {[llength $path] ? [$path slack] : 1e-6}]
+    if {[llength $path] == 0} {
+      flow_fail "port [get_full_name $port] has no timed path at $corner for the port fit"
+    }
+    lappend slacks [$path slack]
   }
   return $slacks
 }
 
-# PHY port buffers sized for the PHY's window. The repairs on the global
-# routes' estimates leave delay cells on PHY ports (0.27 ns at slow on an
-# input, 0.41 ns on an output) where the extracted wires keep 0.08 to 0.2 ns
-# of hold at fast. Here each port's chain of buffers takes the cells, out of
-# port_fit_cells, that give the most setup slack at slow while hold at fast
-# keeps port_fit_hold_floor (ns); where no choice keeps it, the one with the most
-# hold. Cells keep their places; detailed placement and the ECO's routing
-# follow.
-# A port's hold floor: port_fit_hold_floor is one figure or one a direction
+# A direction's hold floor at fast (ns)
 proc port_fit_floor {direction} {
-  if {[llength $::port_fit_hold_floor] > 1} {
-    return [dict get $::port_fit_hold_floor $direction]
-  }
-  return $::port_fit_hold_floor
+  return [dict get $::port_fit_hold_floor $direction]
+}
+
+# The buffer at the port itself: first on an input's way, last on an output's
+proc port_own_buffer {direction chain} {
+  return [expr {$direction eq "input" ? [lindex $chain 0] : [lindex $chain end]}]
 }
 
 # Buffers that the repairs put between the port's own buffer and the channel
@@ -68,7 +65,7 @@ proc port_fit_floor {direction} {
 proc fit_remove_buffers {port direction chain} {
   set floor [port_fit_floor $direction]
   set kept {}
-  set port_buffer [expr {$direction eq "input" ? [lindex $chain 0] : [lindex $chain end]}]
+  set port_buffer [port_own_buffer $direction $chain]
   lassign [port_slacks $port $direction] setup hold
   foreach inst $chain {
     if {$inst eq $port_buffer} {
@@ -140,7 +137,7 @@ proc fit_extra_buffer {port direction chain best} {
     return $chain
   }
   set before [lindex $best 3]
-  set port_buffer [expr {$direction eq "input" ? [lindex $chain 0] : [lindex $chain end]}]
+  set port_buffer [port_own_buffer $direction $chain]
   set db_inst [[ord::get_db_block] findInst [get_full_name $port_buffer]]
   lassign [instance_center $db_inst] x y
   if {$direction eq "input"} {
@@ -170,8 +167,16 @@ proc fit_extra_buffer {port direction chain best} {
   return $chain
 }
 
+# PHY port buffers sized for the PHY's window. The repairs on the global
+# routes' estimates leave delay cells on PHY ports (0.27 ns at slow on an
+# input, 0.41 ns on an output) where the extracted wires keep 0.08 to 0.2 ns
+# of hold at fast. Each port's chain of buffers takes the cells, out of
+# port_fit_cells, that give the most setup at slow while hold at fast keeps
+# the direction's floor; then one more buffer or one fewer where that gives
+# more setup with the floor kept. Cells keep their places; detailed placement
+# and the ECO's routing follow.
 proc fit_port_buffers {} {
-  global port_fit_inputs port_fit_outputs port_fit_cells port_fit_hold_floor
+  global port_fit_inputs port_fit_outputs port_fit_cells
   set changed 0
   foreach direction {input output} patterns [list $port_fit_inputs $port_fit_outputs] {
     set ports [get_ports -quiet $patterns]
