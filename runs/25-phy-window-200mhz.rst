@@ -223,7 +223,9 @@ Whole runs of attempt 17
 ------------------------
 
 The committed flow (7a8d453) rebuilt the top from the floorplan to attempt
-20's database byte for byte (DEF md5 cf98276b; the channel 91672df1). Its
+20's database byte for byte (DEF md5 cf98276b; the channel 91672df1). After
+a read-through, 9e7af45 made the port fit stop on a port without a timed
+path and simplified it; its ECO rebuilt the same DEF. Its
 whole runs, with --record (``make signoff SIGNOFF_CONFIGS="ferdinand_nfc
 ferdinand_nfc_166" SIGNOFF_RECORD=--record``); the channel's whole runs of
 runs/24 stand, on the same channel layout::

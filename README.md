@@ -21,7 +21,8 @@ but is not released.** The constraints take either grade (200 MHz by
 default, 166 MHz with `NFC_GRADE=166`), and the bench runs at 5.0 ns
 (400.0 MB/s). On the layouts of 7a8d453's flow, built at 200 MHz, both
 levels end in SIGNOFF PASS at both grades in whole runs with --record
-(channel: runs/24; top: runs/25), with a few picoseconds to spare at the
+(channel: runs/24; top: runs/25; 9e7af45's flow rebuilds the same top,
+DEF md5 cf98276b), with a few picoseconds to spare at the
 top's PHY inputs. The PHY outputs meet there only on the sign-off command's
 reading of their budgets' reference pin: on the derates' pessimistic side,
 which the project's flat timing takes, they miss by 0.205 ns at slow. That
