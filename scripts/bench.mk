@@ -4,7 +4,7 @@ BENCH := $(BUILD)/bench
 BENCH_CASES := tests/cases/mutants
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: bench-long test-bench-long
+.PHONY: bench-long test-bench-long test-train-loop
 
 # A run passes when the simulator ends without an error, with the bench's pass
 # line and no fail line. The first errors are repeated for the caller.
@@ -45,3 +45,20 @@ test-bench-long:
 	@printf '%s\n' $(patsubst rtl/%,$(BENCH)/carry_fault/rtl/%,$(FILES_$(TOP))) $(BENCH_SOURCES) \
 	  > $(BENCH)/carry_fault/files.f
 	$(call expect_own_failure,ops_carry_bit6,$(call bench_verdict,$(BENCH)/carry_fault/files.f,$(BENCH)/carry_fault/counter_carry.log,+test=counter_carry),register 1[0-9a-f]c reads 0001ffff. expected 0000ffff,$(BENCH)/carry_fault/verdict.log)
+
+# $(call faulty_copy,name,patch,changed file): a copy of the RTL with one
+# deliberate fault from tests/cases/mutants, and its file list
+define faulty_copy
+	rm -rf $(BENCH)/$(1)
+	mkdir -p $(BENCH)/$(1)
+	cp -r rtl $(BENCH)/$(1)/rtl
+	patch -p1 -s -d $(BENCH)/$(1) < $(BENCH_CASES)/$(2)
+	! cmp -s rtl/$(3) $(BENCH)/$(1)/rtl/$(3)
+	@printf '%s\n' $(patsubst rtl/%,$(BENCH)/$(1)/rtl/%,$(FILES_$(TOP))) $(BENCH_SOURCES) \
+	  > $(BENCH)/$(1)/files.f
+endef
+
+# train on a copy of the RTL whose training loop takes one cycle more
+test-train-loop:
+	$(call faulty_copy,loop_fault,train_loop_plus_one.patch,nfc_training.sv)
+	$(call expect_own_failure,train_loop_plus_one,$(call bench_verdict,$(BENCH)/loop_fault/files.f,$(BENCH)/loop_fault/train.log,+test=train),training loop latency of 6 cycles,$(BENCH)/loop_fault/verdict.log)

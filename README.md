@@ -59,7 +59,7 @@ margins and the views' comparison: [doc/integration.rst](doc/integration.rst).
 | 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.069, top +0.410 ns setup) | not applicable |
 | flat setup / hold, slow; fast | >= 0 | -0.205 (PHY outputs; inputs +0.007) / +0.074; +0.465 / +0.009 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
 | skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.290 ns; 1.521 / 3.201 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
-| training loop | 5 cycles | 3 (sign-off's bench log) | 3 |
+| training loop | 5 cycles | 5 (the bench's train run, counted as the specification counts it) | 5 (the same RTL) |
 | IR drop, channel / top | 1.5% each | 0.091 / 0.123% | 0.078 / 0.111% |
 | DRC and LVS | clean | clean | clean |
 | mutants caught, all / control | 85 / 70% | channel 93.3 / 90.0, top 90.0 / 90.0% | the same |
