@@ -57,7 +57,8 @@ Plan review
      - host_wr_room shows which channels can take 16 more words, and the host
        presents beats only for those.
      - busy (channel 0 held in tPROG while channels 1 to 3 stream, no data
-       phase stalls)
+       phase stalls); host_room (a host that sends 16 words on every look at
+       host_wr_room, never stalled, outside the sign-off's twelve runs)
    * - 4
      - With one central clock generator, a clk_core to clk_half crossing inside
        a channel has about 4.8 ns of unshared tree on each side. Flat timing

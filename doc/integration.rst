@@ -179,11 +179,11 @@ Host streams
 ============
 
 The four host streams are valid/ready streams on clk_host, with the rules in
-the specification. A beat for a channel whose write buffer is full holds the
-whole write stream, and with it the other three channels. The host should
-present a beat for channel n only while host_wr_room[n] is high. A host that
-sees the bit high may send up to 16 words for that channel without looking
-again.
+the specification. Each clk_host edge on which the host samples
+host_wr_room[n] high allows it 16 words for channel n after that edge, and
+the host sends no beat for channel n outside such an allowance. A beat for a
+channel whose write buffer is full holds the whole write stream, and with it
+the other three channels.
 
 Scan
 ====

@@ -525,7 +525,8 @@ Host streams (north edge, clk_host)
    * - host_wr_room
      - out
      - 4
-     - bit n high: channel n's write buffer can take at least 16 more words
+     - bit n high: the host may send 16 more words for channel n (Write
+       data below)
    * - host_rd_valid, host_rd_ready
      - out, in
      - 1, 1
@@ -561,16 +562,16 @@ Host streams (north edge, clk_host)
 
 Write data. The host sends, for each channel, exactly the words of that
 channel's programs in descriptor order, ``words`` words for each program.
-Words for different channels may interleave freely. The host should present a
-beat for channel n only while host_wr_room[n] is high; host_wr_room[n] stays
-high while the channel's write buffer has room for at least 16 more words.
-Words already accepted by the top but not yet in the channel's buffer (two at
-most) are not counted, so a host that sends more than a few words on one
-look at the bit may find host_wr_ready low for a while; nothing is lost.
-host_wr_ready depends only on the top's own
-input buffer (two words), so a beat for a full channel holds up the stream
-until that channel drains. Write data may arrive before or after its
-descriptor.
+Words for different channels may interleave freely. Each clk_host edge on
+which the host samples host_wr_room[n] high allows it 16 words for channel n
+after that edge; it sends a beat for channel n only within such an
+allowance. host_wr_room[n] leaves room for the words that the top holds and
+for those that the channel's buffer takes before the flag shows them
+(Channel ports), so every word of such a host fits and host_wr_ready stays
+high for it. host_wr_ready depends only on the top's own input buffer (two
+words), so a beat for a full channel, from a host that breaks the rule,
+holds up the stream until that channel drains; nothing is lost. Write data
+may arrive before or after its descriptor.
 
 Read data. Each channel's words come in operation order, and the last word of
 an operation has host_rd_last set. The top takes words from the channels round
@@ -1141,7 +1142,11 @@ Channel ports (nfc_channel)
      - rbuf_valid, rbuf_ready, rbuf_data[31:0], rbuf_last
      - clk_host
 
-wbuf_room is high while the write buffer can take at least 16 more words.
+wbuf_room is a register, high after a clk_host edge on which the write
+buffer holds at most 236 words: room for the 16 words that a host may send
+on one look at host_wr_room, the three that the flag does not yet count
+(the top's two-word buffer and the beat taken in the cycle before the flag
+shows it) and one to spare.
 Each burst buffer holds 256 words in one SRAM; the read buffer keeps a 256 x 1
 register array beside its SRAM for the last flag, written and read at the same
 addresses as the SRAM.
@@ -1202,9 +1207,11 @@ Revision history
        own path (Flush latency). The design is unchanged and ID still reads
        0x4E46_4302.
    * - 02
-     - 1.4, documents only
+     - 1.4
      - Two speed grades: clk_core at 200 MHz (5.000 ns) or 166 MHz
        (6.024 ns), with clk_half and clk_quarter divided from it as before.
        Times given in cycles hold in both grades, and times given in ns are
-       those of the 166 MHz grade where the text says so. The design is
-       unchanged and ID still reads 0x4E46_4302.
+       those of the 166 MHz grade where the text says so. host_wr_room
+       counts the words in flight, so a host may send 16 words on each look
+       at it (Host streams, Channel ports); nothing else in the design
+       changes, and ID still reads 0x4E46_4302.

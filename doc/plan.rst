@@ -365,8 +365,9 @@ clk_quarter cycle (166 MB/s). Neither side holds the NAND bus back, provided
 the FIFOs read ahead past the SRAM's one-cycle read latency.
 
 One host write stream serves four channels, so a beat for a channel whose
-buffer is full would block the others. host_wr_room shows which channels can
-take 16 more words, and the host presents beats only for those.
+buffer is full would block the others. host_wr_room shows the channels to
+which the host may send 16 more words, with room kept for the words in
+flight, and the host presents beats only for those.
 
 The testbench's sustained workload runs programs and reads on all four
 channels at once in DDR modes, with pages of 1,024 words (four times a burst

@@ -149,10 +149,14 @@ module nfc_channel #(
   // A host reset alone reaches the NAND side as a flush of either buffer
   assign host_abort = write_buffer_flushing | read_buffer_flushing;
 
+  // Room for the 16 words that the host may send on one look at
+  // host_wr_room, beyond the three that the flag does not yet count (the
+  // top's two-word buffer and the beat taken in the cycle before the flag
+  // shows it), with one word to spare
   nfc_burst_buffer #(
     .WRITE_PORT_A(1'b1),
     .HAS_LAST(1'b0),
-    .ROOM(16),
+    .ROOM(20),
     .AHEAD(3)
   ) u_write_buffer (
     .scan_en(scan_en),

@@ -4,7 +4,7 @@ BENCH := $(BUILD)/bench
 BENCH_CASES := tests/cases/mutants
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: bench-long test-bench-long test-train-loop
+.PHONY: bench-long test-bench-long test-host-room test-train-loop
 
 # A run passes when the simulator ends without an error, with the bench's pass
 # line and no fail line. The first errors are repeated for the caller.
@@ -17,10 +17,11 @@ define bench_verdict
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2) )
 endef
 
-# OPS_DONE across the carry of its low half (about two minutes), and the
-# second random seed, whose place in the sign-off's twelve runs went to
-# write_protect with revision 02
-BENCH_EXTRA_RUNS = counter_carry random,+seed=2
+# OPS_DONE across the carry of its low half (about two minutes), the second
+# random seed, whose place in the sign-off's twelve runs went to
+# write_protect with revision 02, and a host that sends 16 words on every
+# look at host_wr_room
+BENCH_EXTRA_RUNS = counter_carry random,+seed=2 host_room
 comma := ,
 
 bench-long:
@@ -57,6 +58,12 @@ define faulty_copy
 	@printf '%s\n' $(patsubst rtl/%,$(BENCH)/$(1)/rtl/%,$(FILES_$(TOP))) $(BENCH_SOURCES) \
 	  > $(BENCH)/$(1)/files.f
 endef
+
+# host_room on a copy of the RTL whose write buffer shows room with 16 words
+# free: the stream stalls on an allowed beat and the block deadlocks
+test-host-room:
+	$(call faulty_copy,room_fault,wbuf_room_16.patch,nfc_channel.sv)
+	$(call expect_own_failure,wbuf_room_16,$(call bench_verdict,$(BENCH)/room_fault/files.f,$(BENCH)/room_fault/host_room.log,+test=host_room),host_wr_ready low for a beat of channel 2 that host_wr_room allowed,$(BENCH)/room_fault/verdict.log)
 
 # train on a copy of the RTL whose training loop takes one cycle more
 test-train-loop:

@@ -11,18 +11,25 @@ LOCKSTEP_CYCLES_top ?= 250000
 LOCKSTEP_BENCH := tests/lockstep/lockstep_pkg.sv tests/lockstep/lockstep_phy.sv \
   tests/lockstep/lockstep_channel_tb.sv tests/lockstep/lockstep_top_tb.sv
 LOCKSTEP_CASES := tests/cases/lockstep
+# Changes that the working tree makes on purpose, applied to the reference
+LOCKSTEP_REFERENCE_CHANGES := tests/lockstep/reference_room.sed
 LOCKSTEP_RUNS = $(foreach level,channel top,$(foreach seed,$(LOCKSTEP_SEEDS),$(level)_$(seed)))
 
 .PHONY: lockstep lockstep-reference lockstep-runs test-lockstep
 
-# The reference's rtl/ from the commit, every module and package renamed.
-# Its own design.json names the files.
+# The reference's rtl/ from the commit, with the working tree's deliberate
+# changes, every module and package renamed. Its own design.json names the
+# files.
 lockstep-reference:
 	@git rev-parse --verify --quiet '$(LOCKSTEP_REFERENCE)^{commit}' > /dev/null \
 	  || { echo "LOCKSTEP FAIL: $(LOCKSTEP_REFERENCE) is not a commit in this clone's history"; exit 1; }
 	rm -rf $(LOCKSTEP)/reference
 	mkdir -p $(LOCKSTEP)/reference
 	git archive '$(LOCKSTEP_REFERENCE)' rtl design.json | tar -x -C $(LOCKSTEP)/reference
+	cp $(LOCKSTEP)/reference/rtl/nfc_channel.sv $(LOCKSTEP)/reference/nfc_channel.sv.orig
+	sed -i -f $(LOCKSTEP_REFERENCE_CHANGES) $(LOCKSTEP)/reference/rtl/nfc_channel.sv
+	@! cmp -s $(LOCKSTEP)/reference/nfc_channel.sv.orig $(LOCKSTEP)/reference/rtl/nfc_channel.sv \
+	  || { echo "LOCKSTEP FAIL: $(LOCKSTEP_REFERENCE_CHANGES) does not change the reference's nfc_channel.sv"; exit 1; }
 	@cd $(LOCKSTEP)/reference && files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  && $(PYTHON) $(CURDIR)/scripts/lockstep_rename.py --prefix $(LOCKSTEP_PREFIX) $$files \
 	  && printf '$(abspath $(LOCKSTEP))/reference/%s\n' $$files > files.f
