@@ -294,7 +294,9 @@ the ECO's reach through the plan, and found eight faults.
      - The latency from a CTRL write to phy_wp_n is not specified.
      - medium
      - Specified: one clk_core cycle after the clk_half edge on which the
-       channel takes the write, before BVALID.
+       channel takes the write, three clk_core edges after the edge on which
+       BVALID rises; a read of CTRL after BVALID returns the new value, by
+       which time phy_wp_n has changed.
      - none: write_protect watches phy_wp_n every cycle but does not assert
        the edge on which a CTRL write takes effect
    * - R7

@@ -153,9 +153,11 @@ or the master delays its own inputs. Its outputs must reach the block's pins
 within 5.4 ns of the pin edge, its insertion included, and may change as
 early as the edge.
 
-clk_half_out keeps running while rst_nand_n is low, and its period never
-comes out short, including across a reset. Its phase is set at the first
-release of rst_nand_n, so the master should be held in reset until then.
+clk_half_out's period never comes out short, across resets too. It runs
+while rst_nand_n is low, except that it can pause for up to four clk_core
+cycles when rst_nand_n falls again within four clk_core cycles of a release
+(specification, Reset inputs). Its phase is set at the first release of
+rst_nand_n, so the master should be held in reset until then.
 While the NAND side is in reset every axil_* ready and valid is low.
 
 Resets
@@ -172,8 +174,13 @@ What each reset alone drops, and what the host sees, is stated in the
 specification (Reset of one side alone). After a NAND-side reset the block
 raises host_nand_reset, takes and discards write data, and accepts no
 descriptor. The host must raise host_nand_reset_ack for at least one clk_host
-cycle once it is ready, and then resend every operation that has no
-completion, from its first data word.
+cycle once it is ready, and then resend, each program from its first data
+word, every operation that has no completion and every read whose last word
+(host_rd_last) has not come: a READ posts its completion while its words may
+still wait in the read buffer, and rst_nand_n flushes the buffer but keeps
+the completion queue. The first operation for a chip enable after a TIMEOUT,
+or after a NAND-side reset during a busy wait, must be RESET, or STATUS until
+R/B# shows ready (specification, Busy wait).
 
 Host streams
 ============

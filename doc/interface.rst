@@ -94,7 +94,10 @@ enters reset at once and leaves it synchronously. On release the phase counters
 of all five clock generators restart together. The divided-clock gates are held
 off for the four clk_core cycles after the restart, so every clk_half and
 clk_quarter period is at least nominal, including clk_half_out. The clocks
-keep running while rst_nand_n is low. Four clk_core cycles after the restart
+keep running while rst_nand_n is low, with one exception: if rst_nand_n
+falls again within those four held cycles, the hold runs its course, so
+clk_half_out can pause for up to four clk_core cycles inside the new reset.
+Four clk_core cycles after the restart
 all three NAND-side domains leave reset together, on a clk_quarter edge: the
 first edge on which a register of any of the three domains can leave its reset
 value is an edge where ``phase`` becomes 0. A phase copy therefore resets to 3
@@ -192,12 +195,20 @@ While it is high:
 * host_rd presents no new beat,
 * host_cpl still delivers the completions already in the completion queue.
 
+Every completion from before the reset is in the completion queue before
+host_nand_reset falls, so all of them come before the completion of any
+operation sent after the acknowledgement; some may come after
+host_nand_reset has fallen.
+
 The host ends this state by raising host_nand_reset_ack for one clk_host cycle
 or more. host_nand_reset falls on the first cycle after host_nand_reset_ack is
 sampled high while the NAND side is out of reset and the descriptor and
 completion crossings have ended their flushes. A channel's write buffer may
 still be flushing then; its words simply wait on the channel's ready. An ack
-sampled earlier is ignored. rst_host_n clears host_nand_reset.
+sampled earlier is ignored. A host_wr beat taken on the edge after
+host_nand_reset falls is data, so from the cycle in which the host raises
+host_nand_reset_ack it presents no host_wr beat that it means to be
+discarded. rst_host_n clears host_nand_reset.
 Both sides then restart at an operation boundary. An operation without a
 completion has an unknown outcome: it may have finished on the NAND with its
 completion lost in the completion crossing. The host decides what to resend
@@ -247,7 +258,11 @@ the status that it returns.
 
 A write of CTRL bit 0 shows at phy_wp_n one clk_core cycle after the clk_half
 edge on which the channel takes the write (cfg_valid and cfg_write high at
-the channel), and before the write's BVALID.
+the channel). The slave raises BVALID on the clk_half edge on which it sends
+the write to the channel, and the channel takes it on the next one, so
+phy_wp_n changes three clk_core edges after the edge on which BVALID rises.
+A read of CTRL issued after the write's BVALID returns the new value, and
+phy_wp_n has changed by then.
 
 After every rst_nand_n, software writes 0 to CTRL in each channel whose
 devices it will program or erase, and reads it back, before it enables any
@@ -367,7 +382,8 @@ figures bound the whole block. At the ports:
        side's ack, whichever is later (clk_host edge 17 after rst_host_n rises
        after a long reset)
      - clk_host edge 5 after clk_core edge 45 after rst_nand_n rises, when
-       host_nand_reset has fallen by then
+       host_nand_reset has fallen by then; otherwise the edge on which
+       host_nand_reset falls
    * - host_nand_reset falls, with host_nand_reset_ack already high
      - not raised
      - clk_host edge 4 after clk_core edge 27 after rst_nand_n rises (the
@@ -639,8 +655,9 @@ clk_half_out at the pin.
 * AR is taken when no read is pending, and RVALID rises when the data is
   ready (two clk_half cycles for top registers, four for channel registers).
 * At most one write and one read are in progress. If a write and a read are
-  both ready to be done in the same cycle, the write is done first, and a read
-  of the same register returns the new value.
+  both ready to be done in the same cycle, the write is done first and the
+  read waits one cycle, so its RVALID comes one clk_half cycle later than
+  above; a read of the same register returns the new value.
 * Byte strobes apply to every writable register.
 * Addresses 0x000 to 0x4FF respond OKAY. Any other address responds SLVERR;
   a read then returns 0 and a write changes nothing.
@@ -687,7 +704,8 @@ Channel registers
 -----------------
 
 Each channel has 64 word registers, reached from the top over the register
-bus. Unlisted offsets read 0 and ignore writes.
+bus. Unlisted offsets, and bits that the table does not list, read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -729,20 +747,23 @@ bus. Unlisted offsets read 0 and ignore writes.
    * - 0x8C
      - TRAIN_STATUS
      - RO
-     - bits 7:0 window found for DQ bit b, bits 14:8 narrowest window width
+     - bits 7:0 window found for DQ bit b, bits 14:8 the narrowest window
+       over all eight bits (0 when a bit found none); reset 0
    * - 0x90
      - DQ_DELAY_LO
      - RW
-     - phy_dq_delay bits 31:0 (taps of DQ 0 to 4, and bits 1:0 of the DQ 5 tap)
+     - phy_dq_delay bits 31:0 (taps of DQ 0 to 4, and bits 1:0 of the DQ 5
+       tap), reset 0
    * - 0x94
      - DQ_DELAY_HI
      - RW
-     - phy_dq_delay bits 47:32 in bits 15:0
+     - phy_dq_delay bits 47:32 in bits 15:0, reset 0
    * - 0x98
      - STATUS
      - RO
-     - bits 7:0 R/B# of each chip enable as synchronized (1 ready), bits 15:8
-       operations queued, bit 16 engine busy
+     - bits 7:0 R/B# of each chip enable as synchronized (1 ready; 0 for chip
+       enables at or above NUM_CE), bits 15:8 operations queued, bit 16
+       engine busy
    * - 0x9C
      - OPS_DONE
      - RO
@@ -759,10 +780,13 @@ A timing value of 0 acts as 1.
 
 A write to DQ_DELAY_LO or DQ_DELAY_HI loads the new value onto phy_dq_delay and
 pulses phy_delay_load one clk_core cycle later. Training overwrites both.
+phy_dq_delay resets to 0. After a TRAIN that a host reset aborts,
+TRAIN_STATUS is undefined until the next TRAIN ends.
 
-The engine copies an operation's timing set when the operation starts. A
-write to that set during the operation takes effect from the next operation
-on that chip enable.
+The engine copies an operation's timing set when the operation starts: a
+write that the channel takes on a clk_half edge at least three clk_core
+edges before the edge on which phy_ce_n falls is in the operation's copy,
+and a later one takes effect from the next operation on that chip enable.
 
 Register bus (top to channel, clk_half)
 ---------------------------------------
@@ -999,20 +1023,24 @@ cycles and high for two, rising on the edges where the channel's phase becomes
 0 (so CLK rises with clk_quarter). phy_re_n (W/R#) is high. A command or address
 cycle holds phy_cle or phy_ale high and the byte on phy_dq_out, with phy_dq_oe
 high, for one CLK period from a falling CLK edge, and the NAND latches it where
-CLK rises.
+CLK rises. An operation's first command cycle starts at the first falling CLK
+edge at or after the end of tCS (TRAIN's: Training).
 
 Write data phase (PROGRAM)
 --------------------------
 
-The data phase starts tADL cycles after the last address cycle ends, or later
-if the first byte has not reached the engine by then: tADL is a minimum.
+In SDR the data phase starts tADL cycles after the last address cycle ends,
+or later if the first byte has not reached the engine by then. In Toggle DDR
+and NV-DDR it starts tADL cycles after the last address cycle ends, and
+phy_dqs_out stays low for tPRE cycles or, if the first byte has not reached
+the engine by then, until it has.
 
 * SDR: for each byte, phy_dq_out holds it with phy_dq_oe high for tWP + tWH
   cycles, phy_we_n low for the first tWP and high for the last tWH. The NAND
   latches where phy_we_n rises.
 * Toggle DDR and NV-DDR: phy_dq_oe and phy_dqs_oe are high for the whole
   phase; in NV-DDR phy_cle and phy_ale are both high as well. phy_dqs_out is
-  low for tPRE cycles (preamble). Then each byte k holds phy_dq_out for two
+  low for the preamble (above). Then each byte k holds phy_dq_out for two
   cycles, and phy_dqs_out changes level at the start of the second of them,
   so that each strobe edge is centred in its byte. The NAND latches a byte on
   every phy_dqs_out edge. After the last byte phy_dqs_out holds for tPOST
@@ -1047,43 +1075,64 @@ is the status.
 
 The engine asks for a byte only while the read path has room for it, and it
 stops asking at the first byte that would not fit (with a draining host this
-never happens). Bytes from the PHY are taken on every cycle with
+never happens). If the read path has no room for the first byte when tWHR
+has passed, an SDR or NV-DDR phase starts once it has room, and a Toggle DDR
+phase starts its preamble on time and holds phy_re_n low at its end until
+there is room. Bytes from the PHY are taken on every cycle with
 phy_dq_in_valid high, in order.
 
 Busy wait
 ---------
 
 After the confirm command (30h, 10h, D0h or FFh) the engine waits tWB cycles,
-then waits for the synchronized phy_rb_n of the chip enable to be 1. Because
-of the synchronizer, the first look at R/B# comes three cycles after tWB
-ends. If it is
-still 0 after the timeout (timeout x 16 cycles from the end of tWB), the
-operation ends with result TIMEOUT, with no data phase and no status read, and
-TIMEOUTS counts it.
+then looks at the synchronized phy_rb_n of the chip enable once a cycle. A
+look sees phy_rb_n as it was four cycles earlier, so the first look, three
+cycles after tWB ends, sees the last cycle of tWB. The wait ends in the cycle
+after the first look that sees 1. If R/B# is still 0 after the timeout
+(timeout x 16 cycles from the end of tWB; a timeout of 0 acts as 1, 16
+cycles), the operation ends with result TIMEOUT, with no data phase and no
+status read, and TIMEOUTS counts it. The C 70h of a PROGRAM or ERASE follows
+the end of the busy wait at once, in NV-DDR at one of the next two falling
+CLK edges.
+
+The engine looks at R/B# only after a confirm command. After a TIMEOUT, or a
+NAND-side reset during a busy wait, the device may still be busy, and the
+next operation's commands would reach it, while the Open NAND Flash Interface
+Specification lets a host send only status and reset commands to a busy
+target. So the next operation for that chip enable must be RESET, or STATUS
+until R/B# shows ready.
 
 Training
 --------
 
 A TRAIN operation sweeps the PHY's delay taps over 0 to 63. For each step s,
 every DQ bit's tap is set to s (phy_dq_delay = 48 bits of {8{s}}) with a
-phy_delay_load pulse, and after four cycles the engine issues C 62h, A P0,
-A P1, A P2, A P3 (the bytes of TRAIN_PATTERN, P0 = bits 7:0) and reads an
-eight-byte burst. The NAND answers with P0, P1, P2, P3, P0, P1, P2, P3.
+phy_delay_load pulse, and the engine issues C 62h, A P0, A P1, A P2, A P3
+(the bytes of TRAIN_PATTERN, P0 = bits 7:0) and reads an eight-byte burst.
+The NAND answers with P0, P1, P2, P3, P0, P1, P2, P3. Step 0's taps are
+loaded in the cycle after phy_ce_n falls, and its C 62h comes at the later
+of four cycles after that load and tCS + 2 cycles after phy_ce_n falls. A
+later step's C 62h comes at the later of four cycles after its load and two
+cycles after the previous burst ends. In NV-DDR it then waits for the next
+falling CLK edge.
 
 DQ bit b passes step s when it matches the pattern in all eight bytes. For each
 bit the training unit keeps the longest run of consecutive passing steps (the
 first one if two are equally long). After step 63 each bit's tap is set to
 the start of its run plus half its length, rounded down; a bit with no passing
 step gets tap 32 and the operation ends with TRAIN_FAIL. TRAIN_STATUS reports
-which bits found a window and the narrowest width.
+which bits found a window and the narrowest width. phy_ce_n stays low until
+the centred taps are loaded and TRAIN_STATUS is set: it rises tCH + 10
+cycles after the cycle in which phy_delay_load shows the centred taps.
 
 Loop latency: count the clk_core cycle in which the last byte of a burst is
 presented at the port (phy_dq_in_valid high) as cycle 1. The next step's taps
-must be on phy_dq_delay by cycle 5. The unit has them there in cycle 4: the
-port register takes the byte at the end of cycle 1, the compare and window
-update take exactly cycle 2, the next tap code is formed in cycle 3, and the
-port register shows it in cycle 4. phy_delay_load is high in the cycle where
-phy_dq_delay first shows the new code.
+must be on phy_dq_delay by cycle 5. The unit has them there in cycle 5, the
+bound itself: the port register takes the byte at the end of cycle 1, the
+compare and window update take exactly cycle 2, the step advances in cycle
+3, the next code is formed and registered in cycle 4, and the port shows it
+in cycle 5 (25 ns in the 200 MHz grade). phy_delay_load is high in the cycle
+where phy_dq_delay first shows the new code.
 
 Randomizer
 ==========
@@ -1093,8 +1142,9 @@ randomizer: data on the bus = data in the buffer XOR mask, in both directions.
 Status bytes and training bytes never do. The mask comes from a 16-bit LFSR
 ``s``:
 
-* at the start of each data phase, s = row[15:0] XOR RAND_SEED[15:0], and if
-  that is 0, s = 0xFFFF,
+* at the start of each operation's data, s = row[15:0] XOR RAND_SEED[15:0],
+  and if that is 0, s = 0xFFFF; a read that continues in a new NV-DDR phase
+  (Read data phase) continues the sequence,
 * the mask of a byte is s[7:0], and after each byte s takes eight steps of
   ``s = {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}``.
 
@@ -1163,7 +1213,8 @@ Where requests meet
      - cannot happen: a FIFO reads only words whose write pointer has crossed
        its synchronizer, and never reads the address being written
    * - AXI write and read of one register in one cycle
-     - the write is done first; the read returns the new value
+     - the write is done first; the read waits one cycle and returns the
+       new value
    * - CTRL write while an operation runs on the channel
      - phy_wp_n changes at once, in the middle of the operation's bus
        cycles; the outcome at the device is undefined, and software must not
@@ -1179,7 +1230,10 @@ Where requests meet
    * - descriptor for a missing or disabled chip enable
      - BAD_CE completion, no bus cycles, a PROGRAM's words are discarded
    * - write to DQ_DELAY during TRAIN
-     - the value is loaded, and the training overwrites it at its next step
+     - the value is loaded, and the training overwrites it at its next step;
+       a write that meets a training load in the same or the next cycle is
+       never applied, and phy_delay_load is then high for two cycles in a
+       row with the training's code
 
 Revision history
 ================

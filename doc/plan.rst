@@ -443,16 +443,19 @@ Training loop
 
 The loop from a read beat at the port to a new tap code at the port may take at
 most five clk_core cycles, because the PHY applies the code before the next
-pattern burst. We do it in four:
+pattern burst. Counting the cycle in which the last byte is at the port as
+cycle 1, the new code is on the port in cycle 5, the bound itself:
 
-#. the port register takes the read beat,
+#. the byte is at the port, and the port register takes it at the end of
+   the cycle,
 #. the compare and the window update of every DQ bit, in exactly one cycle,
-#. the next tap code is formed,
-#. the port register drives phy_dq_delay and phy_delay_load.
+#. the step advances,
+#. the next tap code is formed and registered,
+#. the port shows phy_dq_delay with phy_delay_load.
 
 The compare and window registers sit next to the port registers, because the
 second step must fit one cycle (5.84 ns after uncertainty) with its inputs
-and outputs all in the south rows. The fifth cycle is kept as margin.
+and outputs all in the south rows. There is no cycle to spare.
 
 Floorplan
 =========
@@ -1197,8 +1200,8 @@ half the cycle as before, and the host ports keep 3.5 ns of clk_host.
 Training loop
 -------------
 
-The loop keeps its four cycles (Training loop above), 20 ns at 200 MHz,
-within the bound of five. The compare and window update keeps its one cycle
+The loop keeps its five cycles (Training loop above), 25 ns at 200 MHz,
+the bound itself. The compare and window update keeps its one cycle
 and meets 5 ns with 0.479 ns to spare on release 1.3's layout.
 
 Timing-parameter counters
@@ -1285,8 +1288,8 @@ Risks
      - port registers in the south rows of each channel, the channels against
        the top's south strip
    * - training compare in one clk_core cycle, loop of at most five
-     - four-cycle loop, compare and window registers next to the port
-       registers
+     - the loop takes five cycles, the bound, with no cycle to spare;
+       compare and window registers next to the port registers
    * - three trees agreeing across four placements
      - a generator of identical gate cells north of each channel's clock pins,
        an H-tree for clk_core to the generators, one insertion target inside
