@@ -19,11 +19,60 @@ set block [ord::get_db_block]
 # repaired on its figures missed sign-off's at those outputs by 0.2 ns.
 extract_corners $build/5_3_eco_before
 
-# Cells and places before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Cells and places, to find what a repair changed
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
 }
+
+# Nets whose pins changed or moved since the snapshot lose their wires and
+# are routed again; the incremental global route ends here. Returns the
+# number of cells new, resized or moved.
+proc route_changed_nets {before label} {
+  global build
+  set touched [dict create]
+  set changed_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "$label: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
+  if {$changed_cells == 0} {
+    global_route -end_incremental
+    return 0
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_detailed $build/5_3_eco_drc.rpt "$label detailed route"
+  set antenna_violations [repair_routed_antennas $build/5_3_eco_drc.rpt $build/5_3_eco_antennas.rpt]
+  puts "Antenna violations after the $label: $antenna_violations"
+  if {$antenna_violations > 0} {
+    flow_fail "$antenna_violations antenna violations after the $label"
+  }
+  route_again_on_markers $build/5_3_eco_drc.rpt "$label detailed route"
+  stop_on_router_markers $build/5_3_eco_drc.rpt "after the $label"
+  return $changed_cells
+}
+
+set before [cell_places]
 
 set violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
@@ -133,48 +182,33 @@ if {[catch {check_placement -verbose} message]} {
   flow_fail "placement is not legal after the ECO: $message"
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
+route_changed_nets $before ECO
 
-if {$changed_cells > 0} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  route_detailed $build/5_3_eco_drc.rpt "ECO detailed route"
-  set antenna_violations [repair_routed_antennas $build/5_3_eco_drc.rpt $build/5_3_eco_antennas.rpt]
-  puts "Antenna violations after the ECO: $antenna_violations"
-  if {$antenna_violations > 0} {
-    flow_fail "$antenna_violations antenna violations after the ECO"
-  }
-  route_again_on_markers $build/5_3_eco_drc.rpt "ECO detailed route"
-  stop_on_router_markers $build/5_3_eco_drc.rpt "after the ECO"
-} else {
-  global_route -end_incremental
-}
-
-# The result, extracted again
+# The result, extracted again. A net that the ECO's routing led round a
+# crowded area can come out over its driver's limit (an SRAM output at
+# 72 fF against 64 on one layout), so a second electrical repair runs on
+# these wires, and a violation left after it stops the flow.
 extract_corners $build/5_3_eco_after
-puts "After the ECO, at sign-off's extraction: [sta::max_slew_violation_count] slew and\
-  [sta::max_capacitance_violation_count] capacitance violations"
+set violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "After the ECO, at sign-off's extraction: $violations slew and $cap_violations capacitance violations"
+if {$violations + $cap_violations > 0} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $max_wire_length
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement is not legal after the second electrical repair: $message"
+  }
+  route_changed_nets $before "second electrical repair"
+  extract_corners $build/5_3_eco_after
+  set violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  puts "After the second electrical repair, at sign-off's extraction: $violations slew and\
+    $cap_violations capacitance violations"
+  if {$violations + $cap_violations > 0} {
+    flow_fail "$violations slew and $cap_violations capacitance violations after the ECO"
+  }
+}
 
 write_db $build/5_3_eco.odb
