@@ -20,11 +20,11 @@ environment variable ``NFC_GRADE`` (constraints/grade.sdc, 200 by default),
 and the hand-off carries both grades' constraints for both modes, written
 from each grade's sign-off run: ``LEVEL.MODE.CORNER.sdc`` for 200 MHz and
 ``LEVEL.MODE.166.CORNER.sdc`` for 166 MHz. The Liberty, SPEF and netlist views
-serve both grades, since they carry arcs and parasitics and no period. At
-200 MHz both levels pass sign-off, the PHY ports with a few picoseconds to
-spare, but the PHY outputs miss by 0.205 ns at slow when their budgets'
-reference is taken on the derates' pessimistic side (runs/25, and What is
-open); until that closes, a chip integrates release 1.3 at 166 MHz.
+serve both grades, since they carry arcs and parasitics and no period. On
+the current layouts the channel passes sign-off at both grades and the top
+at 166 MHz; at 200 MHz the top's PHY inputs miss by 0.075 ns at slow
+(runs/26, and What is open). Until that closes, a chip integrates release
+1.3 at 166 MHz.
 
 Pins and power
 ==============
@@ -575,26 +575,21 @@ What is open
 These weaknesses of release 1.3 are known and listed where they are
 measured:
 
-* At 200 MHz the PHY outputs meet sign-off only on its reading of their
-  budgets' reference pin: it takes the pin's late arrival for the outputs'
-  setup at slow and its early arrival for their hold at fast, 0.288 ns and
-  0.134 ns kinder than the derates' pessimistic side. The project's flat
-  timing takes that side and finds the PHY outputs 0.205 ns short at slow
-  (+0.041 ns of hold at fast). The row stands in signoff/pending as a
-  'tool:' item (runs/25), and a chip that times the outputs on the
-  pessimistic side needs that much more room at the PHY or a 166 MHz part.
-* The 200 MHz grade's PHY inputs meet with a few picoseconds to
-  spare: setup +0.009 ns at slow and hold +0.005 ns (functional) and
-  +0.011 ns (shift) at fast, at the PHY inputs (runs/25). The window is what
-  the 5% derates leave on about 2.9 ns of clock insertion at both ends of
-  each PHY path, and the spread of the four channels' clock pins on the
-  routed H-tree moves with the routing. The ECO's port fit times functional
-  mode only and reads the nets it joins or adds without wire; sign-off's
-  whole runs judge both modes on the extracted layout, and re-timing the
-  fitted ports in both modes after the ECO's extraction is not built
-  (doc/design_review.rst, G13 and G15).
-* The restart net to the five clock generators meets at 200 MHz on the
-  committed layout (flat, +0.201 ns at slow) but missed by 0.405 ns on an
+* At 200 MHz the top's PHY inputs miss by 0.075 ns at slow (34 endpoints,
+  sign-off and flat timing alike) on the current layouts, with +0.019 ns of
+  hold at fast; the PHY outputs meet with +0.2 ns. The window is what the
+  5% derates leave on about 2.9 ns of clock insertion at both ends of each
+  PHY path; the rebuilt channel's shorter clk_core tree moved its input
+  window 0.14 ns earlier, and two port buffers at each input are the floor
+  of the data path (runs/26). Clocking a channel later helps only while the
+  ECO's port fit reads hold against the same reference register as
+  sign-off, which it does not when the 21 candidates lie in clusters around
+  their mean. The fit also times functional mode only and reads the nets it
+  joins or adds without wire (doc/design_review.rst, G13 and G15).
+* The channel's utilization is 53.46%, 0.14 points over the band of its 53%
+  target (runs/26).
+* The restart net to the five clock generators met at 200 MHz on the
+  layouts of runs/25 (flat, +0.201 ns at slow) but missed by 0.405 ns on an
   earlier one (runs/24), so it has no margin of design yet.
 
 * The Liberty views carry none of the port bounds, which a chip adds around

@@ -468,3 +468,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 264,877 (top)
+   * - `26 <26-host-room-relayout.rst>`_
+     - c0cf748
+     - both, layouts rebuilt with the write buffer's room threshold of 20
+     - host_room bench runs choose the threshold; channel and top laid out again; three ECO attempts at the top's PHY inputs; a second electrical repair in the ECO; whole runs: channel PASS at both grades, top PASS at 166 MHz and OPEN at 200 MHz (PHY inputs)
+     - -0.075 (top, PHY inputs, 200 MHz)
+     - -1.374
+     - +0.019 (top), +0.008 (channel), fast
+     -
+     - 0
+     - 366,195 (channel), 261,239 (top)

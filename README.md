@@ -16,18 +16,20 @@ every register bank that has a load enable** (runs/17), for less power with
 every target held; RTL frozen as of 7a28870. **Both levels end in SIGNOFF
 PASS** in the release run from a clean checkout of 44d0daf (runs/21).
 
-**Release 1.4, a 200 MHz grade in the same outline and GDS, passes sign-off
-but is not released.** The constraints take either grade (200 MHz by
-default, 166 MHz with `NFC_GRADE=166`), and the bench runs at 5.0 ns
-(400.0 MB/s). On the layouts of 7a8d453's flow, built at 200 MHz, both
-levels end in SIGNOFF PASS at both grades in whole runs with --record
-(channel: runs/24; top: runs/25; 9e7af45's flow rebuilds the same top,
-DEF md5 cf98276b), with a few picoseconds to spare at the
-top's PHY inputs. The PHY outputs meet there only on the sign-off command's
-reading of their budgets' reference pin: on the derates' pessimistic side,
-which the project's flat timing takes, they miss by 0.205 ns at slow. That
-row stands in signoff/pending as a 'tool:' item, so there is no release run,
-and the release stays 1.3.
+**Release 1.4, a 200 MHz grade in the same outline, is not released.**
+The constraints take either grade (200 MHz by default, 166 MHz with
+`NFC_GRADE=166`). Its RTL mends host_wr_room: the channel's write buffer
+shows room with 20 words free, so a host may send 16 words for a channel
+after every look at its bit and the write stream never stalls on it
+(specification, Host streams; the bench's host_room run). The layouts were
+rebuilt from that RTL by c0cf748's flow (channel DEF md5 7f7d0579, top
+29622309; runs/26). In whole runs with --record the channel ends in SIGNOFF
+PASS at both grades and the top in SIGNOFF PASS at 166 MHz; at 200 MHz the
+top is SIGNOFF OPEN, with its PHY inputs 0.075 ns short at slow, after three
+attempts on the routed top. The channel's utilization is 53.46%, 0.14
+points over its target's band. Both stand in signoff/pending, so there is
+no release run and the release stays 1.3. The layouts of 2dc44cc's flow and
+RTL, which met both at 200 MHz (runs/25), lack the host_wr_room mend.
 
 | release | commit | how it is built |
 |---|---|---|
@@ -38,53 +40,59 @@ and the release stays 1.3.
 
 ## Targets and results
 
-Release 1.4's figures at 200 MHz come from its whole runs: the top's from
-runs/25 (7a8d453's layouts), the channel's from runs/24 (its layout has not
-changed since). Release 1.3's come from runs/18 and runs/20. Power by unit,
+The 1.4 column gives the whole runs of runs/26 on c0cf748's layouts, at
+200 MHz unless it says otherwise. Release 1.3's come from runs/18 and
+runs/20. Power by unit,
 margins and the views' comparison: [doc/integration.rst](doc/integration.rst).
 
-| target | specification | 1.4, 200 MHz | 1.3, 166 MHz |
+| target | specification | 1.4 (not released), 200 MHz | 1.3, 166 MHz |
 |---|---|---|---|
-| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.34 / 44.40 mW | 7.94 / 43.90 mW |
+| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.28 / 49.23 mW | 7.94 / 43.90 mW |
 | throughput, four channels | 400 MB/s (200 MHz), 332 MB/s (166 MHz) | 400.0 MB/s (workload 385.0) | 332.0 MB/s (workload 319.5) |
-| channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,881 / 17,702 | 12,741 / 17,524 |
-| top's own cells | about 6,000 | 3,989 / 14,255 | 3,987 / 12,564 |
+| channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,851 / 18,226 | 12,741 / 17,524 |
+| top's own cells | about 6,000 | 3,989 / 14,065 | 3,987 / 12,564 |
 | channel die | 1,088,000 um2 at most | 1,653.6 x 642.6 um, 1,062,603 um2 | the same |
-| channel utilization, spares included | 53% in one row | 53.18% (363,268 um2 routed) | 52.99% (361,318) |
+| channel utilization, spares included | 53% in one row | 53.46% (366,195 um2 routed): missed, signoff/pending | 52.99% (361,318) |
 | top die | derived (plan) | 6,912 x 960.12 um | the same |
-| channel setup, slow / typ / fast | >= 0 | +0.045 / +0.257 / +0.390 ns (shift +1.930) | +0.558 / +0.963 / +1.196 |
-| channel hold | >= 0 | +0.107 / +0.054 / +0.011 ns (shift +0.013) | +0.245 / +0.164 / +0.091 |
-| top setup | >= 0 | +0.009 / +0.332 / +0.524 ns (shift +1.841) | +0.337 / +1.012 / +1.336 |
-| top hold | >= 0 | +0.073 / +0.021 / +0.005 ns (shift +0.011) | +0.259 / +0.204 / +0.101 |
-| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.069, top +0.410 ns setup) | not applicable |
-| flat setup / hold, slow; fast | >= 0 | -0.205 (PHY outputs; inputs +0.007) / +0.074; +0.465 / +0.009 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
-| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.290 ns; 1.521 / 3.201 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
-| training loop | 5 cycles | 5 (the bench's train run, counted as the specification counts it) | 5 (the same RTL) |
-| IR drop, channel / top | 1.5% each | 0.091 / 0.123% | 0.078 / 0.111% |
+| channel setup, slow / typ / fast | >= 0 | +0.053 / +0.266 / +0.398 ns (shift +1.882) | +0.558 / +0.963 / +1.196 |
+| channel hold | >= 0 | +0.107 / +0.051 / +0.008 ns (shift +0.006) | +0.245 / +0.164 / +0.091 |
+| top setup | >= 0 | -0.075 (PHY inputs; signoff/pending) / +0.291 / +0.499 ns (shift +1.857) | +0.337 / +1.012 / +1.336 |
+| top hold | >= 0 | +0.139 / +0.065 / +0.019 ns (shift +0.014) | +0.259 / +0.204 / +0.101 |
+| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.077, top +0.493 ns setup) | not applicable |
+| flat setup / hold, slow; fast | >= 0 | -0.075 (PHY inputs; outputs met) / +0.139; +0.499 / +0.019 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
+| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.409 ns; 1.398 / 3.308 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
+| training loop | 5 cycles | 5 (sign-off's bench log, counted as the specification counts it) | 5 (the same training RTL, counted the same way) |
+| IR drop, channel / top | 1.5% each | 0.112 / 0.112% | 0.078 / 0.111% |
 | DRC and LVS | clean | clean | clean |
 | mutants caught, all / control | 85 / 70% | channel 93.3 / 90.0, top 90.0 / 90.0% | the same |
 | coverage, lines / branches | 90 / 90% | channel 99.3 / 98.9, top 99.1 / 98.4% | channel 99.1 / 98.7, top 99.3 / 99.0% |
 
 ## What is closed and what is open
 
-Closed: sign-off of the 200 MHz grade at both levels, with the 166 MHz grade
-on the same layouts (runs/24, runs/25); the specification
-([doc/interface.rst](doc/interface.rst)), plan and review tables, with the
-200 MHz grade's plan and its two reviews; the RTL with its clock gates,
-testbench and lockstep comparison against revision 02; constraints; the flow
-to GDS with its ECO stage (eco/README.rst); release 1.3's whole and release
-runs (runs/20, runs/21); the kit's extra DRC rules, run alone (runs/19,
-runs/20); the own checks, each seen to fail on a bad input; `make handoff`.
+Closed: host_wr_room's room for the words in flight, with the bench's
+host_room run and its fault case; the training loop counted as the
+specification counts it, with its fault case; the specification
+([doc/interface.rst](doc/interface.rst)), plan, review tables and
+integration notes corrected; sign-off of both levels at 166 MHz and of the
+channel at 200 MHz on c0cf748's layouts (runs/26); the RTL with its clock
+gates, testbench and lockstep comparison against revision 02 (given the
+same room threshold); constraints; the flow to GDS with its ECO stage;
+release 1.3's whole and release runs (runs/20, runs/21); the kit's extra DRC
+rules, run alone (runs/19, runs/20); the own checks, each seen to fail on a
+bad input; `make handoff` for the channel.
 
-Open: the PHY outputs at 200 MHz under the derates' pessimistic side
-(flat timing -0.205 ns at slow; signoff/pending, 'tool:'), and so release
-1.4 and its release run. Weaknesses, not failed checks, each in
-doc/integration.rst, What is open: the 200 MHz PHY inputs' margins of a few
-picoseconds, and the ECO's port fit, which times functional mode only; the
-restart net's margin; surviving mutants ([doc/mutants.rst](doc/mutants.rst));
-little room under the Flush latency bound; the extra DRC rules outside the
-release run; review findings R2, R5, R6, G13 and G15 without a test; host
-inputs' views up to 13 ps optimistic.
+Open, in signoff/pending (runs/26): the top's PHY inputs at 200 MHz,
+-0.075 ns at slow on sign-off and on the project's flat timing, after three
+attempts on the routed top, so the top's 200 MHz run is SIGNOFF OPEN and
+its hand-off folder is not made; the channel's utilization, 53.46% against
+52.68 to 53.32%, not attempted again; with them release 1.4 and its release
+run. `make signoff` fails on these three items alone. Weaknesses, not failed
+checks, each in doc/integration.rst, What is open: the ECO's port fit, which
+times functional mode only and reads its own reference register, which can
+differ from sign-off's; the restart net's margin; surviving mutants
+([doc/mutants.rst](doc/mutants.rst)); little room under the Flush latency
+bound; the extra DRC rules outside the release run; review findings R2, R5,
+R6, G13 and G15 without a test; host inputs' views up to 13 ps optimistic.
 
 ## Building
 
@@ -101,6 +109,13 @@ committed; it may be a link to a cache folder).
     make ci-flow equivalence-channel    # what CI runs of the flow
     make own-checks scan-shift-sim      # the project's own checks
     make lockstep test-lockstep         # the RTL against revision 02's
+
+The metal-only ECO stage (`make signoff-eco`, eco/README.rst) was last run
+for revision 02 on release 1.1 (`make signoff-eco ECO_BASE=262949c`, its rows
+in runs/signoff.csv); release 1.2 itself is built at e080c62. The write
+buffer's room threshold is beyond its patch search, which finds no gate of
+2dc44cc's channel that gives it (runs/26), so the current RTL is laid out
+anew, and the stage stays in the tree, outside CI, as it was.
 
 `make signoff` and `make signoff-eco` (90 minutes) fail unless every run
 ends in SIGNOFF PASS and every own check passes; `make signoff` runs each
