@@ -1163,8 +1163,11 @@ Two more steps stand in the flow since (runs/25):
    the mean of every register after the functional reference at fast, so
    that the fit's hold floor serves both modes.
 
-On the committed layout every PHY path meets at sign-off with a few
-picoseconds to spare (runs/25, attempt 20).
+On the layouts of runs/25 (attempt 20) every PHY path met at sign-off with a
+few picoseconds to spare. On the layouts rebuilt for the write buffer's room
+threshold the channel's shorter clk_core tree moved its PHY input window
+0.14 ns earlier, and the top's PHY inputs miss by 0.075 ns at slow
+(runs/26).
 
 Split of the PHY budgets between the levels
 -------------------------------------------
