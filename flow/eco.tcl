@@ -72,11 +72,21 @@ proc route_changed_nets {before label} {
   return $changed_cells
 }
 
-set before [cell_places]
+# Slew and capacitance violations as timed now, printed; returns their sum
+proc electrical_violations {when} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "$when, at sign-off's extraction: $slews slew and $caps capacitance violations"
+  return [expr {$slews + $caps}]
+}
 
-set violations [sta::max_slew_violation_count]
-set cap_violations [sta::max_capacitance_violation_count]
-puts "Before the ECO, at sign-off's extraction: $violations slew and $cap_violations capacitance violations"
+# The ECO's electrical repair, with the level's eco_margin in hand
+proc eco_repair_design {} {
+  repair_design -cap_margin $::eco_margin -slew_margin $::eco_margin -max_wire_length $::max_wire_length
+}
+
+set before [cell_places]
+electrical_violations "Before the ECO"
 
 global_route -start_incremental
 
@@ -162,7 +172,7 @@ if {[llength $hardened_blocks] > 0} {
 # The budgets' reference registers again, on the extracted and balanced trees
 read_tree_constraints
 
-repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $max_wire_length
+eco_repair_design
 
 # Hold on the extracted wires. The nets that the clock padding and the
 # repair itself add carry no parasitics until they are routed, and at the
@@ -189,25 +199,19 @@ route_changed_nets $before ECO
 # 72 fF against 64 on one layout), so a second electrical repair runs on
 # these wires, and a violation left after it stops the flow.
 extract_corners $build/5_3_eco_after
-set violations [sta::max_slew_violation_count]
-set cap_violations [sta::max_capacitance_violation_count]
-puts "After the ECO, at sign-off's extraction: $violations slew and $cap_violations capacitance violations"
-if {$violations + $cap_violations > 0} {
+if {[electrical_violations "After the ECO"] > 0} {
   set before [cell_places]
   global_route -start_incremental
-  repair_design -cap_margin $eco_margin -slew_margin $eco_margin -max_wire_length $max_wire_length
+  eco_repair_design
   detailed_placement
   if {[catch {check_placement -verbose} message]} {
     flow_fail "placement is not legal after the second electrical repair: $message"
   }
   route_changed_nets $before "second electrical repair"
   extract_corners $build/5_3_eco_after
-  set violations [sta::max_slew_violation_count]
-  set cap_violations [sta::max_capacitance_violation_count]
-  puts "After the second electrical repair, at sign-off's extraction: $violations slew and\
-    $cap_violations capacitance violations"
-  if {$violations + $cap_violations > 0} {
-    flow_fail "$violations slew and $cap_violations capacitance violations after the ECO"
+  set left [electrical_violations "After the second electrical repair"]
+  if {$left > 0} {
+    flow_fail "$left slew and capacitance violations after the ECO"
   }
 }
 
