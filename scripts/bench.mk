@@ -36,17 +36,6 @@ bench-long:
 	  fi; \
 	done; exit $$status
 
-# The same run on a copy of the RTL whose OPS_DONE carries early
-test-bench-long:
-	rm -rf $(BENCH)/carry_fault
-	mkdir -p $(BENCH)/carry_fault
-	cp -r rtl $(BENCH)/carry_fault/rtl
-	patch -p1 -s -d $(BENCH)/carry_fault < $(BENCH_CASES)/ops_carry_bit6.patch
-	! cmp -s rtl/nfc_timing_engine.sv $(BENCH)/carry_fault/rtl/nfc_timing_engine.sv
-	@printf '%s\n' $(patsubst rtl/%,$(BENCH)/carry_fault/rtl/%,$(FILES_$(TOP))) $(BENCH_SOURCES) \
-	  > $(BENCH)/carry_fault/files.f
-	$(call expect_own_failure,ops_carry_bit6,$(call bench_verdict,$(BENCH)/carry_fault/files.f,$(BENCH)/carry_fault/counter_carry.log,+test=counter_carry),register 1[0-9a-f]c reads 0001ffff. expected 0000ffff,$(BENCH)/carry_fault/verdict.log)
-
 # $(call faulty_copy,name,patch,changed file): a copy of the RTL with one
 # deliberate fault from tests/cases/mutants, and its file list
 define faulty_copy
@@ -58,6 +47,11 @@ define faulty_copy
 	@printf '%s\n' $(patsubst rtl/%,$(BENCH)/$(1)/rtl/%,$(FILES_$(TOP))) $(BENCH_SOURCES) \
 	  > $(BENCH)/$(1)/files.f
 endef
+
+# The same run on a copy of the RTL whose OPS_DONE carries early
+test-bench-long:
+	$(call faulty_copy,carry_fault,ops_carry_bit6.patch,nfc_timing_engine.sv)
+	$(call expect_own_failure,ops_carry_bit6,$(call bench_verdict,$(BENCH)/carry_fault/files.f,$(BENCH)/carry_fault/counter_carry.log,+test=counter_carry),register 1[0-9a-f]c reads 0001ffff. expected 0000ffff,$(BENCH)/carry_fault/verdict.log)
 
 # host_room on a copy of the RTL whose write buffer shows room with 16 words
 # free: the stream stalls on an allowed beat and the block deadlocks
