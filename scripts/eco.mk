@@ -19,7 +19,7 @@
 ECO := $(BUILD)/eco
 ECO_LEVELS := $(CHANNEL) $(TOP)
 
-.PHONY: eco-base-sources eco-base eco-channel eco-top views-eco-channel views-eco-top \
+.PHONY: eco-base-sources eco-base metal-eco-channel metal-eco-top views-eco-channel views-eco-top \
 	gds-eco-channel gds-eco-top check-spares-eco test-eco-checks test-eco-base test-eco-base-history
 
 # The base
@@ -105,8 +105,10 @@ $(ECO)/$(1)/final.odb $(ECO)/$(1)/final.def $(ECO)/$(1)/final.v \
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_stage_rule,$(level))))
 
-eco-channel: $(ECO)/$(CHANNEL)/final.odb
-eco-top: $(ECO)/$(TOP)/final.odb
+# Named apart from the top's own ECO stage (make eco-top), which a target of
+# the same name here would extend with this stage's prerequisites
+metal-eco-channel: $(ECO)/$(CHANNEL)/final.odb
+metal-eco-top: $(ECO)/$(TOP)/final.odb
 
 # Views of the ECO'd levels, one corner a session as for the base
 define eco_views_rule
