@@ -218,6 +218,28 @@ host_room, the three fault runs, the ECO base step's history test and the
 lockstep runs pass. The channel's hand-off folder was made; the top's was
 not, as its 200 MHz run is OPEN.
 
+Excerpts of the runs' logs (build/signoff_NAME.log and the make call's own
+output; the slack line is cut after the endpoint count):
+
+.. code-block:: text
+
+   SIGNOFF PASS nfc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS nfc_channel_166: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  slack        41 of 42 items passed, 109 s
+           fail setup/func/slow_1p08V_125C: -0.074754 ns (at least 0), phy1_dq_in[2] to u_channel1/phy_dq_in[2]; 34 of 4004 endpoints miss, by 1.37 ns in all
+   SIGNOFF OPEN ferdinand_nfc (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ferdinand_nfc_166: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FLAT TIMING FAIL (slow): setup slack -0.075 ns, 34 endpoints, tns -1.374 ns
+   FLAT TIMING PASS (fast)
+   TARGETS FAIL: 1 missed or unmeasurable: channel utilization (final, target 53% within 0.32 points, what one of 168 rows moves it) 53.46% against 52.68 to 53.32%
+   HANDOFF DONE (nfc_channel): 21 files and MANIFEST.tsv in build/handoff/nfc_channel
+   HANDOFF FAIL (ferdinand_nfc): sign-off verdict OPEN in build/signoff/ferdinand_nfc/report.json
+
+The ECO's two helpers were then folded into procedures (electrical counts
+and the repair call), and the top's ECO stage was run again: its database
+came out the same, so the finish stage did not run and the top's DEF stays
+md5 29622309.
+
 .. image:: ../doc/images/ferdinand_nfc_runs26_final.png
    :alt: Routed top of runs/26 (DEF md5 29622309), drawn by flow/picture.tcl
 
