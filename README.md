@@ -23,7 +23,7 @@ shows room with 20 words free, so a host may send 16 words for a channel
 after every look at its bit and the write stream never stalls on it
 (specification, Host streams; the bench's host_room run). The layouts were
 rebuilt from that RTL by c0cf748's flow (channel DEF md5 7f7d0579, top
-29622309; runs/26). In whole runs with --record the channel ends in SIGNOFF
+29622309; runs/26; b15fb06's flow gives the same top). In whole runs with --record the channel ends in SIGNOFF
 PASS at both grades and the top in SIGNOFF PASS at 166 MHz; at 200 MHz the
 top is SIGNOFF OPEN, with its PHY inputs 0.075 ns short at slow, after three
 attempts on the routed top. The channel's utilization is 53.46%, 0.14
