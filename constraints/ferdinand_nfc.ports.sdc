@@ -18,12 +18,13 @@ if {[info commands port_clock_reference] eq ""} {
 set_load 0.020 [all_outputs]
 
 # PHY of each channel, south edge, clk_core
+set ::phy_budget_ns 3.9
 set outside [port_clock_reference clk_core]
 set phy_inputs [get_ports {phy*_dq_in*}]
 set phy_outputs [get_ports -filter "direction == output" phy*]
-set_input_delay {*}$outside -max 3.9 $phy_inputs
+set_input_delay {*}$outside -max $::phy_budget_ns $phy_inputs
 set_input_delay {*}$outside -min 0.0 $phy_inputs
-set_output_delay {*}$outside -max 3.9 $phy_outputs
+set_output_delay {*}$outside -max $::phy_budget_ns $phy_outputs
 set_output_delay {*}$outside -min 0.0 $phy_outputs
 
 # R/B# is asynchronous and goes through the top's strip to the channels'

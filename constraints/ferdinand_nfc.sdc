@@ -25,10 +25,12 @@ set_disable_timing -from S -to X [get_cells -filter "ref_name == sg13g2_mux2_2" 
 # The PHY's window at 200 MHz is closed by the port buffers, the hold repair
 # and the trees, never by repair on these paths: its rebuffering put inverter
 # pairs and repeaters into the south strip, which crowded it and made the
-# paths longer. Layout therefore gives the PHY ports 0.3 ns more than sign-off.
+# paths longer. Layout therefore gives the PHY ports 0.3 ns more than sign-off;
+# the port fit (flow/port_fit.tcl) takes the allowance back off its readings.
+set ::phy_layout_allowance 0.3
 set outside [port_clock_reference clk_core]
-set_input_delay {*}$outside -max 3.6 $phy_inputs
-set_output_delay {*}$outside -max 3.6 $phy_outputs
+set_input_delay {*}$outside -max [expr {$::phy_budget_ns - $::phy_layout_allowance}] $phy_inputs
+set_output_delay {*}$outside -max [expr {$::phy_budget_ns - $::phy_layout_allowance}] $phy_outputs
 
 # Lockup latches in layout
 # Sign-off's extraction read one latch's way to its scan input 4 ps over the

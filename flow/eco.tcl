@@ -199,6 +199,26 @@ route_changed_nets $before ECO
 # 72 fF against 64 on one layout), so a second electrical repair runs on
 # these wires, and a violation left after it stops the flow.
 extract_corners $build/5_3_eco_after
+
+# The PHY inputs' window at 200 MHz is a few hundredths of a nanosecond wide,
+# and the fit above reads the nets that it joins or adds with no wire. On the
+# extracted routes their chains are sized again, each buffer where it stands,
+# and only the nets of the cells that this changes are routed again.
+if {[info exists port_fit_inputs]} {
+  report_port_fit "After the ECO's routing"
+  set before [cell_places]
+  global_route -start_incremental
+  refit_port_buffers
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement is not legal after the port refit: $message"
+  }
+  if {[route_changed_nets $before "port refit"] > 0} {
+    extract_corners $build/5_3_eco_after
+    report_port_fit "After the port refit"
+  }
+}
+
 if {[electrical_violations "After the ECO"] > 0} {
   set before [cell_places]
   global_route -start_incremental

@@ -46,8 +46,87 @@ proc port_slacks {port direction} {
   return $slacks
 }
 
+# Early and late arrival (ns) of the clock's rising edge at a register's
+# clock pin at a corner
+proc pin_clock_arrival {pin clock corner} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    flow_fail "no arrival of $clock at [get_full_name $pin] at $corner for the port fit"
+  }
+  return [list $early $late]
+}
+
+# Sign-off times each corner in a session of its own, and the budgets count
+# there from the register nearest that corner's mean arrival; the flow's
+# both. The top's clk_core registers stand in groups about 0.05 ns apart, and
+# the two picks can differ (runs/27). For each corner: the register that
+# sign-off takes, and how much earlier and later its clock arrives than at
+# the flow's reference (ns).
+proc signoff_reference_shift {clock} {
+  set sinks [::clock_arrival::sinks $clock]
+  set flow_pin [lindex [at_mean_arrival $clock] 3]
+  set shift {}
+  foreach corner {slow fast} {
+    if {![dict exists $sinks $corner]} {
+      flow_fail "no $clock register at $corner for the port fit's reference"
+    }
+    set pins [dict get $sinks $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set ranked {}
+    dict for {pin time} $pins {
+      lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    lassign [pin_clock_arrival $flow_pin $clock $corner] flow_early flow_late
+    lassign [pin_clock_arrival $chosen $clock $corner] early late
+    dict set shift $corner [list [get_full_name $chosen] [expr {$early - $flow_early}] [expr {$late - $flow_late}]]
+    puts [format "Port fit reference at %s: sign-off's %s, flow's %s, early %+.4f ns, late %+.4f ns" $corner \
+            [get_full_name $chosen] [get_full_name $flow_pin] [expr {$early - $flow_early}] [expr {$late - $flow_late}]]
+  }
+  set ::port_fit_shift $shift
+}
+
+# Setup at slow and hold at fast through a port (ns), without the layout's
+# allowance on the PHY budgets and from sign-off's reference at each corner.
+# An input's data leave with the reference's clock (late at slow, early at
+# fast); an output's are caught by it (early at slow, late at fast). On the
+# extracted routes the inputs' figures equal those of sign-off's slack check;
+# the outputs' came out up to 0.18 ns lower than sign-off's (runs/27).
+proc port_signoff_slacks {port direction} {
+  lassign [port_slacks $port $direction] setup hold
+  lassign [dict get $::port_fit_shift slow] -> slow_early slow_late
+  lassign [dict get $::port_fit_shift fast] -> fast_early fast_late
+  set setup [expr {$setup * 1e9 - $::phy_layout_allowance}]
+  set hold [expr {$hold * 1e9}]
+  if {$direction eq "input"} {
+    return [list [expr {$setup - $slow_late}] [expr {$hold + $fast_early}]]
+  }
+  return [list [expr {$setup + $slow_early}] [expr {$hold - $fast_late}]]
+}
+
+# Whether cells of a port's chain, read as {keeps setup hold}, do better than
+# the best so far. Centred directions take the largest of the smaller of
+# setup and hold; the others the most setup with hold at their floor, and
+# where no choice keeps the floor, the most hold.
+proc fit_better {direction candidate best} {
+  if {$best eq ""} {
+    return 1
+  }
+  lassign $candidate keeps setup hold
+  lassign $best best_keeps best_setup best_hold
+  if {$direction in $::port_fit_centred} {
+    return [expr {min($setup, $hold) > min($best_setup, $best_hold)}]
+  }
+  return [expr {($keeps && (!$best_keeps || $setup > $best_setup)) || (!$keeps && !$best_keeps && $hold > $best_hold)}]
+}
+
 # A direction's hold floor at fast (ns)
 proc port_fit_floor {direction} {
+  if {$direction in $::port_fit_centred} {
+    return 0.0
+  }
   return [dict get $::port_fit_hold_floor $direction]
 }
 
@@ -57,19 +136,19 @@ proc port_own_buffer {direction chain} {
 }
 
 # Buffers that the repairs put between the port's own buffer and the channel
-# go where hold at fast keeps the floor without them. Timed before the ECO
-# routes it, the joined net has no wire yet, which makes the path faster than
-# it will be: hold as read is the least it will come to, and setup has to gain
-# port_fit_removal_gain (ns) on that reading. A buffer that stays is put back
-# with its cell at its place.
-proc fit_remove_buffers {port direction chain} {
+# go where the chain does better without them. Timed before the ECO routes
+# it, the joined net has no wire yet, which makes the path faster than it
+# will be: hold as read is the least it will come to, and setup the most.
+# With a floor, hold has to keep it without them and setup has to gain
+# port_fit_removal_gain (ns) on that reading; a centred direction sizes the
+# shorter chain again and compares it as size_chain does. A buffer that
+# stays is put back with its cell at its place. Returns {chain best}.
+proc fit_remove_buffers {port direction chain best} {
   set floor [port_fit_floor $direction]
-  set kept {}
+  set kept $chain
   set port_buffer [port_own_buffer $direction $chain]
-  lassign [port_slacks $port $direction] setup hold
   foreach inst $chain {
     if {$inst eq $port_buffer} {
-      lappend kept $inst
       continue
     }
     set name [get_full_name $inst]
@@ -78,25 +157,36 @@ proc fit_remove_buffers {port direction chain} {
     lassign [instance_center $db_inst] x y
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] \
                  -filter "direction == input"]
+    set at [lsearch -exact $kept $inst]
+    set shorter [lreplace $kept $at $at]
     remove_buffers [list $inst]
-    lassign [port_slacks $port $direction] new_setup new_hold
-    if {$new_hold * 1e9 >= $floor && ($new_setup - $setup) * 1e9 >= $::port_fit_removal_gain} {
+    if {$direction in $::port_fit_centred} {
+      set with [size_chain $port $direction $shorter [lrepeat [llength $shorter] $::port_fit_cells]]
+      set removed [fit_better $direction $with $best]
+    } else {
+      lassign [port_signoff_slacks $port $direction] setup hold
+      set with [list [expr {$hold >= $floor}] $setup $hold [lmap i $shorter {get_property $i ref_name}]]
+      set removed [expr {$hold >= $floor && $setup - [lindex $best 1] >= $::port_fit_removal_gain}]
+    }
+    if {$removed} {
       puts [format "Port fit %s: %s %s removed, setup %.3f ns, hold %.3f ns" [get_full_name $port] $name $cell \
-              [expr {$new_setup * 1e9}] [expr {$new_hold * 1e9}]]
-      set setup $new_setup
-      set hold $new_hold
+              [lindex $with 1] [lindex $with 2]]
+      set kept $shorter
+      set best $with
       continue
     }
     set net [get_nets -of_objects [lindex $loads 0]]
     set back [insert_buffer -net $net -buffer_cell $cell -load_pins $loads -location [list $x $y]]
-    lappend kept $back
+    set kept [linsert $shorter $at $back]
+    foreach i $kept c [lindex $best 3] {
+      replace_cell $i $c
+    }
   }
-  return $kept
+  return [list $kept $best]
 }
 
-# The cells out of cells_per_position for each buffer of a chain that give
-# the most setup at slow with hold at fast at the floor; where no choice keeps
-# the floor, the one with the most hold. Leaves the chain with them and
+# The cells out of cells_per_position for each buffer of a chain that do
+# best by fit_better, on sign-off's reading. Leaves the chain with them and
 # returns {keeps setup hold cells}.
 proc size_chain {port direction chain cells_per_position} {
   set choices [list {}]
@@ -114,12 +204,10 @@ proc size_chain {port direction chain cells_per_position} {
     foreach inst $chain cell $choice {
       replace_cell $inst $cell
     }
-    lassign [port_slacks $port $direction] setup hold
-    set keeps [expr {$hold * 1e9 >= [port_fit_floor $direction]}]
-    if {$best eq ""
-        || ($keeps && (![lindex $best 0] || $setup > [lindex $best 1]))
-        || (!$keeps && ![lindex $best 0] && $hold > [lindex $best 2])} {
-      set best [list $keeps $setup $hold $choice]
+    lassign [port_signoff_slacks $port $direction] setup hold
+    set candidate [list [expr {$hold >= [port_fit_floor $direction]}] $setup $hold $choice]
+    if {[fit_better $direction $candidate $best]} {
+      set best $candidate
     }
   }
   foreach inst $chain cell [lindex $best 3] {
@@ -128,13 +216,15 @@ proc size_chain {port direction chain cells_per_position} {
   return $best
 }
 
-# One more buffer, of port_fit_extra_cells, beside the port's own buffer,
-# where the cells alone reach the hold floor only with a delay cell: a small
-# buffer takes a tenth of a nanosecond less at slow. It stays where it gives
-# more setup with the floor kept.
+# One more buffer, of port_fit_extra_cells, beside the port's own buffer:
+# with a floor, where the cells alone reach it only with a delay cell, since
+# a small buffer takes a tenth of a nanosecond less at slow; in a centred
+# direction, beside a port buffer that stands alone. It stays where the
+# longer chain does better. Returns {chain best}.
 proc fit_extra_buffer {port direction chain best} {
-  if {![regexp {dlygate} [lindex $best 3]] && [lindex $best 0]} {
-    return $chain
+  set centred [expr {$direction in $::port_fit_centred}]
+  if {$centred ? [llength $chain] > 1 : (![regexp {dlygate} [lindex $best 3]] && [lindex $best 0])} {
+    return [list $chain $best]
   }
   set before [lindex $best 3]
   set port_buffer [port_own_buffer $direction $chain]
@@ -155,57 +245,116 @@ proc fit_extra_buffer {port direction chain best} {
     lappend positions [expr {$inst eq $extra ? $::port_fit_extra_cells : $::port_fit_cells}]
   }
   set with [size_chain $port $direction $longer $positions]
-  if {[lindex $with 0] && (![lindex $best 0] || [lindex $with 1] > [lindex $best 1])} {
+  if {$centred ? [fit_better $direction $with $best]
+      : ([lindex $with 0] && (![lindex $best 0] || [lindex $with 1] > [lindex $best 1]))} {
     puts [format "Port fit %s: one more buffer, %s, setup %.3f ns, hold %.3f ns" [get_full_name $port] \
-            [join [lindex $with 3] ,] [expr {[lindex $with 1] * 1e9}] [expr {[lindex $with 2] * 1e9}]]
-    return $longer
+            [join [lindex $with 3] ,] [lindex $with 1] [lindex $with 2]]
+    return [list $longer $with]
   }
   remove_buffers [list $extra]
   foreach inst $chain cell $before {
     replace_cell $inst $cell
   }
+  return [list $chain $best]
+}
+
+# The ports of the fit, by direction
+proc port_fit_ports {direction} {
+  set patterns [expr {$direction eq "input" ? $::port_fit_inputs : $::port_fit_outputs}]
+  set ports [get_ports -quiet $patterns]
+  if {[llength $ports] == 0} {
+    flow_fail "no port matches the port fit's $direction patterns"
+  }
+  return $ports
+}
+
+proc port_chain {port direction} {
+  set chain [port_buffer_chain $port $direction]
+  if {[llength $chain] == 0} {
+    flow_fail "port [get_full_name $port] has no buffer to size"
+  }
+  if {[llength $chain] > 3} {
+    flow_fail "port [get_full_name $port] has [llength $chain] buffers in a row, more than the fit tries"
+  }
   return $chain
+}
+
+# One port's chain: its cells, then one more buffer or one fewer where that
+# does better. Returns {chain best}.
+proc fit_port {port direction} {
+  set chain [port_chain $port $direction]
+  set best [size_chain $port $direction $chain [lrepeat [llength $chain] $::port_fit_cells]]
+  lassign [fit_extra_buffer $port $direction $chain $best] chain best
+  if {[llength $chain] > 1} {
+    lassign [fit_remove_buffers $port $direction $chain $best] chain best
+  }
+  return [list $chain $best]
 }
 
 # PHY port buffers sized for the PHY's window. The repairs on the global
 # routes' estimates leave delay cells on PHY ports (0.27 ns at slow on an
 # input, 0.41 ns on an output) where the extracted wires keep 0.08 to 0.2 ns
 # of hold at fast. Each port's chain of buffers takes the cells, out of
-# port_fit_cells, that give the most setup at slow while hold at fast keeps
-# the direction's floor; then one more buffer or one fewer where that gives
-# more setup with the floor kept. Cells keep their places; detailed placement
-# and the ECO's routing follow.
+# port_fit_cells, that do best by fit_better; then one more buffer or one
+# fewer where that does better. Cells keep their places; detailed placement and the ECO's
+# routing follow.
 proc fit_port_buffers {} {
-  global port_fit_inputs port_fit_outputs port_fit_cells
+  signoff_reference_shift $::port_fit_clock
   set changed 0
-  foreach direction {input output} patterns [list $port_fit_inputs $port_fit_outputs] {
-    set ports [get_ports -quiet $patterns]
-    if {[llength $ports] == 0} {
-      flow_fail "no port matches the port fit's $direction patterns"
-    }
-    foreach port $ports {
-      set chain [port_buffer_chain $port $direction]
-      if {[llength $chain] == 0} {
-        flow_fail "port [get_full_name $port] has no buffer to size"
-      }
-      if {[llength $chain] > 3} {
-        flow_fail "port [get_full_name $port] has [llength $chain] buffers in a row, more than the fit tries"
-      }
-      set before [lmap inst $chain {get_property $inst ref_name}]
-      set best [size_chain $port $direction $chain [lrepeat [llength $chain] $port_fit_cells]]
-      set chain [fit_extra_buffer $port $direction $chain $best]
+  foreach direction {input output} {
+    foreach port [port_fit_ports $direction] {
+      set before [lmap inst [port_chain $port $direction] {get_property $inst ref_name}]
+      lassign [fit_port $port $direction] chain best
       set choice [lmap inst $chain {get_property $inst ref_name}]
-      if {[llength $chain] > 1} {
-        set chain [fit_remove_buffers $port $direction $chain]
-        set choice [lmap inst $chain {get_property $inst ref_name}]
-      }
-      lassign [port_slacks $port $direction] setup hold
+      lassign [port_signoff_slacks $port $direction] setup hold
       if {$choice ne $before} {
         incr changed
       }
       puts [format "Port fit %s: %s -> %s, setup %.3f ns at slow, hold %.3f ns at fast" \
-              [get_full_name $port] [join $before ,] [join $choice ,] [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+              [get_full_name $port] [join $before ,] [join $choice ,] $setup $hold]
     }
   }
   puts "Port fit: $changed ports with new cells"
+}
+
+# On the ECO's routes, extracted: the centred directions' chains sized again
+# on their own wires, each buffer where it stands. Returns the number of
+# ports with new cells.
+proc refit_port_buffers {} {
+  signoff_reference_shift $::port_fit_clock
+  set changed 0
+  foreach direction $::port_fit_centred {
+    foreach port [port_fit_ports $direction] {
+      set chain [port_chain $port $direction]
+      set before [lmap inst $chain {get_property $inst ref_name}]
+      set best [size_chain $port $direction $chain [lrepeat [llength $chain] $::port_fit_cells]]
+      if {[lindex $best 3] ne $before} {
+        incr changed
+        puts [format "Port refit %s: %s -> %s, setup %.3f ns at slow, hold %.3f ns at fast" \
+                [get_full_name $port] [join $before ,] [join [lindex $best 3] ,] [lindex $best 1] [lindex $best 2]]
+      }
+    }
+  }
+  puts "Port refit: $changed ports with new cells"
+  return $changed
+}
+
+# The centred directions' ports at their worst
+proc report_port_fit {when} {
+  signoff_reference_shift $::port_fit_clock
+  foreach direction $::port_fit_centred {
+    set worst_setup ""
+    set worst_hold ""
+    foreach port [port_fit_ports $direction] {
+      lassign [port_signoff_slacks $port $direction] setup hold
+      if {$worst_setup eq "" || $setup < [lindex $worst_setup 0]} {
+        set worst_setup [list $setup [get_full_name $port]]
+      }
+      if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+        set worst_hold [list $hold [get_full_name $port]]
+      }
+    }
+    puts [format "%s, PHY %ss without the layout's allowance: setup %.3f ns at slow (%s), hold %.3f ns at fast (%s)" $when \
+            $direction [lindex $worst_setup 0] [lindex $worst_setup 1] [lindex $worst_hold 0] [lindex $worst_hold 1]]
+  }
 }
