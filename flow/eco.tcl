@@ -203,19 +203,24 @@ extract_corners $build/5_3_eco_after
 # The PHY inputs' window at 200 MHz is a few hundredths of a nanosecond wide,
 # and the fit above reads the nets that it joins or adds with no wire. On the
 # extracted routes their chains are sized again, each buffer where it stands,
-# and only the nets of the cells that this changes are routed again.
+# and only the nets of the cells that this changes are routed again; a
+# second pass reads those routes in turn.
+set port_refit_passes 2
 if {[info exists port_fit_inputs]} {
   report_port_fit "After the ECO's routing"
-  set before [cell_places]
-  global_route -start_incremental
-  refit_port_buffers
-  detailed_placement
-  if {[catch {check_placement -verbose} message]} {
-    flow_fail "placement is not legal after the port refit: $message"
-  }
-  if {[route_changed_nets $before "port refit"] > 0} {
+  for {set pass 1} {$pass <= $port_refit_passes} {incr pass} {
+    set before [cell_places]
+    global_route -start_incremental
+    refit_port_buffers
+    detailed_placement
+    if {[catch {check_placement -verbose} message]} {
+      flow_fail "placement is not legal after the port refit: $message"
+    }
+    if {[route_changed_nets $before "port refit"] == 0} {
+      break
+    }
     extract_corners $build/5_3_eco_after
-    report_port_fit "After the port refit"
+    report_port_fit "After port refit $pass"
   }
 }
 

@@ -113,15 +113,17 @@ set hold_exempt_outputs {phy*_ce_n* phy*_cle phy*_ale phy*_we_n phy*_re_n phy*_w
 set hold_exempt_inputs {phy*_dq_in*}
 # PHY port buffers sized on the extracted routes in the ECO (flow/port_fit.tcl),
 # read without the layout's allowance on the PHY budgets and from sign-off's
-# reference at each corner. The outputs, which
-# have tenths of a nanosecond to spare, take the cells that leave the most
-# setup at slow with the floor's hold kept at fast, one more buffer where
-# only a delay cell would reach the floor, and the repairs' buffers gone
-# where hold keeps the floor without them. The inputs' window at 200 MHz is
-# a few hundredths wide: they take the cells, and one buffer or two, that
-# leave the most of the smaller of setup at slow and hold at fast, and are
-# sized again on the ECO's extracted routes. The PHY nets are tens of
-# micrometres long, so the smallest buffers serve here.
+# reference at each corner. Hold at fast at its floor comes first, since it
+# holds at both grades. The outputs, which have tenths of a nanosecond to
+# spare, then take the cells that leave the most setup at slow, one more
+# buffer where only a delay cell would reach the floor, and the repairs'
+# buffers gone where hold keeps the floor without them. The inputs' window
+# at 200 MHz is a few hundredths wide: among the cells, and one buffer or
+# two, that keep their floor, they take those that leave the most of the
+# smaller of setup at slow and hold at fast, and are sized again on the
+# ECO's extracted routes, where the fit's figures are sign-off's own; their
+# floor is therefore 0. The PHY nets are tens of micrometres long, so the
+# smallest buffers serve here.
 set port_fit_clock clk_core
 set port_fit_inputs $hold_exempt_inputs
 set port_fit_outputs $hold_exempt_outputs
@@ -130,7 +132,8 @@ set port_fit_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_b
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set port_fit_extra_cells {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set port_fit_removal_gain 0.03
-set port_fit_hold_floor {output 0.01}
+set port_fit_hold_floor {input 0.0 output 0.01}
+set port_refit_gain 0.001
 # SRAM clock pins within this of their registers' mean arrival keep no padding
 set sram_clock_tolerance 0.1
 # The top's nets run millimetres between the channels and the shared logic.

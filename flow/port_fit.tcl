@@ -107,9 +107,10 @@ proc port_signoff_slacks {port direction} {
 }
 
 # Whether cells of a port's chain, read as {keeps setup hold}, do better than
-# the best so far. Centred directions take the largest of the smaller of
-# setup and hold; the others the most setup with hold at their floor, and
-# where no choice keeps the floor, the most hold.
+# the best so far. Hold at its floor comes first, since it holds at either
+# grade; then centred directions take the largest of the smaller of setup
+# and hold, the others the most setup. Where no choice keeps the floor, the
+# most hold.
 proc fit_better {direction candidate best} {
   if {$best eq ""} {
     return 1
@@ -117,16 +118,14 @@ proc fit_better {direction candidate best} {
   lassign $candidate keeps setup hold
   lassign $best best_keeps best_setup best_hold
   if {$direction in $::port_fit_centred} {
-    return [expr {min($setup, $hold) > min($best_setup, $best_hold)}]
+    set setup [expr {min($setup, $hold)}]
+    set best_setup [expr {min($best_setup, $best_hold)}]
   }
   return [expr {($keeps && (!$best_keeps || $setup > $best_setup)) || (!$keeps && !$best_keeps && $hold > $best_hold)}]
 }
 
 # A direction's hold floor at fast (ns)
 proc port_fit_floor {direction} {
-  if {$direction in $::port_fit_centred} {
-    return 0.0
-  }
   return [dict get $::port_fit_hold_floor $direction]
 }
 
@@ -318,8 +317,10 @@ proc fit_port_buffers {} {
 }
 
 # On the ECO's routes, extracted: the centred directions' chains sized again
-# on their own wires, each buffer where it stands. Returns the number of
-# ports with new cells.
+# on their own wires, each buffer where it stands. New cells stay where they
+# gain port_refit_gain (ns) on the present ones, so that a pass does not
+# undo the last one's choice on the wires that it rerouted. Returns the
+# number of ports with new cells.
 proc refit_port_buffers {} {
   signoff_reference_shift $::port_fit_clock
   set changed 0
@@ -327,7 +328,16 @@ proc refit_port_buffers {} {
     foreach port [port_fit_ports $direction] {
       set chain [port_chain $port $direction]
       set before [lmap inst $chain {get_property $inst ref_name}]
+      lassign [port_signoff_slacks $port $direction] setup hold
+      set now [list [expr {$hold >= [port_fit_floor $direction]}] [expr {$setup - $::port_refit_gain}] \
+                 [expr {$hold - $::port_refit_gain}] $before]
       set best [size_chain $port $direction $chain [lrepeat [llength $chain] $::port_fit_cells]]
+      if {![fit_better $direction $best $now]} {
+        foreach inst $chain cell $before {
+          replace_cell $inst $cell
+        }
+        set best $now
+      }
       if {[lindex $best 3] ne $before} {
         incr changed
         puts [format "Port refit %s: %s -> %s, setup %.3f ns at slow, hold %.3f ns at fast" \
