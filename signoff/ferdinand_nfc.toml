@@ -11,6 +11,10 @@ name = "nfc_channel"
 lef = "build/nfc_channel/views/nfc_channel.lef"
 gds = "build/nfc_channel/final.gds"
 lib = { slow = "build/nfc_channel/views/nfc_channel_slow.lib", typical = "build/nfc_channel/views/nfc_channel_typ.lib", fast = "build/nfc_channel/views/nfc_channel_fast.lib" }
+# Its level run is the channel's own at this grade, whose power each copy
+# counts with. Without this line the newest channel run under build/signoff
+# served, the 166 MHz one when the top's runs alone were made again (runs/27).
+report = "build/signoff/nfc_channel/report.json"
 
 # Timing modes at the 200 MHz grade. NFC_GRADE is set even though it is the
 # SDC's default, so that a grade left in the caller's environment can't
