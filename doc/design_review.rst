@@ -586,12 +586,14 @@ committed flow.
        own clock pads are unannotated too, so the reference it reads may
        stand early.
      - medium
-     - None in the fit. Its figures and sign-off's stand side by side in
-       runs/25 (sign-off's hold up to 0.015 ns below the fit's floor), and
-       the floor was set from sign-off's reading. Timing the fitted ports
-       again after the ECO's extraction, and failing below the floor, is
-       not built and is listed.
-     - runs/25, attempts 18 to 20
+     - Since runs/27 the PHY inputs are sized again twice on the ECO's
+       extracted routes, where the fit's figures equal sign-off's slack
+       check, and the fit reads from sign-off's reference at each corner.
+       The ECO prints the inputs' worst setup and hold after each pass; it
+       does not fail on them, since sign-off's slack check judges them. The
+       outputs are not sized again; their figures in the fit stand up to
+       0.18 ns below sign-off's.
+     - runs/25, attempts 18 to 20; runs/27
    * - G16
      - With buf_1 and buf_2 at the PHY ports, about 17 fF more load than
        extracted would take the outputs' +0.06 to +0.08 ns of setup, and

@@ -1135,16 +1135,20 @@ has no margin at the PHY without a change that the review has to see first
 
 Two more steps stand in the flow since (runs/25):
 
-#. Port buffers fitted on the extracted routes. The repairs on the global
-   routes' estimates leave delay cells and extra buffers on PHY ports that
-   the extracted wires do not need, and a delay cell costs about three
-   times its hold at fast in setup at slow. The top's ECO sizes each PHY
-   port's chain of buffers for the most setup at slow with a floor of hold
-   at fast, removes the repairs' buffers where the floor holds without them,
-   and adds one small buffer where only a delay cell would reach it. The
-   inputs' floor is 0.02 ns as the fit reads it; sign-off read 0.005 ns or
-   more, since the nets that the fit joins or adds carry no wire until the
-   ECO routes them.
+#. Port buffers fitted on the extracted routes, on sign-off's reading. The
+   repairs on the global routes' estimates leave delay cells and extra
+   buffers on PHY ports that the extracted wires do not need, and a delay
+   cell costs about three times its hold at fast in setup at slow. The
+   top's ECO sizes each PHY port's chain of buffers with the layout's 0.3 ns
+   allowance taken off the budgets and from the register that sign-off
+   takes as the reference at each corner; the flow's session, with both
+   corners, may pick another of the top's clk_core registers, which stand
+   in groups about 0.05 ns apart. Hold at fast at its floor comes first,
+   since it holds at both grades. The outputs then take the most setup at
+   slow, with a floor of 0.01 ns; the inputs take, out of one buffer or two,
+   the chain that leaves the most of the smaller of setup at slow and hold
+   at fast, and are sized again twice on the ECO's extracted routes, where
+   the fit's figures equal sign-off's, so that their floor is 0 (runs/27).
 #. A drop that drives the trunks alone. The centre leaf of the clk_core
    H-tree starts at the root, with the drop's steps and wire added. A
    channel whose clock pin is late by wire delay, which grows less from
@@ -1166,8 +1170,17 @@ Two more steps stand in the flow since (runs/25):
 On the layouts of runs/25 (attempt 20) every PHY path met at sign-off with a
 few picoseconds to spare. On the layouts rebuilt for the write buffer's room
 threshold the channel's shorter clk_core tree moved its PHY input window
-0.14 ns earlier, and the top's PHY inputs miss by 0.075 ns at slow
-(runs/26).
+0.14 ns earlier: with the fit of runs/25 the top's PHY inputs missed by
+0.075 ns at slow (runs/26), and with the fit on sign-off's reading channel
+0's inputs alone miss, by 0.021 ns (runs/27). They sit between a single
+port buffer, which leaves their hold at fast under 0, and two, which leave
+their setup at slow under 0. The channel's capture stands about 0.015 ns
+later at fast, relative to the reference, than channel 2's, whose inputs
+have the same single buffer and the same data arrival; a buffer on the
+channel's clock pins, tried in the fit and left out of it, moved the
+capture by more than the window, and in a probe that resized the
+reference's and the channels' clock buffers, with each port's chain as it
+stood, no setting kept every channel's inputs above 0 (runs/27).
 
 Split of the PHY budgets between the levels
 -------------------------------------------

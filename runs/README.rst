@@ -478,3 +478,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 366,195 (channel), 261,239 (top)
+   * - `27 <27-port-fit-signoff-reading.rst>`_
+     - 6dcbffb, 8f0bb48
+     - ferdinand_nfc, ECO on runs/26's routed top
+     - the port fit on sign-off's reading (allowance off, sign-off's reference at each corner), hold first, inputs centred and sized again on the extracted routes; nine attempts in all with runs/26's; whole runs of the top: PASS at 166 MHz, OPEN at 200 MHz (channel 0's PHY inputs)
+     - -0.021 (top, PHY inputs, 200 MHz)
+     - -0.083
+     - +0.0006 (top), fast
+     -
+     - 0
+     - 261,738 (top)
