@@ -60,6 +60,7 @@ proc pin_clock_arrival {pin clock corner} {
 
 # Sign-off times each corner in a session of its own, and the budgets count
 # there from the register nearest that corner's mean arrival; the flow's
+# session, with both corners, takes the one register nearest the mean at
 # both. The top's clk_core registers stand in groups about 0.05 ns apart, and
 # the two picks can differ (runs/27). For each corner: the register that
 # sign-off takes, and how much earlier and later its clock arrives than at
