@@ -24,7 +24,7 @@ after every look at its bit and the write stream never stalls on it
 (specification, Host streams; the bench's host_room run). The layouts were
 rebuilt from that RTL (runs/26), and the top's ECO now fits its PHY port
 buffers on sign-off's own reading (6dcbffb; channel DEF md5 7f7d0579, top
-e543ce7d; runs/27). In whole runs with --record the channel ends in SIGNOFF
+e543ce7d; runs/27; b8dbaf1's flow gives the same top). In whole runs with --record the channel ends in SIGNOFF
 PASS at both grades (runs/26, same channel layout) and the top in SIGNOFF
 PASS at 166 MHz; at 200 MHz the top is SIGNOFF OPEN, with channel 0's PHY
 inputs 0.021 ns short at slow (0.075 ns in runs/26), after nine attempts on
