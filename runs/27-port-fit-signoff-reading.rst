@@ -57,7 +57,11 @@ and the PHY budget as ``::phy_budget_ns``):
 On the extracted routes the fit's figures for the inputs equal sign-off's
 slack check to the picosecond (-0.006928 ns of hold at phy0_dq_in[4] in
 both in attempt 4). The outputs' figures in the fit stand up to 0.18 ns
-below sign-off's, which the fit's choice among them does not depend on.
+below sign-off's (setup at phy1_dq_delay[43], 0.026 against 0.202 ns; hold
+0.031 against 0.143 ns at channel 3's outputs): a common offset in setup
+leaves the fit's choice among their cells as it is, and their hold as the
+fit reads it is the lower, so their floor holds at sign-off with more to
+spare.
 
 Attempts
 --------
