@@ -251,6 +251,20 @@ CI (``bash .ci/run`` on a fresh clone with an empty HOME) passed on 6dcbffb:
 .. image:: ../doc/images/ferdinand_nfc_runs27_final.png
    :alt: Routed top of runs/27 (DEF md5 e543ce7d), drawn by flow/picture.tcl
 
+Reading back
+------------
+
+``git diff d311551`` was read for flow/port_fit.tcl, flow/eco.tcl,
+flow/ferdinand_nfc.tcl, the two top constraint files and
+signoff/ferdinand_nfc.toml. One repetition is left: ``pin_clock_arrival`` in
+flow/port_fit.tcl parses report_arrival's early and late figures as
+``clock_arrivals`` in flow/stage.tcl does for their mean. Sharing one
+procedure would mean changing flow/stage.tcl, an input of every layout stage
+at both levels, and so laying out and signing off both levels again for no
+change in result; it was not done. The reference pick is computed before
+each refit pass and again for each report, on the same clocks; that costs
+seconds and was left.
+
 Result
 ------
 

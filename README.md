@@ -43,7 +43,8 @@ both at 200 MHz (runs/25), lack the host_wr_room mend.
 ## Targets and results
 
 The 1.4 column gives the whole runs of runs/27 on 6dcbffb's layouts (the
-top's; the channel's figures are runs/26's on the same channel layout), at
+top's, 8f0bb48 for the 200 MHz top's power; the channel's figures are
+runs/26's on c0cf748's channel layout, the same one), at
 200 MHz unless it says otherwise. Release 1.3's come from runs/18 and
 runs/20. Power by unit,
 margins and the views' comparison: [doc/integration.rst](doc/integration.rst).
