@@ -1230,10 +1230,13 @@ Where requests meet
    * - descriptor for a missing or disabled chip enable
      - BAD_CE completion, no bus cycles, a PROGRAM's words are discarded
    * - write to DQ_DELAY during TRAIN
-     - the value is loaded, and the training overwrites it at its next step;
-       a write that meets a training load in the same or the next cycle is
-       never applied, and phy_delay_load is then high for two cycles in a
-       row with the training's code
+     - the value is loaded, and the training overwrites it at its next step.
+       A write whose code would reach phy_dq_delay in the cycle of a training
+       load never shows, and phy_delay_load is high in that cycle and the
+       next with the training's code; a write whose code reaches
+       phy_dq_delay in the cycle before a training load shows it for that
+       cycle alone, with no pulse. Either way the PHY never applies the
+       written code
 
 Revision history
 ================
