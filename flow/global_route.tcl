@@ -98,7 +98,11 @@ detailed_placement
 read_tree_constraints
 estimate_parasitics -global_routing
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+# Options that a level's settings add to the setup repair (none by default)
+if {![info exists grt_setup_options]} {
+  set grt_setup_options {}
+}
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$grt_setup_options
 hold_exempt_relax $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 read_tree_constraints

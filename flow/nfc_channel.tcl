@@ -92,6 +92,12 @@ set cts_cluster_diameter 60.0
 set clock_skip_patterns {}
 set setup_margin 0.05
 set hold_margin 0.1
+# Setup repair on the global routes adds no buffers. What misses there are
+# the PHY inputs, held by their port budgets and the layout's allowance on
+# them, which no cell reaches; the repair's buffering rebuilt the
+# scan-enable and reset fan-out trees instead (480 buffers, 3,700 um2) for
+# 1 ps.
+set grt_setup_options {-skip_buffering}
 # PHY ports whose hold is repaired only where it misses (stage.tcl,
 # hold_exempt_relax), since the PHY's window leaves no room for surplus
 set hold_exempt_clock clk_core
