@@ -213,7 +213,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 # The top's ECO: electrical repair on the extracted routes (flow/eco.tcl)
 eco-top: $(BUILD)/$(TOP)/5_3_eco.odb
 
-$(BUILD)/$(TOP)/5_3_eco.inputs: $(BUILD)/$(TOP)/5_2_route.odb flow/$(TOP).tcl flow/eco.tcl flow/port_fit.tcl \
+$(BUILD)/$(TOP)/5_3_eco.inputs: $(BUILD)/$(TOP)/5_2_route.odb flow/$(TOP).tcl flow/eco.tcl flow/port_fit.tcl flow/signoff_reference.tcl \
 		$(STAGE_COMMON) $(CONSTRAINTS_$(TOP)) FORCE
 	$(call update_stamp,$(TOOL_VERSIONS))
 

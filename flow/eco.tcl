@@ -202,16 +202,19 @@ extract_corners $build/5_3_eco_after
 
 # The PHY inputs' window at 200 MHz is a few hundredths of a nanosecond wide,
 # and the fit above reads the nets that it joins or adds with no wire. On the
-# extracted routes their chains are sized again, each buffer where it stands,
-# and only the nets of the cells that this changes are routed again; a
-# second pass reads those routes in turn.
-set port_refit_passes 2
+# extracted routes the chains that keep less than 5 ps of setup or hold are
+# sized again, each buffer where it stands, and only the nets of the cells
+# that this changes are routed again; each further pass reads those routes in
+# turn, until a pass changes nothing.
+set port_refit_passes 3
+set port_refit_target 0.005
+set port_refit_switch_gain 0.005
 if {[info exists port_fit_inputs]} {
-  report_port_fit "After the ECO's routing"
+  report_port_fit "After the ECO's routing" $build/5_3_eco_after
   for {set pass 1} {$pass <= $port_refit_passes} {incr pass} {
     set before [cell_places]
     global_route -start_incremental
-    refit_port_buffers
+    refit_port_buffers $build/5_3_eco_after
     detailed_placement
     if {[catch {check_placement -verbose} message]} {
       flow_fail "placement is not legal after the port refit: $message"
@@ -220,7 +223,7 @@ if {[info exists port_fit_inputs]} {
       break
     }
     extract_corners $build/5_3_eco_after
-    report_port_fit "After port refit $pass"
+    report_port_fit "After port refit $pass" $build/5_3_eco_after
   }
 }
 

@@ -119,18 +119,21 @@ set hold_exempt_inputs {phy*_dq_in*}
 # buffer where only a delay cell would reach the floor, and the repairs'
 # buffers gone where hold keeps the floor without them. The inputs' window
 # at 200 MHz is a few hundredths wide: among the cells, and one buffer or
-# two, that keep their floor, they take those that leave the most of the
-# smaller of setup at slow and hold at fast, and are sized again on the
-# ECO's extracted routes, where the fit's figures are sign-off's own; their
-# floor is therefore 0. The PHY nets are tens of micrometres long, so the
-# smallest buffers serve here.
+# two, or a pair of inverters in their place, that keep their floor, they
+# take those that leave the most of the smaller of setup at slow and hold at
+# fast, and are sized again on the ECO's extracted routes, where the fit's
+# figures are sign-off's own; their floor is therefore 0. The PHY nets are
+# tens of micrometres long, so the smallest buffers serve here.
 set port_fit_clock clk_core
+# The constraints whose reference register sign-off takes for the budgets
+set port_fit_signoff_sdc constraints/ferdinand_nfc.func.sdc
 set port_fit_inputs $hold_exempt_inputs
 set port_fit_outputs $hold_exempt_outputs
 set port_fit_centred {input}
 set port_fit_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set port_fit_extra_cells {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+set port_fit_inverter_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set port_fit_removal_gain 0.03
 set port_fit_hold_floor {input 0.0 output 0.01}
 set port_refit_gain 0.001
