@@ -586,14 +586,17 @@ committed flow.
        own clock pads are unannotated too, so the reference it reads may
        stand early.
      - medium
-     - Since runs/27 the PHY inputs are sized again twice on the ECO's
-       extracted routes, where the fit's figures equal sign-off's slack
-       check, and the fit reads from sign-off's reference at each corner.
-       The ECO prints the inputs' worst setup and hold after each pass; it
-       does not fail on them, since sign-off's slack check judges them. The
-       outputs are not sized again; their figures in the fit stand up to
-       0.18 ns below sign-off's.
-     - runs/25, attempts 18 to 20; runs/27
+     - Since runs/27 the PHY inputs are sized again on the ECO's extracted
+       routes, where the fit's figures equal sign-off's slack check; since
+       runs/28 those under 5 ps, in up to three passes, with a change of
+       kind (buffers or an inverter pair) kept only where it gains 5 ps, and
+       the reference register read after each extraction in a session a
+       corner on the functional constraints, as sign-off reads it. The ECO
+       prints the inputs' worst setup and hold after each pass; it does not
+       fail on them, since sign-off's slack check judges them. The outputs
+       are not sized again; their figures in the fit stand up to 0.18 ns
+       below sign-off's.
+     - runs/25, attempts 18 to 20; runs/27; runs/28
    * - G16
      - With buf_1 and buf_2 at the PHY ports, about 17 fF more load than
        extracted would take the outputs' +0.06 to +0.08 ns of setup, and

@@ -21,10 +21,10 @@ and the hand-off carries both grades' constraints for both modes, written
 from each grade's sign-off run: ``LEVEL.MODE.CORNER.sdc`` for 200 MHz and
 ``LEVEL.MODE.166.CORNER.sdc`` for 166 MHz. The Liberty, SPEF and netlist views
 serve both grades, since they carry arcs and parasitics and no period. On
-the current layouts the channel passes sign-off at both grades and the top
-at 166 MHz; at 200 MHz the top's PHY inputs at channel 0 miss by 0.021 ns
-at slow (runs/27, and What is open). Until that closes, a chip integrates
-release 1.3 at 166 MHz.
+the current layouts both levels pass sign-off at both grades (runs/28); the
+project's flat timing finds the top's PHY outputs 0.186 ns short at slow at
+200 MHz on the derates' early side of their reference pin (What is open).
+Until that closes, a chip integrates release 1.3 at 166 MHz.
 
 Pins and power
 ==============
@@ -575,26 +575,25 @@ What is open
 These weaknesses of release 1.3 are known and listed where they are
 measured:
 
-* At 200 MHz the top's PHY inputs at channel 0 miss by 0.021 ns at slow (6
-  endpoints, sign-off and flat timing alike) on the current layouts; the
-  other channels' inputs meet, with +0.002 ns and more, and hold at fast is
-  +0.0006 ns at its least, at both grades. The window is what the 5%
-  derates leave on about 2.9 ns of clock insertion at both ends of each PHY
-  path. The ECO's port fit reads the inputs as sign-off does, and channel
-  0's inputs sit between a single port buffer, which leaves their hold under
-  0, and two, which leave their setup under 0; the channel's capture stands
-  about 0.015 ns later at fast, relative to the reference, than channel 2's,
-  and a buffer on its clock pins moves it by more than that window (runs/27).
-  The fit times functional mode only (doc/design_review.rst, G13).
-* The top's PHY inputs keep +0.0006 ns of hold at fast at their least, where
-  earlier layouts kept +0.014 ns (runs/27); the fit takes hold to 0 as
-  sign-off reads it, inside the 0.05 ns of hold uncertainty that the
-  constraints carry.
-* The channel's utilization is 53.46%, 0.14 points over the band of its 53%
-  target: its setup repair on the global routes added 4,917 um2 of cells,
-  and its routed netlist holds 813 fanout buffers where 2dc44cc's held 350,
-  472 of them (190 before) on the scan-enable and test-mode nets (runs/26,
-  runs/27).
+* At 200 MHz sign-off finds the top's PHY outputs +0.048 ns at slow
+  against their reference pin's late arrival; the project's flat timing,
+  which takes the derates' early side of that pin as for a register path,
+  finds them 0.186 ns short (206 endpoints; runs/28, as runs/25 found). On
+  runs/27's layout they kept +0.202 ns at sign-off and met both readings;
+  on this one the top's first setup repair after the tree took out the long
+  nets' repeaters and left 130 PHY output drivers 100 to 375 um from their
+  ports (runs/28).
+* The PHY inputs' window at 200 MHz is what the 5% derates leave on about
+  2.9 ns of clock insertion at both ends of each path. The ECO's port fit
+  reads the inputs as sign-off does, with sign-off's reference register
+  read on the functional constraints after each extraction, and chooses
+  among one buffer, two, and a pair of inverters; the top's inputs keep
+  +0.0045 ns of setup at slow and +0.0053 ns of hold at fast at their
+  least, at both grades (runs/28). The fit times functional mode only
+  (doc/design_review.rst, G13).
+* The channel's PHY inputs keep +0.0002 ns of hold at fast in shift mode
+  (+0.006 ns on runs/26's layout) and +0.0055 ns in functional mode
+  (runs/28), inside the constraints' 0.05 ns of hold uncertainty.
 * The restart net to the five clock generators met at 200 MHz on the
   layouts of runs/25 (flat, +0.201 ns at slow) but missed by 0.405 ns on an
   earlier one (runs/24), so it has no margin of design yet.

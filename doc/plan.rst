@@ -1145,10 +1145,16 @@ Two more steps stand in the flow since (runs/25):
    corners, may pick another of the top's clk_core registers, which stand
    in groups about 0.05 ns apart. Hold at fast at its floor comes first,
    since it holds at both grades. The outputs then take the most setup at
-   slow, with a floor of 0.01 ns; the inputs take, out of one buffer or two,
-   the chain that leaves the most of the smaller of setup at slow and hold
-   at fast, and are sized again twice on the ECO's extracted routes, where
-   the fit's figures equal sign-off's, so that their floor is 0 (runs/27).
+   slow, with a floor of 0.01 ns, and the fit reaches past the setup
+   repair's inverters to the hold buffers behind them. The inputs take, out
+   of one buffer, two, or a pair of inverters sized apart, whose two stages
+   fall between the buffers' steps, the chain that leaves the most of the
+   smaller of setup at slow and hold at fast. On the ECO's extracted routes,
+   where the fit's figures equal sign-off's, so that their floor is 0, the
+   inputs under 5 ps are sized again in up to three passes, a pair weighed
+   against two buffers and the reverse, and the reference register is read
+   as sign-off reads it, on the functional constraints, whose clock sinks
+   include the lockup latches (runs/27, runs/28).
 #. A drop that drives the trunks alone. The centre leaf of the clk_core
    H-tree starts at the root, with the drop's steps and wire added. A
    channel whose clock pin is late by wire delay, which grows less from
@@ -1170,17 +1176,16 @@ Two more steps stand in the flow since (runs/25):
 On the layouts of runs/25 (attempt 20) every PHY path met at sign-off with a
 few picoseconds to spare. On the layouts rebuilt for the write buffer's room
 threshold the channel's shorter clk_core tree moved its PHY input window
-0.14 ns earlier: with the fit of runs/25 the top's PHY inputs missed by
-0.075 ns at slow (runs/26), and with the fit on sign-off's reading channel
-0's inputs alone miss, by 0.021 ns (runs/27). They sit between a single
-port buffer, which leaves their hold at fast under 0, and two, which leave
-their setup at slow under 0. The channel's capture stands about 0.015 ns
-later at fast, relative to the reference, than channel 2's, whose inputs
-have the same single buffer and the same data arrival; a buffer on the
-channel's clock pins, tried in the fit and left out of it, moved the
-capture by more than the window, and in a probe that resized the
-reference's and the channels' clock buffers, with each port's chain as it
-stood, no setting kept every channel's inputs above 0 (runs/27).
+0.14 ns earlier, and channel 0's inputs sat between one port buffer, which
+left their hold at fast under 0, and two, which left their setup at slow
+under 0 (runs/26, runs/27). With the inverter pairs and sign-off's own
+reference every PHY path of the top meets at sign-off at both grades, with
++0.0045 ns of setup at slow and +0.0053 ns of hold at fast at the inputs and
++0.048 ns of setup at the outputs (runs/28). The project's flat timing
+reads the outputs' reference pin on the derates' early side and finds them
+0.186 ns short; the top's first setup repair after the tree, which took out
+its own repeaters and left PHY output drivers up to 375 um from their
+ports, cost them most of the margin that runs/27's layout had (runs/28).
 
 Split of the PHY budgets between the levels
 -------------------------------------------

@@ -2,35 +2,35 @@ name,figure,value
 ferdinand_nfc,bench_cycles,34056
 ferdinand_nfc,bench_throughput_mb_s,400
 ferdinand_nfc,bench_workload_mb_s,385
-ferdinand_nfc,cell_area_um2,261738
+ferdinand_nfc,cell_area_um2,242277
 ferdinand_nfc,core_area_um2,6.57678e+06
 ferdinand_nfc,die_area_um2,6.63635e+06
 ferdinand_nfc,excepted_endpoints,880
 ferdinand_nfc,exceptions,21
-ferdinand_nfc,hold_slack_ns,0.000607
+ferdinand_nfc,hold_slack_ns,0.005343
 ferdinand_nfc,max_delays_ns,20.518
 ferdinand_nfc,period_ns,5
-ferdinand_nfc,power_mw,49.2834
-ferdinand_nfc,setup_slack_ns,-0.021341
+ferdinand_nfc,power_mw,49.3067
+ferdinand_nfc,setup_slack_ns,0.004467
 ferdinand_nfc,synth_cells,3989
 ferdinand_nfc,timed_endpoints,9993
-ferdinand_nfc,wire_length_um,2.96399e+06
+ferdinand_nfc,wire_length_um,2.79225e+06
 ferdinand_nfc_166,bench_cycles,34056
 ferdinand_nfc_166,bench_throughput_mb_s,332
 ferdinand_nfc_166,bench_workload_mb_s,319.5
-ferdinand_nfc_166,cell_area_um2,261738
+ferdinand_nfc_166,cell_area_um2,242277
 ferdinand_nfc_166,core_area_um2,6.57678e+06
 ferdinand_nfc_166,die_area_um2,6.63635e+06
 ferdinand_nfc_166,excepted_endpoints,880
 ferdinand_nfc_166,exceptions,21
-ferdinand_nfc_166,hold_slack_ns,0.000607
+ferdinand_nfc_166,hold_slack_ns,0.005343
 ferdinand_nfc_166,max_delays_ns,32.566
 ferdinand_nfc_166,period_ns,6.024
-ferdinand_nfc_166,power_mw,42.9829
-ferdinand_nfc_166,setup_slack_ns,0.493491
+ferdinand_nfc_166,power_mw,43.0382
+ferdinand_nfc_166,setup_slack_ns,0.228489
 ferdinand_nfc_166,synth_cells,3989
 ferdinand_nfc_166,timed_endpoints,9993
-ferdinand_nfc_166,wire_length_um,2.96399e+06
+ferdinand_nfc_166,wire_length_um,2.79225e+06
 ferdinand_nfc_eco,bench_cycles,34056
 ferdinand_nfc_eco,bench_throughput_mb_s,332
 ferdinand_nfc_eco,bench_workload_mb_s,319.5
@@ -50,35 +50,35 @@ ferdinand_nfc_eco,wire_length_um,2.89815e+06
 nfc_channel,bench_cycles,34056
 nfc_channel,bench_throughput_mb_s,400
 nfc_channel,bench_workload_mb_s,385
-nfc_channel,cell_area_um2,366195
+nfc_channel,cell_area_um2,362711
 nfc_channel,core_area_um2,1.04523e+06
 nfc_channel,die_area_um2,1.0626e+06
 nfc_channel,excepted_endpoints,1258
 nfc_channel,exceptions,16
-nfc_channel,hold_slack_ns,0.005831
+nfc_channel,hold_slack_ns,0.000239
 nfc_channel,max_delays_ns,25.018
 nfc_channel,period_ns,5
-nfc_channel,power_mw,9.27552
-nfc_channel,setup_slack_ns,0.052774
+nfc_channel,power_mw,9.27183
+nfc_channel,setup_slack_ns,0.054774
 nfc_channel,synth_cells,12851
 nfc_channel,timed_endpoints,18232
-nfc_channel,wire_length_um,1.06178e+06
+nfc_channel,wire_length_um,1.05881e+06
 nfc_channel_166,bench_cycles,34056
 nfc_channel_166,bench_throughput_mb_s,332
 nfc_channel_166,bench_workload_mb_s,319.5
-nfc_channel_166,cell_area_um2,366195
+nfc_channel_166,cell_area_um2,362711
 nfc_channel_166,core_area_um2,1.04523e+06
 nfc_channel_166,die_area_um2,1.0626e+06
 nfc_channel_166,excepted_endpoints,1258
 nfc_channel_166,exceptions,16
-nfc_channel_166,hold_slack_ns,0.005831
+nfc_channel_166,hold_slack_ns,0.000239
 nfc_channel_166,max_delays_ns,25.018
 nfc_channel_166,period_ns,6.024
-nfc_channel_166,power_mw,7.9837
-nfc_channel_166,setup_slack_ns,1.07677
+nfc_channel_166,power_mw,7.98056
+nfc_channel_166,setup_slack_ns,1.07877
 nfc_channel_166,synth_cells,12851
 nfc_channel_166,timed_endpoints,18232
-nfc_channel_166,wire_length_um,1.06178e+06
+nfc_channel_166,wire_length_um,1.05881e+06
 nfc_channel_eco,bench_cycles,34056
 nfc_channel_eco,bench_throughput_mb_s,332
 nfc_channel_eco,bench_workload_mb_s,319.5

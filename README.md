@@ -21,17 +21,14 @@ The constraints take either grade (200 MHz by default, 166 MHz with
 `NFC_GRADE=166`). Its RTL mends host_wr_room: the channel's write buffer
 shows room with 20 words free, so a host may send 16 words for a channel
 after every look at its bit and the write stream never stalls on it
-(specification, Host streams; the bench's host_room run). The layouts were
-rebuilt from that RTL (runs/26), and the top's ECO now fits its PHY port
-buffers on sign-off's own reading (6dcbffb; channel DEF md5 7f7d0579, top
-e543ce7d; runs/27; b8dbaf1's flow gives the same top). In whole runs with --record the channel ends in SIGNOFF
-PASS at both grades (runs/26, same channel layout) and the top in SIGNOFF
-PASS at 166 MHz; at 200 MHz the top is SIGNOFF OPEN, with channel 0's PHY
-inputs 0.021 ns short at slow (0.075 ns in runs/26), after nine attempts on
-the routed top. The channel's utilization is 53.46%, 0.14 points over its
-target's band. Both stand in signoff/pending, so there is no release run
-and the release stays 1.3. The layouts of 2dc44cc's flow and RTL, which met
-both at 200 MHz (runs/25), lack the host_wr_room mend.
+(specification, Host streams; the bench's host_room run). On the layouts of
+954207a's flow (channel DEF md5 076fbe67, top 3366dde8; runs/28) both levels
+end in SIGNOFF PASS at both grades in whole runs with --record, and the
+channel's utilization (53.12%) is inside its band. The project's flat
+timing still finds the top's PHY outputs 0.186 ns short at slow at 200 MHz,
+where sign-off, which reads their reference pin's late arrival, finds +0.048
+ns; that row of signoff/pending starts with 'tool:'. So `make signoff` fails
+on that check, there is no release run, and the release stays 1.3.
 
 | release | commit | how it is built |
 |---|---|---|
@@ -42,31 +39,29 @@ both at 200 MHz (runs/25), lack the host_wr_room mend.
 
 ## Targets and results
 
-The 1.4 column gives the whole runs of runs/27 on 6dcbffb's layouts (the
-top's, 8f0bb48 for the 200 MHz top's power; the channel's figures are
-runs/26's on c0cf748's channel layout, the same one), at
-200 MHz unless it says otherwise. Release 1.3's come from runs/18 and
-runs/20. Power by unit,
+The 1.4 column gives the whole runs of runs/28 on 954207a's layouts (the
+channel's from af3acc0's flow, the same layout), at 200 MHz unless it says
+otherwise. Release 1.3's come from runs/18 and runs/20. Power by unit,
 margins and the views' comparison: [doc/integration.rst](doc/integration.rst).
 
 | target | specification | 1.4 (not released), 200 MHz | 1.3, 166 MHz |
 |---|---|---|---|
-| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.28 / 49.28 mW | 7.94 / 43.90 mW |
+| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.27 / 49.31 mW | 7.94 / 43.90 mW |
 | throughput, four channels | 400 MB/s (200 MHz), 332 MB/s (166 MHz) | 400.0 MB/s (workload 385.0) | 332.0 MB/s (workload 319.5) |
-| channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,851 / 18,226 | 12,741 / 17,524 |
-| top's own cells | about 6,000 | 3,989 / 14,065 | 3,987 / 12,564 |
+| channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,851 / 17,737 | 12,741 / 17,524 |
+| top's own cells | about 6,000 | 3,989 / 12,738 | 3,987 / 12,564 |
 | channel die | 1,088,000 um2 at most | 1,653.6 x 642.6 um, 1,062,603 um2 | the same |
-| channel utilization, spares included | 53% in one row | 53.46% (366,195 um2 routed): missed, signoff/pending | 52.99% (361,318) |
+| channel utilization, spares included | 53% in one row | 53.12% (362,711 um2 routed) | 52.99% (361,318) |
 | top die | derived (plan) | 6,912 x 960.12 um | the same |
-| channel setup, slow / typ / fast | >= 0 | +0.053 / +0.266 / +0.398 ns (shift +1.882) | +0.558 / +0.963 / +1.196 |
-| channel hold | >= 0 | +0.107 / +0.051 / +0.008 ns (shift +0.006) | +0.245 / +0.164 / +0.091 |
-| top setup | >= 0 | -0.021 (channel 0's PHY inputs; signoff/pending) / +0.335 / +0.535 ns (shift +1.857) | +0.337 / +1.012 / +1.336 |
-| top hold | >= 0 | +0.110 / +0.037 / +0.0006 ns (shift +0.014) | +0.259 / +0.204 / +0.101 |
-| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.077, top +0.493 ns setup; top hold +0.0006 ns) | not applicable |
-| flat setup / hold, slow; fast | >= 0 | -0.021 (channel 0's PHY inputs) / +0.110; +0.535 / +0.001 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
-| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.409 ns; 1.398 / 3.308 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
+| channel setup, slow / typ / fast | >= 0 | +0.055 / +0.267 / +0.399 ns (shift +1.889) | +0.558 / +0.963 / +1.196 |
+| channel hold | >= 0 | +0.099 / +0.046 / +0.0055 ns (shift +0.0002) | +0.245 / +0.164 / +0.091 |
+| top setup | >= 0 | +0.0045 / +0.342 / +0.537 ns (shift +1.550) | +0.337 / +1.012 / +1.336 |
+| top hold | >= 0 | +0.119 / +0.043 / +0.0053 ns (shift +0.016) | +0.259 / +0.204 / +0.101 |
+| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.079, top +0.228 ns setup; top hold +0.0053 ns) | not applicable |
+| flat setup / hold, slow; fast | >= 0 | -0.186 (PHY outputs; signoff/pending, 'tool:') / +0.120; +0.453 / +0.009 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
+| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.465 ns; 1.396 / 3.275 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
 | training loop | 5 cycles | 5 (sign-off's bench log, counted as the specification counts it) | 5 (the same training RTL, counted the same way) |
-| IR drop, channel / top | 1.5% each | 0.112 / 0.112% | 0.078 / 0.111% |
+| IR drop, channel / top | 1.5% each | 0.113 / 0.103% | 0.078 / 0.111% |
 | DRC and LVS | clean | clean | clean |
 | mutants caught, all / control | 85 / 70% | channel 93.3 / 90.0, top 90.0 / 90.0% | the same |
 | coverage, lines / branches | 90 / 90% | channel 99.3 / 98.9, top 99.1 / 98.4% | channel 99.1 / 98.7, top 99.3 / 99.0% |
@@ -77,29 +72,32 @@ Closed: host_wr_room's room for the words in flight, with the bench's
 host_room run and its fault case; the training loop counted as the
 specification counts it, with its fault case; the specification
 ([doc/interface.rst](doc/interface.rst)), plan, review tables and
-integration notes corrected; sign-off of both levels at 166 MHz and of the
-channel at 200 MHz on the current layouts (runs/26, runs/27); the ECO's
-port fit on sign-off's own reading of the PHY inputs, with a refit on its
-extracted routes (runs/27); the RTL with its clock gates, testbench and
-lockstep comparison against revision 02 (given the same room threshold);
-constraints; the flow to GDS with its ECO stage; release 1.3's whole and
-release runs (runs/20, runs/21); the kit's extra DRC rules, run alone
-(runs/19, runs/20); the own checks, each seen to fail on a bad input;
-`make handoff` for the channel.
+integration notes corrected; sign-off of both levels at both grades on the
+current layouts (runs/28); the channel's utilization inside its band
+(runs/28); the ECO's port fit on sign-off's reading of the PHY ports, with
+inverter pairs between the buffer steps and sign-off's own reference
+register after each extraction (runs/27, runs/28); the RTL with its clock
+gates, testbench and lockstep comparison against revision 02 (given the
+same room threshold); constraints; the flow to GDS with its ECO stage;
+release 1.3's whole and release runs (runs/20, runs/21); the kit's extra DRC
+rules, run alone (runs/19, runs/20); the own checks, each seen to fail on a
+bad input; `make handoff` for both levels.
 
-Open, in signoff/pending (runs/27): channel 0's PHY inputs at 200 MHz,
--0.021 ns at slow on sign-off and on the project's flat timing, after nine
-attempts on the routed top (runs/26, runs/27), so the top's 200 MHz run is
-SIGNOFF OPEN and its hand-off folder is not made; the channel's
-utilization, 53.46% against 52.68 to 53.32%, whose extra area lies in the
-setup repair's buffers on the scan-enable and test-mode nets and which five
-settings of that repair did not change; with them release 1.4 and its
-release run. `make signoff` fails on these three items alone. Weaknesses,
-not failed checks, each in doc/integration.rst, What is open: the top's PHY
-inputs keep +0.0006 ns of hold at fast at their least, at both grades; the
-ECO's port fit times functional mode only; the restart net's margin;
-surviving mutants ([doc/mutants.rst](doc/mutants.rst)); little room under
-the Flush latency bound; the extra DRC rules outside the release run;
+Open, in signoff/pending (runs/28): the project's flat timing finds the
+top's PHY outputs 0.186 ns short at slow at 200 MHz (206 endpoints), where
+sign-off reads their reference pin's late arrival and finds +0.048 ns
+('tool:' row, as in runs/25). On runs/27's layout the outputs kept +0.202
+ns at sign-off and met both readings; on this one the top's first setup
+repair after the tree took out its own repeaters and left 130 PHY output
+drivers 100 to 375 um from their ports. A layout with that repair barred
+from removing buffers is an attempt whose routing had not ended (runs/28),
+so release 1.4 and its release run are not made; `make signoff` fails on
+that check alone. Weaknesses, not failed checks, each in
+doc/integration.rst, What is open: hold margins at fast of +0.0053 ns at
+the top's PHY inputs and +0.0002 ns at the channel's PHY inputs in shift
+mode; the ECO's port fit times functional mode only; the restart net's
+margin; surviving mutants ([doc/mutants.rst](doc/mutants.rst)); little room
+under the Flush latency bound; the extra DRC rules outside the release run;
 review findings R2, R5, R6 and G13 without a test; host inputs' views up
 to 13 ps optimistic.
 
