@@ -12,7 +12,7 @@ The channel's extra area
 ------------------------
 
 The channel's global-route stage was run again alone on its clock-tree
-database (unchanged, md5 ce250cc2) with a count of laypnr's fan-out buffers
+database (unchanged, md5 ce250cc2) with a count of the repairs' fan-out buffers
 after each step. Its electrical repair took them from 178 to 333; its setup
 repair from 333 to 813, all of them in the repair's finishing step, after
 its last numbered row had 19 new buffers. The 480 buffers (3,720 um2 of the
@@ -82,7 +82,8 @@ buffers that came out at -0.0002 ns once routed.
 Attempts on the rebuilt top
 ---------------------------
 
-The top was rebuilt on af3acc0's channel. With this laypnr the top from its
+The top was rebuilt on af3acc0's channel. With the installed place-and-route
+tool the top from its
 floorplan to GDS took 6 to 10 minutes and the ECO with finish and GDS 2.5 to
 4 minutes. Each attempt was judged by sign-off's slack and electrical checks
 at both grades (``signoff run ... --only slack,electrical``).
