@@ -41,13 +41,17 @@ if {$max_wire_length > 0} {
 # Setup, then hold at both corners. The SRAM inputs need close to a nanosecond
 # of hold at the slow corner, and their delay cells are sized with the margin.
 set start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+# Options that a level's settings add to the setup repairs (none by default)
+if {![info exists cts_setup_options]} {
+  set cts_setup_options {}
+}
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$cts_setup_options
 hold_exempt_relax $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 read_tree_constraints
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$cts_setup_options
 detailed_placement
 puts "Repair after the tree took [expr {[clock seconds] - $start}] s"
 
