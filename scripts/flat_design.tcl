@@ -89,10 +89,84 @@ foreach inst $block_instances {
 # The top's port budgets count from the mean clock arrival at the top's own
 # registers, as the top's sign-off measures it with the channels hardened.
 # Flat, the channels' registers would join that mean, so the reference is
-# picked among the top's registers alone: the one nearest their mean.
+# picked among the top's registers alone: the one nearest their mean. As in
+# sign-off's own session, the mean also counts the top's latches on the
+# clock (the scan lockups), each at its opening edge, and a latch that the
+# clock reaches upright may be the reference by its rising arrival.
 set port_references {}
+
+proc own_pin {pin} {
+  foreach inst $::block_instances {
+    if {[string first $inst/ [get_full_name $pin]] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Early and late arrivals (ns) of the clock's edge mark (^ or v) at the pin
+# as the pin's edge (r or f), or {} where it does not arrive so
+proc clock_edge_arrival {pin clock mark edge} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "($clock $mark) "
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[string first $head $line] != 0} {
+      continue
+    }
+    if {[scan [string range $line [string length $head] end] "r %\[^:\]:%s f %\[^:\]:%s" re rl fe fl] != 4} {
+      own_fail "unparsed arrival at [get_full_name $pin]: $line"
+    }
+    set pair [expr {$edge eq "r" ? [list $re $rl] : [list $fe $fl]}]
+    if {[string is double -strict [lindex $pair 0]] && [string is double -strict [lindex $pair 1]]} {
+      return $pair
+    }
+  }
+  return {}
+}
+
+# {pin {latency rising}} of the top's own latches on the clock (ns): latency
+# at the opening edge, midway between the earliest and the latest arrival
+# less the clock edge's time; rising, the upright rising arrival midway, or ""
+proc own_latch_sinks {clock} {
+  set waveform [[lindex [get_clocks $clock] 0] waveform]
+  set edge_time [dict create ^ [lindex $waveform 0] v [lindex $waveform 1]]
+  set found {}
+  foreach pin [all_registers -level_sensitive -clock_pins] {
+    if {![own_pin $pin]} {
+      continue
+    }
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "GATE_N"} {
+      set opening f
+    } elseif {$name eq "GATE"} {
+      set opening r
+    } else {
+      own_fail "latch pin [get_full_name $pin] opens on no known edge"
+    }
+    set early {}
+    set late {}
+    foreach mark {^ v} {
+      set pair [clock_edge_arrival $pin $clock $mark $opening]
+      if {[llength $pair]} {
+        set shift [sta::time_sta_ui [dict get $edge_time $mark]]
+        lappend early [expr {[lindex $pair 0] - $shift}]
+        lappend late [expr {[lindex $pair 1] - $shift}]
+      }
+    }
+    if {![llength $early]} {
+      continue
+    }
+    set latency [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2}]
+    set upright [clock_edge_arrival $pin $clock ^ r]
+    set rising [expr {[llength $upright] ? ([lindex $upright 0] + [lindex $upright 1]) / 2 : ""}]
+    dict set found $pin [list $latency $rising]
+  }
+  return $found
+}
+
 proc port_clock_reference {clock} {
-  global port_references block_instances
+  global port_references
   # {corner {clock pin, ns}} of the rising-edge registers, as the sign-off
   # helper measures them in this tool
   set found [::clock_arrival::sinks $clock]
@@ -101,26 +175,30 @@ proc port_clock_reference {clock} {
   }
   set pins [lindex $found 1]
   set own {}
+  set candidates {}
   dict for {pin time} $pins {
-    set inside 0
-    foreach inst $block_instances {
-      if {[string first $inst/ [get_full_name $pin]] == 0} {
-        set inside 1
-      }
-    }
-    if {!$inside} {
+    if {[own_pin $pin]} {
       dict set own $pin $time
+      dict set candidates $pin $time
     }
   }
   if {![dict size $own]} {
     own_fail "$clock reaches none of the top's own registers"
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
   set all_mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-  set ranked [lmap {pin time} $own {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  set registers [dict size $own]
+  dict for {pin times} [own_latch_sinks $clock] {
+    lassign $times latency rising
+    dict set own $pin $latency
+    if {$rising ne ""} {
+      dict set candidates $pin $rising
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set ranked [lmap {pin time} $candidates {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label reference
-  dict set port_references $clock [list $label [dict size $own] $mean [dict size $pins] $all_mean \
-    [dict get $own $reference]]
+  dict set port_references $clock [list $label $registers $mean [dict size $pins] $all_mean \
+    [dict get $candidates $reference] [expr {[dict size $own] - $registers}]]
   return [list -clock $clock -reference_pin $reference]
 }
 

@@ -18,9 +18,9 @@ emit "input block $block_netlist $block_spef instances $block_instances"
 
 # Clock arrivals that the port budgets count from
 dict for {clock figures} $port_references {
-  lassign $figures pin own own_mean all all_mean arrival
-  emit [format "reference %s mean %.3f ns over %d own registers, %.3f ns over all %d; pin %s at %.3f ns" \
-    $clock $own_mean $own $all_mean $all $pin $arrival]
+  lassign $figures pin own own_mean all all_mean arrival latches
+  emit [format "reference %s mean %.3f ns over %d own registers and %d latches, %.3f ns over all %d; pin %s at %.3f ns" \
+    $clock $own_mean $own $latches $all_mean $all $pin $arrival]
 }
 if {![dict size $port_references]} {
   lappend faults "no port budget reference measured"
