@@ -22,7 +22,7 @@ from each grade's sign-off run: ``LEVEL.MODE.CORNER.sdc`` for 200 MHz and
 ``LEVEL.MODE.166.CORNER.sdc`` for 166 MHz. The Liberty, SPEF and netlist views
 serve both grades, since they carry arcs and parasitics and no period. On
 the current layouts both levels pass sign-off at both grades (runs/28); the
-project's flat timing finds the top's PHY outputs 0.186 ns short at slow at
+project's flat timing finds the top's PHY outputs 0.129 ns short at slow at
 200 MHz on the derates' early side of their reference pin (What is open).
 Until that closes, a chip integrates release 1.3 at 166 MHz.
 
@@ -575,21 +575,17 @@ What is open
 These weaknesses of release 1.3 are known and listed where they are
 measured:
 
-* At 200 MHz sign-off finds the top's PHY outputs +0.048 ns at slow
+* At 200 MHz sign-off finds the top's PHY outputs +0.119 ns at slow
   against their reference pin's late arrival; the project's flat timing,
   which takes the derates' early side of that pin as for a register path,
-  finds them 0.186 ns short (206 endpoints; runs/28, as runs/25 found). On
-  runs/27's layout they kept +0.202 ns at sign-off and met both readings;
-  on this one the top's first setup repair after the tree took out the long
-  nets' repeaters and left 130 PHY output drivers 100 to 375 um from their
-  ports (runs/28).
+  finds them 0.129 ns short (runs/28, as runs/25 found).
 * The PHY inputs' window at 200 MHz is what the 5% derates leave on about
   2.9 ns of clock insertion at both ends of each path. The ECO's port fit
   reads the inputs as sign-off does, with sign-off's reference register
   read on the functional constraints after each extraction, and chooses
   among one buffer, two, and a pair of inverters; the top's inputs keep
-  +0.0045 ns of setup at slow and +0.0053 ns of hold at fast at their
-  least, at both grades (runs/28). The fit times functional mode only
+  +0.054 ns of setup at slow and +0.0065 ns of hold at fast at their
+  least, hold alike at both grades (runs/28). The fit times functional mode only
   (doc/design_review.rst, G13).
 * The channel's PHY inputs keep +0.0002 ns of hold at fast in shift mode
   (+0.006 ns on runs/26's layout) and +0.0055 ns in functional mode

@@ -1180,12 +1180,12 @@ threshold the channel's shorter clk_core tree moved its PHY input window
 left their hold at fast under 0, and two, which left their setup at slow
 under 0 (runs/26, runs/27). With the inverter pairs and sign-off's own
 reference every PHY path of the top meets at sign-off at both grades, with
-+0.0045 ns of setup at slow and +0.0053 ns of hold at fast at the inputs and
-+0.048 ns of setup at the outputs (runs/28). The project's flat timing
-reads the outputs' reference pin on the derates' early side and finds them
-0.186 ns short; the top's first setup repair after the tree, which took out
-its own repeaters and left PHY output drivers up to 375 um from their
-ports, cost them most of the margin that runs/27's layout had (runs/28).
++0.054 ns of setup at slow and +0.0065 ns of hold at fast at the inputs and
++0.119 ns of setup at the outputs, once the top's setup repairs after the
+tree keep their buffers: the first of them had taken out the long nets'
+repeaters and left PHY output drivers up to 375 um from their ports (+0.048
+ns at the outputs, runs/28). The project's flat timing reads the outputs'
+reference pin on the derates' early side and finds them 0.129 ns short.
 
 Split of the PHY budgets between the levels
 -------------------------------------------

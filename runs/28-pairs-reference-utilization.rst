@@ -6,7 +6,8 @@ threshold of 20 words: channel 0's PHY inputs at the 200 MHz grade (-0.021 ns
 at slow) and the channel's utilization (53.46%, band 52.68 to 53.32%). This
 record gives the cause of the channel's extra area and its mend (af3acc0),
 the port fit's new steps (954207a), the attempts on the rebuilt top, and the
-whole runs on those layouts. Channel DEF md5 076fbe67, top DEF md5 3366dde8.
+whole runs on those layouts. Channel DEF md5 076fbe67 throughout; top DEF
+md5 3366dde8 on 954207a's flow and 0518ef56 on f49d359's.
 
 The channel's extra area
 ------------------------
@@ -135,8 +136,8 @@ scan_lockup_19_1 by clk_phase) by other clocks than the layout's constraints
 do: sign-off's mean at fast runs over 25 sinks, 21 registers and 4 latches
 (read in sign-off's own session with the helper's measure procedure).
 
-Whole runs
-----------
+Whole runs on 954207a's layouts
+-------------------------------
 
 ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` on 954207a's
 working tree with signoff/pending emptied (80 minutes; the layouts were
@@ -199,20 +200,15 @@ passes at fast, so ``make signoff`` failed on that check alone.
    HANDOFF DONE (nfc_channel): 21 files and MANIFEST.tsv in build/handoff/nfc_channel
    HANDOFF DONE (ferdinand_nfc): 24 files and MANIFEST.tsv in build/handoff/ferdinand_nfc
 
-.. image:: ../doc/images/ferdinand_nfc_runs28_final.png
-   :alt: Routed top of runs/28 (DEF md5 3366dde8), drawn by flow/picture.tcl
-
 The PHY outputs on flat timing
 ------------------------------
 
 At phy3_dq_out[6] both timers see the same data arrival (3.775 ns at slow).
 Sign-off's required time counts from u_clock_gen0.rst_half_n at its late
-arrival, 2.903 ns, with no reconvergence credit; flat timing counts from
+arrival, 2.903 ns, with no reconvergence credit; flat timing counted from
 u_clock_gen0.rst_core_n on the derates' early side, 2.627 ns, with 0.044 ns
-of credit, 0.233 ns earlier. That is the reading that runs/25 found; its
-row in signoff/pending starts with 'tool:' again. On runs/27's layout the
-outputs had +0.202 ns at sign-off and met both readings; here they keep
-+0.048 ns.
+of credit, 0.233 ns earlier. On runs/27's layout the outputs had +0.202 ns
+at sign-off and met both readings; on this one they kept +0.048 ns.
 
 Where the outputs lost their margin: the top's first setup repair after the
 tree met every end by sizing, then took out 4,461 buffers, the long nets'
@@ -220,12 +216,103 @@ repeaters among them, and put 1,244 back; after it 130 PHY output ports were
 driven from 100 to 375 um away (mean distance from port to driver 89 um
 against 5.6 um after placement), and 67 still were after the global routes.
 On runs/27's layout that repair inserted 14 buffers and removed none. Run
-again alone on the same placed database with ``-skip_buffer_removal``, the
-stage left every PHY output driver where placement put it (mean 5.6 um),
-with setup at slow +0.269 ns on the flow's reading (+0.237 without) and
-248,263 um2 of cells (199,390 without); ``-skip_buffering`` and
-``-skip_cell_moves`` left the drivers where they were moved. That setting
-is not in the committed flow: the whole layout with it was started, and its
-detailed routing had not ended when this record was written (1,163
-violations in its eighth iteration after 42 minutes; the committed top's
-took under two), and the attempt stands open.
+again alone on the same placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup repairs after the tree
+     - PHY output drivers 100 um or more from their ports
+     - cell area after the tree (um2)
+     - setup at slow, flow's reading (ns)
+   * - as in 954207a
+     - 130 (mean 89 um)
+     - 199,390
+     - +0.237
+   * - -skip_buffer_removal
+     - 0 (mean 5.6 um)
+     - 248,263
+     - +0.269
+   * - -skip_buffering
+     - 130
+     - 197,942
+     - +0.234
+   * - -skip_cell_moves
+     - 130
+     - 199,455
+     - +0.225
+
+Attempt 6 (f49d359) gives the top's setup repairs after the tree
+``-skip_buffer_removal`` (a level setting, empty in the channel, whose
+layout stayed the same, DEF md5 076fbe67). The top rebuilt from its
+floorplan; its detailed routing took 56 minutes with 995 markers after the
+first pass, and 10 minutes more for the antenna repair, with 0 markers
+(under two minutes on 954207a's top). The ECO and finish run again on that
+routed database gave the same DEF (md5 0518ef56). Sign-off's slack and
+electrical checks: 200 MHz setup +0.054, hold +0.0065 ns, PHY outputs
++0.119 ns at slow; 166 MHz setup +0.406 ns.
+
+On that layout the flat check read the PHY inputs 0.035 ns short where
+sign-off read +0.054 ns: it had picked u_clock_gen2.rst_half_n at slow,
+where sign-off picked u_reset_ctrl.release_2, 0.084 ns earlier. Its
+reference counted the top's edge-triggered registers alone; sign-off's
+counts the four lockup latches on clk_core too, as found above for the fit.
+83708bb counts them in the flat check as well (scripts/flat_design.tcl).
+Its references then are sign-off's at both corners (release_2 at slow,
+u_reset_ctrl.restart at fast), and its PHY inputs read +0.049 ns at slow and
++0.007 ns of hold at fast, against sign-off's +0.054 and +0.0065 ns. Its PHY
+outputs read -0.129 ns at slow: at phy1_dq_delay[47] sign-off counts from
+release_2 at its late arrival, 2.865 ns, without credit, and flat timing
+from the same pin's early side, 2.593 ns, with 0.025 ns of credit, 0.248 ns
+earlier. That is the reading that runs/25 found; the row in signoff/pending
+starts with 'tool:' again. No separate fault case was written for the new
+latch code; the check failed on the real layouts before and after it.
+
+Whole runs of the top on f49d359 and 83708bb
+---------------------------------------------
+
+``make signoff SIGNOFF_CONFIGS="ferdinand_nfc ferdinand_nfc_166"
+SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` on 83708bb's working tree, with the
+pending row rewritten for the flat check's new figures; the channel's runs
+above stand for the same channel layout and were not repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup slow / typ / fast (ns)
+     - hold slow / typ / fast (ns)
+     - shift setup / hold (ns)
+     - power, IR drop
+   * - ferdinand_nfc (200 MHz)
+     - SIGNOFF PASS (30)
+     - +0.054 / +0.356 / +0.537
+     - +0.049 / +0.022 / +0.0065
+     - +1.847 / +0.043
+     - 49.38 mW, 0.099%
+   * - ferdinand_nfc_166
+     - SIGNOFF PASS (30)
+     - +0.406 / +1.380 / +1.561
+     - +0.049 / +0.022 / +0.0065
+     - +1.847 / +0.043
+     - 43.09 mW, 0.091%
+
+The PHY outputs keep +0.119 ns of setup at slow at 200 MHz
+(phy1_dq_delay[47]) and +0.103 ns of output hold at fast (the AXI4-Lite
+outputs). Own checks in the same call: flat timing fails at slow on the PHY
+outputs (-0.129 ns, 292 endpoints) and passes at fast (setup +0.497, hold
++0.007 ns); the targets check passes (skew 0.421 ns at most, insertion
+1.393 / 3.246 ns at slow); the other own checks as in the first call.
+
+.. code-block:: text
+
+   SIGNOFF PASS ferdinand_nfc: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ferdinand_nfc_166: 30 passed; not applicable: frozen, rebuilt, faults, record
+   reference clk_core mean 2.752 ns over 21 own registers and 4 latches, 2.811 ns over all 3469; pin u_reset_ctrl.release_2$_DFF_PP0_/CLK at 2.729 ns
+   FLAT TIMING FAIL (slow): setup slack -0.129 ns, 292 endpoints, tns -19.101 ns
+   FLAT TIMING PASS (fast)
+   TARGETS PASS
+
+.. image:: ../doc/images/ferdinand_nfc_runs28_final.png
+   :alt: Routed top of runs/28 on f49d359's flow (DEF md5 0518ef56), drawn by flow/picture.tcl

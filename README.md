@@ -22,11 +22,11 @@ The constraints take either grade (200 MHz by default, 166 MHz with
 shows room with 20 words free, so a host may send 16 words for a channel
 after every look at its bit and the write stream never stalls on it
 (specification, Host streams; the bench's host_room run). On the layouts of
-954207a's flow (channel DEF md5 076fbe67, top 3366dde8; runs/28) both levels
+83708bb's flow (channel DEF md5 076fbe67, top 0518ef56; runs/28) both levels
 end in SIGNOFF PASS at both grades in whole runs with --record, and the
 channel's utilization (53.12%) is inside its band. The project's flat
-timing still finds the top's PHY outputs 0.186 ns short at slow at 200 MHz,
-where sign-off, which reads their reference pin's late arrival, finds +0.048
+timing still finds the top's PHY outputs 0.129 ns short at slow at 200 MHz,
+where sign-off, which reads their reference pin's late arrival, finds +0.119
 ns; that row of signoff/pending starts with 'tool:'. So `make signoff` fails
 on that check, there is no release run, and the release stays 1.3.
 
@@ -39,29 +39,30 @@ on that check, there is no release run, and the release stays 1.3.
 
 ## Targets and results
 
-The 1.4 column gives the whole runs of runs/28 on 954207a's layouts (the
-channel's from af3acc0's flow, the same layout), at 200 MHz unless it says
-otherwise. Release 1.3's come from runs/18 and runs/20. Power by unit,
-margins and the views' comparison: [doc/integration.rst](doc/integration.rst).
+The 1.4 column gives the whole runs of runs/28: the top's on 83708bb's
+layout, the channel's on 954207a's (the same channel layout as 83708bb's),
+at 200 MHz unless it says otherwise. Release 1.3's come from runs/18 and
+runs/20. Power by unit, margins and the views' comparison:
+[doc/integration.rst](doc/integration.rst).
 
 | target | specification | 1.4 (not released), 200 MHz | 1.3, 166 MHz |
 |---|---|---|---|
-| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.27 / 49.31 mW | 7.94 / 43.90 mW |
+| workload power, channel / top with channels | 17.3 / 82.4 mW at most | 9.27 / 49.38 mW | 7.94 / 43.90 mW |
 | throughput, four channels | 400 MB/s (200 MHz), 332 MB/s (166 MHz) | 400.0 MB/s (workload 385.0) | 332.0 MB/s (workload 319.5) |
 | channel cells at NUM_CE = 8, synthesized / placed | about 16,000 | 12,851 / 17,737 | 12,741 / 17,524 |
-| top's own cells | about 6,000 | 3,989 / 12,738 | 3,987 / 12,564 |
+| top's own cells | about 6,000 | 3,989 / 14,239 | 3,987 / 12,564 |
 | channel die | 1,088,000 um2 at most | 1,653.6 x 642.6 um, 1,062,603 um2 | the same |
 | channel utilization, spares included | 53% in one row | 53.12% (362,711 um2 routed) | 52.99% (361,318) |
 | top die | derived (plan) | 6,912 x 960.12 um | the same |
 | channel setup, slow / typ / fast | >= 0 | +0.055 / +0.267 / +0.399 ns (shift +1.889) | +0.558 / +0.963 / +1.196 |
 | channel hold | >= 0 | +0.099 / +0.046 / +0.0055 ns (shift +0.0002) | +0.245 / +0.164 / +0.091 |
-| top setup | >= 0 | +0.0045 / +0.342 / +0.537 ns (shift +1.550) | +0.337 / +1.012 / +1.336 |
-| top hold | >= 0 | +0.119 / +0.043 / +0.0053 ns (shift +0.016) | +0.259 / +0.204 / +0.101 |
-| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.079, top +0.228 ns setup; top hold +0.0053 ns) | not applicable |
-| flat setup / hold, slow; fast | >= 0 | -0.186 (PHY outputs; signoff/pending, 'tool:') / +0.120; +0.453 / +0.009 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
-| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.465 ns; 1.396 / 3.275 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
+| top setup | >= 0 | +0.054 / +0.356 / +0.537 ns (shift +1.847) | +0.337 / +1.012 / +1.336 |
+| top hold | >= 0 | +0.049 / +0.022 / +0.0065 ns (shift +0.043) | +0.259 / +0.204 / +0.101 |
+| 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.079, top +0.406 ns setup; top hold +0.0065 ns) | not applicable |
+| flat setup / hold, slow; fast | >= 0 | -0.129 (PHY outputs; signoff/pending, 'tool:') / +0.049; +0.497 / +0.007 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
+| skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.421 ns; 1.393 / 3.246 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
 | training loop | 5 cycles | 5 (sign-off's bench log, counted as the specification counts it) | 5 (the same training RTL, counted the same way) |
-| IR drop, channel / top | 1.5% each | 0.113 / 0.103% | 0.078 / 0.111% |
+| IR drop, channel / top | 1.5% each | 0.113 / 0.099% | 0.078 / 0.111% |
 | DRC and LVS | clean | clean | clean |
 | mutants caught, all / control | 85 / 70% | channel 93.3 / 90.0, top 90.0 / 90.0% | the same |
 | coverage, lines / branches | 90 / 90% | channel 99.3 / 98.9, top 99.1 / 98.4% | channel 99.1 / 98.7, top 99.3 / 99.0% |
@@ -84,16 +85,11 @@ rules, run alone (runs/19, runs/20); the own checks, each seen to fail on a
 bad input; `make handoff` for both levels.
 
 Open, in signoff/pending (runs/28): the project's flat timing finds the
-top's PHY outputs 0.186 ns short at slow at 200 MHz (206 endpoints), where
-sign-off reads their reference pin's late arrival and finds +0.048 ns
-('tool:' row, as in runs/25). On runs/27's layout the outputs kept +0.202
-ns at sign-off and met both readings; on this one the top's first setup
-repair after the tree took out its own repeaters and left 130 PHY output
-drivers 100 to 375 um from their ports. A layout with that repair barred
-from removing buffers is an attempt whose routing had not ended (runs/28),
-so release 1.4 and its release run are not made; `make signoff` fails on
+top's PHY outputs 0.129 ns short at slow at 200 MHz, where sign-off reads
+their reference pin's late arrival and finds +0.119 ns ('tool:' row, as in
+runs/25); with it release 1.4 and its release run. `make signoff` fails on
 that check alone. Weaknesses, not failed checks, each in
-doc/integration.rst, What is open: hold margins at fast of +0.0053 ns at
+doc/integration.rst, What is open: hold margins at fast of +0.0065 ns at
 the top's PHY inputs and +0.0002 ns at the channel's PHY inputs in shift
 mode; the ECO's port fit times functional mode only; the restart net's
 margin; surviving mutants ([doc/mutants.rst](doc/mutants.rst)); little room
