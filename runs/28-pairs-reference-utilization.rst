@@ -7,7 +7,7 @@ at slow) and the channel's utilization (53.46%, band 52.68 to 53.32%). This
 record gives the cause of the channel's extra area and its mend (af3acc0),
 the port fit's new steps (954207a), the attempts on the rebuilt top, and the
 whole runs on those layouts. Channel DEF md5 076fbe67 throughout; top DEF
-md5 3366dde8 on 954207a's flow and 0518ef56 on f49d359's.
+md5 3366dde8 on 954207a's flow and 0518ef56 on 7217bf7's.
 
 The channel's extra area
 ------------------------
@@ -242,7 +242,7 @@ again alone on the same placed database:
      - 199,455
      - +0.225
 
-Attempt 6 (f49d359) gives the top's setup repairs after the tree
+Attempt 6 (7217bf7) gives the top's setup repairs after the tree
 ``-skip_buffer_removal`` (a level setting, empty in the channel, whose
 layout stayed the same, DEF md5 076fbe67). The top rebuilt from its
 floorplan; its detailed routing took 56 minutes with 995 markers after the
@@ -268,7 +268,7 @@ earlier. That is the reading that runs/25 found; the row in signoff/pending
 starts with 'tool:' again. No separate fault case was written for the new
 latch code; the check failed on the real layouts before and after it.
 
-Whole runs of the top on f49d359 and 83708bb
+Whole runs of the top on 7217bf7 and 83708bb
 ---------------------------------------------
 
 ``make signoff SIGNOFF_CONFIGS="ferdinand_nfc ferdinand_nfc_166"
@@ -315,4 +315,4 @@ outputs (-0.129 ns, 292 endpoints) and passes at fast (setup +0.497, hold
    TARGETS PASS
 
 .. image:: ../doc/images/ferdinand_nfc_runs28_final.png
-   :alt: Routed top of runs/28 on f49d359's flow (DEF md5 0518ef56), drawn by flow/picture.tcl
+   :alt: Routed top of runs/28 on 7217bf7's flow (DEF md5 0518ef56), drawn by flow/picture.tcl

@@ -489,7 +489,7 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      - 0
      - 261,738 (top)
    * - `28 <28-pairs-reference-utilization.rst>`_
-     - af3acc0, 954207a, f49d359, 83708bb
+     - af3acc0, 954207a, 7217bf7, 83708bb
      - both, the channel's global-route repair without buffering, the top's port fit with inverter pairs and sign-off's reference, the top's repairs after the tree without buffer removal
      - the channel's fan-out buffers found in its setup repair's buffering; inverter pairs between the buffer steps at the PHY inputs; the fit's and the flat check's reference counting the lockup latches as sign-off does; six attempts at the top; whole runs: SIGNOFF PASS at both levels and both grades; flat timing finds the PHY outputs short on the derates' early side of their reference pin ('tool:' row)
      - +0.054 (sign-off); -0.129 (flat, PHY outputs)
