@@ -587,6 +587,9 @@ measured:
   +0.054 ns of setup at slow and +0.0065 ns of hold at fast at their
   least, hold alike at both grades (runs/28). The fit times functional mode only
   (doc/design_review.rst, G13).
+* The flat timing check's count of the top's lockup latches in the budgets'
+  reference (83708bb) has no fault case of its own; its stops on an unknown
+  latch pin or an unparsed arrival line have not been seen to fire (runs/28).
 * The channel's PHY inputs keep +0.0002 ns of hold at fast in shift mode
   (+0.006 ns on runs/26's layout) and +0.0055 ns in functional mode
   (runs/28), inside the constraints' 0.05 ns of hold uncertainty.

@@ -95,7 +95,8 @@ mode; the ECO's port fit times functional mode only; the restart net's
 margin; surviving mutants ([doc/mutants.rst](doc/mutants.rst)); little room
 under the Flush latency bound; the extra DRC rules outside the release run;
 review findings R2, R5, R6 and G13 without a test; host inputs' views up
-to 13 ps optimistic.
+to 13 ps optimistic; the flat check's count of the lockup latches (83708bb)
+has no fault case of its own (runs/28).
 
 ## Building
 
