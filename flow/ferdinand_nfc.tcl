@@ -146,11 +146,9 @@ set sram_clock_tolerance 0.1
 # puts the best spacing at about 1,350 um (RSZ-0065); repeaters every 500 um
 # took 3,622 buffers on the global routes and overflowed them.
 set setup_margin 0.2
-# The setup repairs after the tree take out no buffers. On the layout of
-# af3acc0's channel the first one, with every end met after sizing, took out
-# 4,461 buffers, the long nets' repeaters among them, put 1,244 back, and
-# left 130 PHY output ports driven from 100 to 375 um away; their setup at
-# slow came out 0.19 ns short on the flat timing's reading (runs/28).
+# The setup repairs after the tree take out no buffers. Buffer removal takes
+# the long nets' repeaters out with the rest, which leaves PHY output ports
+# driven from up to 375 um away (runs/28).
 set cts_setup_options {-skip_buffer_removal}
 set hold_margin 0.1
 set max_wire_length 800
