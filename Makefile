@@ -358,8 +358,8 @@ grade-designs:
 
 # Sign-off: both levels rebuilt to GDS with their views, the sign-off
 # command's whole runs on each level at the 200 MHz grade and then, on the
-# same layouts, at the 166 MHz grade, then the project's own checks, the
-# PHY-port timing view and the views' comparison on what those runs
+# same layouts, at the 166 MHz grade, then the project's own checks (flat
+# timing at both grades), the PHY-port timing view and the views' comparison on what those runs
 # extracted, and the hand-off folders. Every part runs even when an earlier one fails; the target fails
 # when any part does. SIGNOFF_RECORD=--record writes the runs' figures to
 # runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars,
@@ -378,7 +378,7 @@ signoff:
 	  tail -n 30 $(BUILD)/signoff_$$config.log; \
 	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k own-checks scan-shift-sim phy-timing-view compare-views \
+	$(MAKE) --no-print-directory -k own-checks flat-timing-166 scan-shift-sim phy-timing-view compare-views \
 	  bench-long test-bench-long test-host-room test-train-loop test-eco-base-history lockstep test-lockstep SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory handoff-files || status=1; \
 	exit $$status

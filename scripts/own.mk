@@ -40,6 +40,12 @@ flat-timing:
 	  grep -q "^FLAT TIMING PASS ($$corner)" $(OWN)/flat_$$corner/flat_timing.log || status=1; \
 	done; exit $$status
 
+# Flat timing of the 166 MHz grade, on that grade's sign-off runs
+.PHONY: flat-timing-166
+flat-timing-166:
+	$(MAKE) --no-print-directory flat-timing NFC_GRADE=166 OWN=$(OWN)_166 \
+	  OWN_TOP_SIGNOFF=$(BUILD)/signoff/$(TOP)_166 OWN_BLOCK_SIGNOFF=$(BUILD)/signoff/$(CHANNEL)_166
+
 # Flat timing by path class (the PHY ports, each unit's clk_core paths, the
 # crossings, host and AXI4-Lite), setup at slow and hold at fast, for the
 # grade's records in runs/; a report, not a check
