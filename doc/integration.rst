@@ -21,9 +21,10 @@ and the hand-off carries both grades' constraints for both modes, written
 from each grade's sign-off run: ``LEVEL.MODE.CORNER.sdc`` for 200 MHz and
 ``LEVEL.MODE.166.CORNER.sdc`` for 166 MHz. The Liberty, SPEF and netlist views
 serve both grades, since they carry arcs and parasitics and no period. On
-the current layouts both levels pass sign-off at both grades (runs/28); the
-project's flat timing finds the top's PHY outputs 0.129 ns short at slow at
-200 MHz on the derates' early side of their reference pin (What is open).
+the current layouts both levels pass sign-off at both grades (runs/29); the
+project's flat timing passes at 166 MHz and finds the top's PHY outputs
+0.129 ns short at slow at 200 MHz on the derates' early side of their
+reference pin (What is open).
 Until that closes, a chip integrates release 1.3 at 166 MHz.
 
 Pins and power
@@ -578,7 +579,8 @@ measured:
 * At 200 MHz sign-off finds the top's PHY outputs +0.119 ns at slow
   against their reference pin's late arrival; the project's flat timing,
   which takes the derates' early side of that pin as for a register path,
-  finds them 0.129 ns short (runs/28, as runs/25 found).
+  finds them 0.129 ns short (runs/28, as runs/25 found, and runs/29 with
+  sign-off 1.6d). At 166 MHz flat timing meets them (runs/29).
 * The PHY inputs' window at 200 MHz is what the 5% derates leave on about
   2.9 ns of clock insertion at both ends of each path. The ECO's port fit
   reads the inputs as sign-off does, with sign-off's reference register

@@ -498,3 +498,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 362,711 (channel), 266,637 (top)
+   * - `29 <29-rebuild-reference-reading.rst>`_
+     - bd346bb
+     - both, rebuilt from the repository on a new machine
+     - layouts the same bytes as runs/28's; whole runs with sign-off 1.6d: SIGNOFF PASS at both levels and both grades, figures as in runs/28; the PHY outputs' reference reading tried again, the same ('tool:' row); flat timing at 166 MHz passes
+     - +0.054 (sign-off); -0.129 (flat, PHY outputs, 200 MHz); +0.406 (flat, 166 MHz)
+     - 0 (sign-off); -19.101 (flat, 200 MHz)
+     - +0.0065 (top), +0.0002 (channel, shift), fast
+     -
+     - 0
+     - 362,711 (channel), 266,637 (top)

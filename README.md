@@ -22,13 +22,14 @@ The constraints take either grade (200 MHz by default, 166 MHz with
 shows room with 20 words free, so a host may send 16 words for a channel
 after every look at its bit and the write stream never stalls on it
 (specification, Host streams; the bench's host_room run). On the layouts of
-83708bb's flow (channel DEF md5 076fbe67, top 0518ef56; runs/28) both levels
-end in SIGNOFF PASS at both grades in whole runs with --record, and the
-channel's utilization (53.12%) is inside its band. The project's flat
-timing still finds the top's PHY outputs 0.129 ns short at slow at 200 MHz,
-where sign-off, which reads their reference pin's late arrival, finds +0.119
-ns; that row of signoff/pending starts with 'tool:'. So `make signoff` fails
-on that check, there is no release run, and the release stays 1.3.
+bd346bb's flow (channel DEF md5 076fbe67, top 0518ef56, the same as runs/28's;
+runs/29) both levels end in SIGNOFF PASS at both grades in whole runs with
+--record, and the channel's utilization (53.12%) is inside its band. The
+project's flat timing passes at 166 MHz but still finds the top's PHY
+outputs 0.129 ns short at slow at 200 MHz, where sign-off, which reads their
+reference pin's late arrival, finds +0.119 ns; that row of signoff/pending
+starts with 'tool:'. So `make signoff` fails on that check, there is no
+release run, and the release stays 1.3.
 
 | release | commit | how it is built |
 |---|---|---|
@@ -39,10 +40,9 @@ on that check, there is no release run, and the release stays 1.3.
 
 ## Targets and results
 
-The 1.4 column gives the whole runs of runs/28: the top's on 83708bb's
-layout, the channel's on 954207a's (the same channel layout as 83708bb's),
-at 200 MHz unless it says otherwise. Release 1.3's come from runs/18 and
-runs/20. Power by unit, margins and the views' comparison:
+The 1.4 column gives the whole runs of runs/29 on bd346bb's layouts (the
+same bytes as runs/28's), at 200 MHz unless it says otherwise. Release
+1.3's come from runs/18 and runs/20. Power by unit, margins and the views' comparison:
 [doc/integration.rst](doc/integration.rst).
 
 | target | specification | 1.4 (not released), 200 MHz | 1.3, 166 MHz |
@@ -59,7 +59,7 @@ runs/20. Power by unit, margins and the views' comparison:
 | top setup | >= 0 | +0.054 / +0.356 / +0.537 ns (shift +1.847) | +0.337 / +1.012 / +1.336 |
 | top hold | >= 0 | +0.049 / +0.022 / +0.0065 ns (shift +0.043) | +0.259 / +0.204 / +0.101 |
 | 166 MHz grade on the same layouts | SIGNOFF PASS | both levels PASS (channel +1.079, top +0.406 ns setup; top hold +0.0065 ns) | not applicable |
-| flat setup / hold, slow; fast | >= 0 | -0.129 (PHY outputs; signoff/pending, 'tool:') / +0.049; +0.497 / +0.007 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
+| flat setup / hold, slow; fast | >= 0 | -0.129 (PHY outputs; signoff/pending, 'tool:') / +0.049; +0.497 / +0.007 ns; 166 MHz: +0.406 / +0.049; +1.521 / +0.007 ns | +0.334 / +0.246; +1.246 / +0.095 ns |
 | skew in a domain / insertion, channel port / block pin | 0.6 ns / 2.7, 5.1 ns | 0.421 ns; 1.393 / 3.246 ns (slow) | 0.356 ns; 1.732 / 3.937 ns |
 | training loop | 5 cycles | 5 (sign-off's bench log, counted as the specification counts it) | 5 (the same training RTL, counted the same way) |
 | IR drop, channel / top | 1.5% each | 0.113 / 0.099% | 0.078 / 0.111% |
@@ -74,7 +74,8 @@ host_room run and its fault case; the training loop counted as the
 specification counts it, with its fault case; the specification
 ([doc/interface.rst](doc/interface.rst)), plan, review tables and
 integration notes corrected; sign-off of both levels at both grades on the
-current layouts (runs/28); the channel's utilization inside its band
+current layouts, rebuilt from the repository (runs/29); flat timing at the
+166 MHz grade (runs/29); the channel's utilization inside its band
 (runs/28); the ECO's port fit on sign-off's reading of the PHY ports, with
 inverter pairs between the buffer steps and sign-off's own reference
 register after each extraction (runs/27, runs/28); the RTL with its clock
@@ -84,10 +85,11 @@ release 1.3's whole and release runs (runs/20, runs/21); the kit's extra DRC
 rules, run alone (runs/19, runs/20); the own checks, each seen to fail on a
 bad input; `make handoff` for both levels.
 
-Open, in signoff/pending (runs/28): the project's flat timing finds the
+Open, in signoff/pending (runs/29): the project's flat timing finds the
 top's PHY outputs 0.129 ns short at slow at 200 MHz, where sign-off reads
 their reference pin's late arrival and finds +0.119 ns ('tool:' row, as in
-runs/25); with it release 1.4 and its release run. `make signoff` fails on
+runs/25 and runs/28, and again with sign-off 1.6d); with it release 1.4 and
+its release run. `make signoff` fails on
 that check alone. Weaknesses, not failed checks, each in
 doc/integration.rst, What is open: hold margins at fast of +0.0065 ns at
 the top's PHY inputs and +0.0002 ns at the channel's PHY inputs in shift
