@@ -130,5 +130,12 @@ runs the same check on the 166 MHz runs' extraction:
    FLAT TIMING PASS (slow)
    FLAT TIMING PASS (fast)
 
+A second ``make signoff SIGNOFF_JOBS=6`` on 3668d26, without --record,
+ran sign-off's record check as well, which compared every figure with
+runs/signoff.csv and passed (30 checks passed at the channel, 31 at the
+top, at both grades), and ran flat-timing-166 within the call, which passed.
+Flat timing at the 200 MHz grade failed at slow as above, so the call
+failed on that check alone.
+
 Not run here: the release run (signoff/pending is not empty) and the kit's
 extra DRC rules.
