@@ -359,8 +359,8 @@ grade-designs:
 # Sign-off: both levels rebuilt to GDS with their views, the sign-off
 # command's whole runs on each level at the 200 MHz grade and then, on the
 # same layouts, at the 166 MHz grade, then the project's own checks (flat
-# timing at both grades), the PHY-port timing view and the views' comparison on what those runs
-# extracted, and the hand-off folders. Every part runs even when an earlier one fails; the target fails
+# timing at both grades), the PHY-port timing view and the views' comparison
+# on what those runs extracted, and the hand-off folders. Every part runs even when an earlier one fails; the target fails
 # when any part does. SIGNOFF_RECORD=--record writes the runs' figures to
 # runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars,
 # which compare the figures with that record; the two don't go together.

@@ -17,7 +17,8 @@ byte as in runs/28: channel DEF md5 076fbe67, top DEF md5 0518ef56.
 bd346bb rewrote the comment above the top's ``cts_setup_options`` (it
 quoted the flat check's figure of an earlier layout). The comment is part
 of the level's settings file, so the top was rebuilt from its floorplan
-(28 minutes) and gave the same DEF, 0518ef56.
+(28 minutes) and gave the same DEF, 0518ef56, whose picture runs/28 gives
+(doc/images/ferdinand_nfc_runs28_final.png).
 
 Whole runs
 ----------

@@ -42,8 +42,8 @@ release run, and the release stays 1.3.
 
 The 1.4 column gives the whole runs of runs/29 on bd346bb's layouts (the
 same bytes as runs/28's), at 200 MHz unless it says otherwise. Release
-1.3's come from runs/18 and runs/20. Power by unit, margins and the views' comparison:
-[doc/integration.rst](doc/integration.rst).
+1.3's come from runs/18 and runs/20. Power by unit, margins and the views'
+comparison: [doc/integration.rst](doc/integration.rst).
 
 | target | specification | 1.4 (not released), 200 MHz | 1.3, 166 MHz |
 |---|---|---|---|
@@ -89,8 +89,7 @@ Open, in signoff/pending (runs/29): the project's flat timing finds the
 top's PHY outputs 0.129 ns short at slow at 200 MHz, where sign-off reads
 their reference pin's late arrival and finds +0.119 ns ('tool:' row, as in
 runs/25 and runs/28, and again with sign-off 1.6d); with it release 1.4 and
-its release run. `make signoff` fails on
-that check alone. Weaknesses, not failed checks, each in
+its release run. `make signoff` fails on that check alone. Weaknesses, not failed checks, each in
 doc/integration.rst, What is open: hold margins at fast of +0.0065 ns at
 the top's PHY inputs and +0.0002 ns at the channel's PHY inputs in shift
 mode; the ECO's port fit times functional mode only; the restart net's
