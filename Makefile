@@ -379,7 +379,7 @@ signoff:
 	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks flat-timing-166 scan-shift-sim phy-timing-view compare-views \
-	  bench-long test-bench-long test-host-room test-train-loop test-eco-base-history lockstep test-lockstep SCAN_STAGE=final || status=1; \
+	  bench-long test-bench-long test-host-room test-train-loop test-read-gaps test-eco-base-history lockstep test-lockstep SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory handoff-files || status=1; \
 	exit $$status
 

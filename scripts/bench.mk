@@ -4,7 +4,7 @@ BENCH := $(BUILD)/bench
 BENCH_CASES := tests/cases/mutants
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: bench-long test-bench-long test-host-room test-train-loop
+.PHONY: bench-long test-bench-long test-host-room test-train-loop test-read-gaps
 
 # A run passes when the simulator ends without an error, with the bench's pass
 # line and no fail line. The first errors are repeated for the caller.
@@ -63,3 +63,10 @@ test-host-room:
 test-train-loop:
 	$(call faulty_copy,loop_fault,train_loop_plus_one.patch,nfc_training.sv)
 	$(call expect_own_failure,train_loop_plus_one,$(call bench_verdict,$(BENCH)/loop_fault/files.f,$(BENCH)/loop_fault/train.log,+test=train),training loop latency of 6 cycles,$(BENCH)/loop_fault/verdict.log)
+
+# workload on a copy of the RTL whose NV-DDR reads end their data phase after
+# every byte pair, room or not: the read data of channels 0 and 2 has gaps
+# although the host takes every word at once
+test-read-gaps:
+	$(call faulty_copy,read_end_fault,nvddr_read_end_any_pair.patch,nfc_timing_engine.sv)
+	$(call expect_own_failure,nvddr_read_end_any_pair,$(call bench_verdict,$(BENCH)/read_end_fault/files.f,$(BENCH)/read_end_fault/workload.log,+test=workload),channel 0: 4094 gaps in read data with a draining host,$(BENCH)/read_end_fault/verdict.log)

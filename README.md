@@ -71,7 +71,10 @@ comparison: [doc/integration.rst](doc/integration.rst).
 
 Closed: host_wr_room's room for the words in flight, with the bench's
 host_room run and its fault case; the training loop counted as the
-specification counts it, with its fault case; the specification
+specification counts it, with its fault case; the workload run's check
+that reads against a draining host have no gaps in their data, with the
+fault case of an NV-DDR read that ends its phase after every byte pair;
+the specification
 ([doc/interface.rst](doc/interface.rst)), plan, review tables and
 integration notes corrected; sign-off of both levels at both grades on the
 current layouts, rebuilt from the repository (runs/29); flat timing at the
