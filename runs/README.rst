@@ -508,3 +508,13 @@ area in um2. Each record gives the paths, the diagnosis and the fix.
      -
      - 0
      - 362,711 (channel), 266,637 (top)
+   * - `30 <30-read-gap-check.rst>`_
+     - 5e2ab4e
+     - both, layouts of runs/29 rebuilt the same
+     - bench: the workload run fails on a gap in read data, seen failing on an NV-DDR read that ends its phase after every byte pair; sign-off's function checks at both levels with the same counts; whole runs: SIGNOFF PASS at both levels and both grades, figures as in runs/29; flat timing at 200 MHz still fails
+     - +0.054 (sign-off); -0.129 (flat, PHY outputs, 200 MHz)
+     - 0 (sign-off); -19.101 (flat, 200 MHz)
+     - +0.0065 (top), +0.0002 (channel, shift), fast
+     -
+     - 0
+     - 362,711 (channel), 266,637 (top)

@@ -41,7 +41,9 @@ release run, and the release stays 1.3.
 ## Targets and results
 
 The 1.4 column gives the whole runs of runs/29 on bd346bb's layouts (the
-same bytes as runs/28's), at 200 MHz unless it says otherwise. Release
+same bytes as runs/28's), at 200 MHz unless it says otherwise; runs/30
+repeated them on 5e2ab4e, with the workload run's check of gaps in read
+data, and every figure came out the same. Release
 1.3's come from runs/18 and runs/20. Power by unit, margins and the views'
 comparison: [doc/integration.rst](doc/integration.rst).
 
