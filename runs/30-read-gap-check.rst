@@ -2,7 +2,9 @@
 ==========================================================================
 
 This record covers one bench check and the runs made with it. No RTL,
-constraint or flow file changed, so both layouts are those of runs/29.
+constraint or flow file changed, so both layouts are those of runs/29
+(channel DEF md5 076fbe67, top 0518ef56), whose picture runs/28 gives
+(doc/images/ferdinand_nfc_runs28_final.png).
 
 The check
 ---------
